@@ -1,0 +1,28 @@
+# Sign-off configuration of the brx block (flat, one level)
+include = "signoff/brx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/brx/synth.v"
+odb = "build/brx/final.odb"
+gds = "build/brx/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/brx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brx_shift.sdc"]
+
+# The bank SRAM: kit views, with the kit's behavioural model
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# Scan is stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
