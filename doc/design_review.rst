@@ -1,0 +1,133 @@
+Comacchio-BRX design review
+===========================
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary bursts, limits and mode changes, and the area, timing, clock
+and power budgets. Each finding below comes with the case that fails, and
+the plan was changed as stated. No requirement was eased. Findings R1 to
+R10 come from that review, S1 and S2 from a second reading of the plan.
+
+Tests are named by the testbench plusargs that run them. At the time of
+writing the RTL and the testbench are not yet complete, so none of the
+testbench runs, RTL assertions, floorplan checks or flow checks in the last
+column has been run. The ratio-path skew report has not been run either.
+What has run is the reference model's own checking of the generated cases:
+the tied cells of the ties case are equal in the model's cube, the two-pass
+search agrees with the direct 3x3x3 rule on every burst of every case, a
+seed written as 0 gives the same list as ``16'hACE1``, and writes during a
+burst reach only the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Two beams of equal magnitude at one delay and bin were both
+       reported, so one target took two slots. A silent burst with
+       threshold 0 made all 4,096 cells candidates and the list left near
+       7,400 cycles, with eight zero peaks.
+     - high
+     - Cells are ordered by bin, delay and beam. A candidate is strictly
+       above threshold, strictly greater than lower-order neighbours and at
+       least higher-order ones. Pass 1 clears cells that fail the in-bin
+       part. At most 512 candidates per burst, inside the latency budget.
+     - ``+test=peaks`` (ties, plateau, silent, dense), ``+test=dense`` for
+       the latency figure
+   * - R2
+     - Two ring writes during a burst toggled the crossing twice, so at
+       idle neither was taken while ring reads showed both. Copying the
+       whole held register file at idle could also tear a value being
+       written.
+     - high
+     - Every write reaches a clk_core staging copy within three cycles. The
+       working copy loads from it only while idle and never in the cycle
+       that accepts a strobe.
+     - ``+test=ringburst``
+   * - R3
+     - After an even number of writes a core reset alone returned the core
+       to default thresholds while ring reads still gave the written ones
+       (and the mirror case for a ring reset). The outcome hung on the
+       parity of the write count.
+     - high
+     - Either reset returns the configuration to its defaults in both
+       domains. The node drops writes while the configuration is in reset
+       and flags them.
+     - ``+test=reset_core``, ``+test=reset_ring``
+   * - R4
+     - Banks turned 90 degrees had their met4 stripes parallel to the met5
+       straps, leaving the macros with few or no supply vias.
+     - high
+     - Banks keep the long side horizontal (N, S, FN, FS) in two columns of
+       four around a central corridor, with 100 um channels.
+     - floorplan check script (orientation), the flow's supply check
+   * - R5
+     - The root-clocked divider flops doubled as the logic's phase count.
+       Their loads sat about 3 ns later on the balanced tree, so every
+       phase path carried about 3 ns of skew.
+     - high
+     - The dividers drive only the clock muxes. The logic has its own phase
+       counter on the balanced tree.
+     - RTL assertion that ``phase`` stays in step with the dividers
+   * - R6
+     - A core reset 5 ns after a clk_smp edge stopped the dividers at once,
+       giving the converters a 5 ns adc_clk pulse and the SRAMs a possible
+       runt clk_mem pulse mid-write.
+     - medium
+     - The dividers clear only when their count wraps from phase 3 to 0, so
+       every divided clock stops low after a full pulse.
+     - ``+test=divider``
+   * - R7
+     - The plan had the Doppler read and write of one bank on the wrong
+       rows. With about 100 cycles of pipeline, row ``d`` is written while
+       row ``d+1`` is read.
+     - low
+     - Restated. Addresses are at least 32 apart and the ports have
+       separate address paths.
+     - RTL assertion on the bank port addresses
+   * - R8
+     - A seed of 0 held the LFSR at zero, so every chip had one sign and a
+       one-LSB offset gave a false plateau at every delay.
+     - low
+     - The seed resets to ``16'hACE1``, and a written 0 is stored as
+       ``16'hACE1`` and flagged.
+     - ``+test=seed0``
+   * - R9
+     - With the long side vertical, the end banks had a 32-bit bus facing
+       the die edge in a 25 um strip, and a row needed 1,966 um of a
+       1,900 um span.
+     - medium
+     - Superseded by the columns of R4, which give every bank a 100 um
+       channel on both long sides.
+     - floorplan check script (channels, halos), the flow's supply check,
+       global route overflow at first placement
+   * - R10
+     - The 0.6 ns crossing skew budget ignored the 5% derate, which alone
+       accounts for 0.35 ns on two 3.5 ns trees.
+     - medium
+     - Skew is the difference of propagated arrivals at each corner in one
+       analysis, since the derate is in every setup and hold check. Trees
+       aim at 0.3 ns at crossings, and the report also gives the derated
+       figure.
+     - ratio-path skew report at both corners (not yet run)
+   * - S1
+     - A core reset alone could replay the last ring write. The clk_ring
+       toggle and held data survived it while the core's synchronizer and
+       last-seen value were cleared, so after an odd number of writes the
+       core saw a toggle change on release and copied the stale write.
+     - high
+     - The whole configuration crossing, on both sides, is reset by either
+       reset.
+     - ``+test=reset_core``, ``+test=reset_ring``
+   * - S2
+     - No rule said which converter word is sample 0 for a strobe in each
+       of the four clk_core phases. Each sample of difference moves the
+       reported delay by one lane (53.3 ns, about 16 m).
+     - high
+     - The sample-0 rule fixes it for every phase (*Comacchio-BRX
+       interface*, section *Burst start*).
+     - ``+test=phases``

@@ -1,0 +1,279 @@
+Comacchio-BRX interface
+=======================
+
+This document gives what is seen at the ports and registers of ``brx``,
+fully enough to verify the block from. A burst is started by a strobe on
+``burst_start``, its samples arrive on ``adc_data`` with the forwarded
+converter clock ``adc_clk``, and its peak list leaves as one to eight 48-bit
+words on ``rpt_data``. Settings are written and read over the byte-wide
+register ring. The algorithm behind the report words is given in
+*Comacchio-BRX block specification*.
+
+The module has one parameter, ``LANES`` (10 to 16, default 16), the number
+of delay lanes per element. A burst then takes
+``NSAMP = 1024 + 2(LANES - 1)`` samples.
+
+
+Ports
+-----
+
+Ports appear in the module header in the order of this table. Budgets are
+input and output delays at the port relative to the named clock. Minimum
+delays not listed are 0 ns. Every input is driven by
+``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
+
+=====================  ====  =====  ==================  ===========================  =====================
+Port                   Dir   Width  Clock               Budget                       Edge
+=====================  ====  =====  ==================  ===========================  =====================
+``clk_core``           in    1      75 MHz, 13.333 ns                                south, beside keep-out
+``rst_core_n``         in    1      asynchronous                                     south
+``adc_clk``            out   1      forwarded clk_smp                                west
+``adc_data``           in    64     clk_smp             input 4.0 ns min, 24.0 max   west
+``burst_start``        in    1      clk_core            input 5.3 ns max             north
+``rpt_data``           out   48     clk_core            output 6.0 ns                north
+``rpt_valid``          out   1      clk_core            output 6.0 ns                north
+``rpt_ready``          in    1      clk_core            input 5.3 ns max             north
+``clk_ring``           in    1      10 MHz, 100 ns                                   east
+``rst_ring_n``         in    1      asynchronous                                     east
+``ring_data_in``       in    8      clk_ring            input 40 ns                  east
+``ring_frame_in``      in    1      clk_ring            input 40 ns                  east
+``ring_data_out``      out   8      clk_ring            output 40 ns                 east
+``ring_frame_out``     out   1      clk_ring            output 40 ns                 east
+``clk_scan``           in    1      25 MHz, 40 ns                                    east
+``scan_mode``          in    1      static                                           east
+``scan_en``            in    1      clk_scan            input 8.0 ns                 east
+``scan_in``            in    8      clk_scan            input 8.0 ns                 east
+``scan_out``           out   8      clk_scan            output 8.0 ns                east
+=====================  ====  =====  ==================  ===========================  =====================
+
+``adc_clk`` is clk_smp (clk_core divided by 4) taken from its clock mux. It
+rises at the clk_core edges where the block's phase counter enters phase 0,
+and it is high for two clk_core cycles. The scan ports are used only in
+shift mode (``scan_mode`` = 1). ``scan_out`` is low until the chains are
+stitched, and ``scan_in`` is unused before that.
+
+
+Samples
+-------
+
+The converters launch a 64-bit word on every rising edge of ``adc_clk``,
+and the block captures it at the next one. Element ``e`` (0 to 7) sits at
+``adc_data[8e+7:8e]``, with I in ``[8e+7:8e+4]`` and Q in ``[8e+3:8e]``,
+both 4-bit two's complement (-8 to +7).
+
+
+Burst start
+-----------
+
+``burst_start`` is a one-cycle strobe, sampled by an input flop at clk_core
+edge ``E``. The block accepts it at ``E+1`` when it is idle, bursts are
+enabled (control bit 0) and the core is out of reset. Any other strobe is
+ignored, as given under *Where requests meet*.
+
+Sample 0 is the word that the capture register takes at the first rising
+edge of clk_smp at or after ``E+2``. Seen at the ports, it is the word that
+the converter launches on the first rising edge of ``adc_clk`` that comes no
+earlier than two clk_core cycles before ``E``. With ``q`` the phase entered
+at ``E`` (``q = 0`` when ``adc_clk`` rises at ``E``):
+
+=========================  ======================  ============================
+Phase entered at ``E``     Sample 0 captured at    Sample 0 launched on the
+                                                   ``adc_clk`` edge at
+=========================  ======================  ============================
+0                          ``E+4``                 ``E``
+1                          ``E+3``                 ``E-1``
+2                          ``E+2``                 ``E-2``
+3                          ``E+5``                 ``E+1``
+=========================  ======================  ============================
+
+The burst then takes samples 0 to ``NSAMP-1`` on consecutive ``adc_clk``
+edges. Every sample of difference moves the reported delay by one lane
+(53.3 ns, about 16 m), which is why the rule is exact.
+
+
+Report
+------
+
+A list is one to eight words, largest magnitude first. A list with no
+candidate is one word with the empty flag set.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+47:32    magnitude, 16-bit unsigned
+31:29    beam
+28:25    delay (lane)
+24:20    Doppler bin (0 is zero Doppler, 31 is one bin below)
+19:17    rank, 0 for the largest
+16       last word of the list
+15:8     burst number, accepted bursts since core reset modulo 256, the
+         first burst being 1
+7        empty list (magnitude, beam, delay, bin and rank are then 0)
+6        list cut (more than eight candidates were found)
+5:0      zero
+=======  ==================================================================
+
+Equal magnitudes are ranked in cell order, that is by lower bin, then lower
+delay, then lower beam. Burst number, empty and cut are the same on every
+word of a list.
+
+A word moves at a clk_core edge where ``rpt_valid`` and ``rpt_ready`` are
+both high. While ``rpt_valid`` is high and ``rpt_ready`` low, ``rpt_data``
+and ``rpt_valid`` hold. ``rpt_valid`` does not wait for ``rpt_ready``, and
+the words of one list may have idle cycles between them. The last word of a
+list is taken within 6,000 clk_core cycles of the edge at which the capture
+register takes sample 1023, provided ``rpt_ready`` stays high.
+
+
+Register ring
+-------------
+
+The ring is byte-wide on clk_ring. A frame is four beats on consecutive
+cycles, with ``ring_frame_in`` high on the first only.
+
+=====  =========================================
+Beat   Contents
+=====  =========================================
+0      node ``[7:4]``, command ``[3:0]``
+1      register address
+2      data ``[15:8]``
+3      data ``[7:0]``
+=====  =========================================
+
+The node id of ``brx`` is ``4'hB``. Command ``4'h1`` is a write and
+``4'h2`` a read. Every beat, with its frame bit, leaves on
+``ring_data_out`` and ``ring_frame_out`` one clk_ring cycle after it
+arrived. On a read addressed to ``brx``, beats 2 and 3 leave carrying the
+register's value instead. A write takes effect on beat 3. Frames for other
+nodes and other commands pass unchanged. A frame bit during a frame starts
+a new frame at that beat. Writes to the status register or to unused
+addresses are ignored, and reads of unused addresses return 0.
+
+=============  =================  ===========  ===============================================================
+Address        Register           Reset        Notes
+=============  =================  ===========  ===============================================================
+0x00 to 0x07   beam rate 0 to 7   0            16-bit two's complement chirp rate of the beam
+0x08 to 0x0F   threshold 0 to 7   0            16-bit unsigned, a candidate must be strictly above it
+0x10           code seed          ``ACE1``     a written 0 is stored as ``ACE1`` and sets the zero-seed flag
+0x11           window start       0            10 bits, ``[15:10]`` read 0
+0x12           control            ``0001``     bit 0 enables bursts, writing 1 to bit 1 clears the flags
+                                               (bit 1 reads 0)
+0x13           status             (see text)   read only
+=============  =================  ===========  ===============================================================
+
+The status register holds the burst count in ``[7:0]`` (accepted bursts
+since core reset, modulo 256), the overrun flag in ``[8]``, the early-strobe
+flag in ``[9]``, the zero-seed flag in ``[10]`` and the dropped-write flag
+in ``[11]``. Other bits read 0. The flags are sticky until cleared through
+control bit 1 or by a reset, as follows.
+
+===============  ====================================================  ==========================
+Flag             Set when                                              Also cleared by
+===============  ====================================================  ==========================
+overrun          a finished list waits because the previous list has   core reset
+                 not left
+early strobe     a strobe arrives while the block is not idle          core reset
+zero seed        the seed is written as 0                              either reset
+dropped write    a write arrives while the configuration is in reset   ring reset
+===============  ====================================================  ==========================
+
+The status value crosses from the core through synchronizers, so a read
+can show an event up to four clk_ring cycles late.
+
+A ring read returns the last value written over the ring (or the reset
+value), whether or not a burst has used it yet. A burst uses the settings
+that stood when it was accepted, for the whole burst.
+
+
+Where requests meet
+-------------------
+
+**Ring writes during a burst.** The write is taken into the core's staging
+copy at once, but the copy that bursts use is only loaded while the block
+is idle, and never in the cycle that accepts a strobe. So the running burst
+uses none of the writes made during it, and the next burst uses all of
+them. Several writes during one burst, to one register or to several, all
+reach the next burst, the last write to each register winning. A write whose
+beat 3 is sampled more than 10 clk_core cycles before ``E`` applies to that
+burst, and one sampled at or after ``E`` applies to the next. In between the
+order is free, but each write is taken whole.
+
+**Burst-start strobe while busy.** A strobe that arrives while the block is
+capturing, processing or waiting to hand over a list is ignored and sets the
+early-strobe flag. The running burst and its list are not affected. A strobe
+while bursts are disabled, or while the core is in reset, is ignored without
+a flag.
+
+**Report backpressure while the next list is ready.** The list on the port
+leaves completely first. The next list waits, unchanged, and the overrun
+flag is set. No list is dropped, reordered or merged. While a list waits
+the block is not idle, so strobes are ignored as above.
+
+**Port 0 and port 1 of one bank.** Port 0 only writes and port 1 only
+reads, with separate address paths. They never address one word in the
+same cycle. The Doppler engines read row ``d+1`` while writing row ``d``,
+the search pass 1 likewise, and pass 2 only reads. An assertion in the bank
+wrapper checks this.
+
+**Doppler and search write-back.** The two engines serve disjoint banks.
+The search starts only after the last Doppler write has been taken by the
+banks, and pass 2 only after the last pass 1 write, so their write-backs
+never meet.
+
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released
+through a two-flop synchronizer in its own clock domain, and each can act
+alone. In shift mode ``scan_mode`` holds both inactive.
+
+==============  =======================================  ===========================
+Reset           What it clears                           Minimum low time
+==============  =======================================  ===========================
+``rst_core_n``  every register on clk_core, clk_mem      8 clk_core cycles (107 ns)
+                and clk_smp, and the whole
+                configuration in both domains
+``rst_ring_n``  the ring node, and the whole             2 clk_ring cycles (200 ns)
+                configuration in both domains
+==============  =======================================  ===========================
+
+The SRAM contents are not cleared, and nothing reads a word before the
+burst writes it.
+
+**Core reset alone.** The sequencer returns to idle, and a burst in
+progress is abandoned without a report. ``rpt_valid`` goes low at once and a
+partly sent list is lost. The burst count, the overrun and early-strobe
+flags and the zero-seed flag are cleared. ``adc_clk`` finishes a high pulse
+that has started and then stays low for the rest of the reset. It rises
+again one clk_core cycle after the synchronized release, at the edge where
+the phase counter enters phase 0. ``burst_start`` is ignored during the
+reset, and the core is out of reset from the second rising edge of
+clk_core after ``rst_core_n`` rises, so a strobe sampled at that edge or
+later is accepted. The ring keeps passing beats, but writes are dropped
+(and flagged) and reads return the default values until the ring side of
+the configuration leaves reset, two clk_ring edges after ``rst_core_n``
+rises.
+
+**Ring reset alone.** ``ring_data_out`` and ``ring_frame_out`` are 0 and
+incoming beats are ignored during the reset. The node takes a frame whose
+beat 0 is sampled at the second clk_ring edge after ``rst_ring_n`` rises or
+later. The core's staging and working copies return to their defaults at
+once. A burst in progress continues and its list is delivered complete and
+well formed, but its contents are free, because the steps after the reset
+use the default settings. The next burst uses the defaults unless it is
+written again.
+
+**Configuration reset.** Either reset clears the whole configuration
+crossing on both sides: the ring copy, the held address and data, the
+toggle, the core's toggle synchronizer and last-seen value, the staging and
+working copies, and the zero-seed flag. Without it, a core reset alone
+after an odd number of writes would leave the ring toggle at 1 while the
+core's last-seen value returns to 0, and the core would copy the stale held
+write again after release. One register would then hold a replayed value
+while the rest held defaults.
+
+No port accepts a transfer while the logic behind it is in reset.
+``burst_start`` and ``adc_data`` are ignored and ``rpt_valid`` is low during
+a core reset, and ring beats are neither taken nor passed during a ring
+reset.

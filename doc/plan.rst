@@ -1,0 +1,513 @@
+Comacchio-BRX block specification
+==================================
+
+Comacchio-BRX (top module ``brx``) is the burst ranging receiver of the
+positioning chip. It takes bursts of 1,024 samples from an eight-element
+antenna array, correlates every element against a ranging-code replica at
+``LANES`` delays half a chip apart, forms eight beams, and stores the
+beam-delay-segment cube in eight SRAM banks. A Doppler transform and a peak
+search then run over the cube, and the eight strongest beam-delay-Doppler
+peaks of the burst leave on a 48-bit valid/ready report port. A byte-wide
+register ring on its own clock sets beam rates, thresholds, the code seed and
+the window start.
+
+The block is one flat level in sky130hd at 75 MHz (ss, 1.60 V, 100 C), about
+39,000 cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. We keep
+it flat so that one clock tree build sees every sink of the three related
+clocks, which matters for the 0.6 ns skew at the crossings.
+
+What is seen at the ports and registers, and every ordering rule between
+requests, is given in *Comacchio-BRX interface*. This document covers the
+inside of the block. The reference model (``model/brx_model.py``) follows it
+bit for bit, and the testbench cases under ``tests/cases`` are generated from
+that model.
+
+
+Data flow
+---------
+
+A burst moves through the block in four steps:
+
+1. Capture and correlation run while the samples arrive (clk_smp, clk_core).
+   Every lane dumps eight element sums per segment.
+2. The beamspace turns each dump into eight beam words and writes one word to
+   each bank (clk_mem).
+3. After the last dump, two Doppler engines dechirp and transform every
+   delay series of every beam and write magnitudes back in place (gated
+   clk_core).
+4. The peak search reads all eight banks in two passes, and the sorted list
+   goes to the report port (gated clk_core, then clk_core).
+
+.. table:: Units
+
+   ======================  =====================================  ==========================================================
+   Unit                    Module                                 Clock
+   ======================  =====================================  ==========================================================
+   Clock and reset         ``brx_clocks``                         clk_core root
+   Capture                 ``brx_capture``                        clk_smp, clk_core
+   Code replica            ``brx_code``                           clk_core
+   Correlators             ``brx_correlator``, ``brx_corr_lane``  clk_core
+   Beamspace               ``brx_beamspace``                      clk_mem
+   Cube banks              ``brx_cube``, ``brx_bank`` (x8)        clk_mem
+   Doppler                 ``brx_doppler`` (x2)                   gated clk_core
+   Peak search             ``brx_peak``                           gated clk_core
+   Sequencer and report    ``brx_sequencer``, ``brx_report``      clk_core
+   Register ring           ``brx_ring``, ``brx_config_sync``      clk_ring, clk_core
+   ======================  =====================================  ==========================================================
+
+The SRAM, clock gate, clock mux and synchronizer cells sit behind the
+wrappers ``brx_sram``, ``brx_clock_gate``, ``brx_clock_mux``,
+``brx_sync`` and ``brx_reset_sync``.
+
+
+Clocks and the phase counter
+----------------------------
+
+clk_core (75 MHz, 13.333 ns) enters on the south edge. Two dividers at the
+root make clk_mem (37.5 MHz) and clk_smp (18.75 MHz). All three are timed as
+synchronous, with no false path and no multicycle path among them.
+
+The logic has its own two-bit phase counter ``phase`` on the balanced
+clk_core tree. The divider flops are clocked straight from the root and only
+drive the clock muxes, so they never load the logic. In the zero-delay view
+the divided clocks relate to ``phase`` as follows.
+
+======  ===============  ===============  ==============================
+phase   clk_mem          clk_smp          what happens at the edge that
+                                          enters this phase
+======  ===============  ===============  ==============================
+0       high             high             clk_mem and clk_smp rise
+1       low              high             clk_mem falls
+2       high             low              clk_mem rises, clk_smp falls
+3       low              low              clk_mem falls
+======  ===============  ===============  ==============================
+
+An edge where ``phase`` becomes 1 or 3 is called odd, and one where it
+becomes 0 or 2 even. Every crossing follows two rules:
+
+* A clk_core register that a clk_mem or clk_smp register samples changes
+  only at odd edges and holds for at least two clk_core cycles. The slow
+  register samples it at the next even edge, half a slow cycle later.
+* A slow-clock register that clk_core samples is read at the odd edge one
+  clk_core cycle after the slow edge that launched it, once per slow cycle.
+
+Both rules keep every crossing path at one full clk_core period, so no
+multicycle path is needed.
+
+In reset the divider count and ``phase`` both stand at 3, with both divided
+clocks low. The dividers are cleared from the synchronized core reset only
+when their count reaches 3, so a pulse that has started is always finished.
+``phase`` is reset to 3 asynchronously. On release both step from 3 to 0 at
+the same edge. An assertion in ``brx_clocks`` checks at every clk_core edge
+out of reset that ``phase`` equals the divider count.
+
+In scan shift (``scan_mode`` = 1) every clock mux selects clk_scan, the
+divider flops included, and ``scan_mode`` holds both resets inactive.
+
+
+Capture and code replica
+------------------------
+
+The capture register loads ``adc_data`` at every rising edge of clk_smp
+beside the west pins. Element ``e`` sits at bits ``[8e+7:8e]``, with I in
+the upper and Q in the lower nibble, both 4-bit two's complement. The
+element register (clk_core, 32 bits) takes elements 0 to 3 at the edge where
+``phase`` becomes 1 and elements 4 to 7 at the edge where it becomes 2.
+
+Sample 0 of a burst is fixed relative to the strobe by the sample-0 rule in
+*Comacchio-BRX interface*, section *Burst start*. Capture then runs for
+``NSAMP = 1024 + 2(LANES - 1)`` samples (1,054 for 16 lanes). The burst's
+last sample in the sense of the latency budget is sample 1023.
+
+The replica comes from a 16-bit Galois LFSR. With ``s_0`` the code seed,
+chip ``i`` is bit 0 of ``s_i``, and the next state is ``s_i >> 1``, XORed
+with ``16'hB400`` when bit 0 of ``s_i`` is 1. There is one chip per two
+samples. For a chip offset ``m`` we use ``c(m) = chip[m >> 1]`` for
+``m >= 0`` and ``c(m) = 0`` for ``m < 0``. ``brx_code`` keeps a delay line
+of ``LANES`` taps at the sample rate, cleared at burst start, whose tap
+``k`` is ``c(n - W - k)`` for sample ``n`` and window start ``W``.
+For example, seed ``16'hACE1`` starts with the chips 1, 0, 0, 0, 0, 1, 1, 1.
+
+
+Correlators, lane stagger and window
+------------------------------------
+
+Each of the ``LANES`` lanes has four element slots, and slot ``j`` holds the
+10-bit I and Q accumulators of elements ``j`` and ``j + 4``. Elements 0 to 3
+are added at the edge where ``phase`` becomes 2, elements 4 to 7 at the edge
+where it becomes 3. The accumulate loop (element select, sign flip by the
+chip, 10-bit adds) closes in one clk_core cycle and is not pipelined.
+
+Lane ``k`` multiplies sample ``n`` of each element by +1 when
+``c(n - W - k)`` is 0 and by -1 when it is 1, so lane ``k`` looks for a
+target ``k`` samples (``k/2`` chips) behind the window start ``W``. Its
+segment ``s`` (0 to 31) covers samples ``32s + 2k`` to ``32s + 2k + 31``.
+The first sample of a segment loads the accumulator and the other 31 add,
+so a segment sum lies within -256 to +256 and never overflows.
+
+The segments of neighbouring lanes start two samples apart. Lane ``k``
+finishes segment ``s`` at the odd sample ``32s + 2k + 31``, so at most one
+lane dumps in any two samples. After that sample the lane's eight I/Q
+pairs, with the lane and segment number, are copied at an odd edge into the
+160-bit dump register. It holds them for the beamspace for two samples.
+As an example with 16 lanes, lane 0 dumps after samples 31, 63 and so on,
+lane 15 after samples 61, 93 and so on, and lane 15's last segment ends at
+sample 1053.
+
+
+Beamspace
+---------
+
+The beamspace takes each dump into its clk_mem input register (the 160-bit
+element-to-beam bus) and forms eight beams with an 8-point DFT over the
+elements. With ``x_e = I_e + jQ_e`` and ``p = e*b mod 8``, beam ``b`` is
+
+.. math::
+
+   X_b = \sum_{p\ \mathrm{even}} x_e W^{p} + R\Big(\sum_{p\ \mathrm{odd}} x_e V_{p}\Big)
+
+where ``W^0 = 1``, ``W^2 = -j``, ``W^4 = -1``, ``W^6 = j``, and
+``V_1 = 1 - j``, ``V_3 = -1 - j``, ``V_5 = -1 + j``, ``V_7 = 1 + j``
+(the odd powers scaled by the square root of two). ``R`` applies
+``(181 z + 128) >>> 8`` to the real and to the imaginary part. This is the
+only rounding in the beamspace. The results are 13-bit signed (the
+magnitude never exceeds 2,896) and are sign-extended to 16 bits. All eight
+beams are written in one clk_mem cycle, beam ``b`` to bank ``b``. A dump
+arrives every four clk_mem cycles.
+
+
+Cube address map
+----------------
+
+Each bank is one 512 x 32 SRAM. Port 0 is write-only with a full mask,
+port 1 is read-only. Only the first ``LANES x 32`` words are used.
+
+=========================  =========================  ================================================
+Phase of the burst         Word at ``d x 32 + i``     Contents
+=========================  =========================  ================================================
+after capture              ``i`` = segment ``s``      I in [31:16], Q in [15:0], 16-bit signed
+after Doppler              ``i`` = Doppler bin ``v``  magnitude in [15:0], [31:16] zero
+after search pass 1        ``i`` = Doppler bin ``v``  3x3 beam-delay maximum in [31:16],
+                                                      kept magnitude (or 0) in [15:0]
+=========================  =========================  ================================================
+
+``brx_bank`` registers the port 0 and port 1 requests on clk_mem. The SRAM
+takes them at the next rising edge of clk_mem, its read data follows the
+falling edge, and the read data register loads at the following rising edge,
+half a cycle later. For a requester on clk_core, a read request changed at
+odd edge ``T`` is in the bank's input register at ``T+1``, in the SRAM at
+``T+3``, in the read data register at ``T+5``, and is sampled at ``T+6``.
+A write changed at ``T`` is written at the falling edge of clk_mem at
+``T+4``. ``brx_cube`` switches both ports between the beamspace, the Doppler
+engines and the search. The eight read data registers form the 256-bit read
+bus, bank ``b`` at ``[32b+31:32b]``. The ports keep separate address paths,
+and an assertion in ``brx_bank`` checks that they never address one word in
+the same cycle.
+
+
+Doppler
+-------
+
+Two engines run on gated clk_core. Engine ``g`` serves banks ``4g`` to
+``4g+3``, first the pair (``4g``, ``4g+1``) and then (``4g+2``, ``4g+3``),
+and within a pair delay rows 0 to ``LANES-1``. It reads both banks of the
+pair at one address, one word each per clk_mem cycle, and handles the two
+series interleaved at one point per clk_core cycle.
+
+Each point ``y[s]`` of beam ``b`` first has the beam's chirp removed. The
+phase is ``phi(s) = rate_b s^2 mod 2^16``, with ``rate_b`` the beam's 16-bit
+two's complement rate. It is made by a second-order accumulator:
+``phi(0) = 0``, ``f(0) = rate_b``, then ``phi(s+1) = phi(s) + f(s)`` and
+``f(s+1) = f(s) + 2 rate_b``, all modulo ``2^16``. The table index is
+``i = phi[15:10]``, and the table holds ``C[i] = round(511 cos(2 pi i/64))``
+and ``S[i] = round(511 sin(2 pi i/64))``, rounded half away from zero. The
+dechirped point is
+
+.. math::
+
+   u_I = (y_I C + y_Q S + 256) >>> 9, \qquad u_Q = (y_Q C - y_I S + 256) >>> 9
+
+kept as 14-bit signed. For example, rate ``16'h8000`` gives index 0 for even
+``s`` and index 32 (``C = -511``) for odd ``s``, which moves a steady target
+to bin 16.
+
+The 32-point FFT is radix-2 decimation in frequency, input in natural order.
+Stage ``m`` (1 to 5) has span ``h = 32 >> m``. For each pair ``(i, i+h)``
+with ``j = i mod 2h < h`` it forms ``x[i] + x[i+h]`` and
+``(x[i] - x[i+h]) W32^p`` with ``p = j 2^(m-1)``. Sums are exact, so stage
+``m`` outputs ``14 + m`` bits. The twiddle multiply of ``a + jb`` is the
+identity for ``p = 0`` and ``b - ja`` for ``p = 8``. Otherwise, with
+``Cr = round(2047 cos(2 pi p/32))`` and ``Ci = round(2047 sin(2 pi p/32))``,
+
+.. math::
+
+   re = (a Cr + b Ci + 1024) >>> 11, \qquad im = (b Cr - a Ci + 1024) >>> 11
+
+Position ``k`` of the output holds bin ``bitrev5(k)``, and bin ``v`` is the
+DFT index ``v`` (bin 0 is zero Doppler, bin 31 is one bin below).
+
+The magnitude of a 19-bit bin value uses ``A = |re|``, ``B = |im|``:
+
+.. math::
+
+   mag = \min\big((\max(A,B) + (\min(A,B) >> 2)) >> 2,\ 65535\big)
+
+The engine writes ``{16'h0000, mag}`` to ``d x 32 + v`` through port 0.
+With about 100 clk_core cycles of pipeline, a bank is read at row ``d+1``
+while row ``d`` is written, so the two addresses differ by at least 32.
+
+
+Peak search
+-----------
+
+Cells ``(b, d, v)`` are ordered by bin ``v``, then delay ``d``, then beam
+``b``. Beams and bins wrap, delays do not, and a neighbour across a wrap is
+ordered by its own index. A cell is a candidate when its magnitude is
+strictly above its beam's threshold, strictly greater than every lower-order
+neighbour in the 3x3x3 cube around it, and at least every higher-order one.
+Two neighbours can never both be candidates, so a plateau gives exactly one
+candidate, its lowest-order cell. For example, if beams 0 and 1 tie at one
+delay and bin, beam 0 is the candidate. Beam 7 is a higher-order neighbour
+of beam 0, so beam 0 must only match it. At most four of the eight beams of
+one read can be candidates, and a burst gives at most
+``4 x ceil(LANES/2) x 16`` (512 for 16 lanes). A silent burst with
+threshold 0 gives none.
+
+The search reads all eight banks at once, in two passes.
+
+Pass 1 runs bin by bin (``v`` = 0 to 31) and, within a bin, over ``d`` = 0
+to ``LANES-1``, holding a window of three delay rows of original magnitudes.
+For each cell it writes back the maximum of the original magnitudes over
+beams ``b-1`` to ``b+1`` and delays ``d-1`` to ``d+1`` in range (the cell
+included) into the upper half-word, and in the lower half-word either the
+magnitude, when the cell passes the in-bin part of the rule, or 0.
+
+Pass 2 runs in address order. For each row ``d`` it reads bins
+31, 0, 1, ..., 31, 0 (34 reads), so each bin is seen with both neighbours.
+A cell with kept magnitude ``r`` is a candidate when ``r`` is above the
+threshold, and for each neighbouring bin ``v'`` it is strictly greater than
+that bin's stored maximum if ``v'`` is of lower order (``v' < v``) and at
+least that maximum otherwise. Note that for ``v = 0`` both neighbours (31
+and 1) are of higher order, and for ``v = 31`` both are of lower order.
+The two passes give exactly the candidates of the direct rule, and the
+model checks this on every burst.
+
+Pass 2 sends candidates to the sorter in address order. The sorter keeps
+the eight largest, and equal magnitudes are ranked in cell order, so it
+compares (magnitude, bin, delay, beam) and not arrival time. Where the
+sorter falls behind, pass 2 stalls. A list is cut when more than eight
+candidates were found, and the report marks it.
+
+Pass 2 only starts after the last pass 1 write has been taken by the banks,
+and pass 1 only after the last Doppler write, so writes and reads of the
+search never meet on one word.
+
+
+Sequencer and report
+--------------------
+
+The sequencer runs IDLE, CAPTURE (until the last dump is in the banks),
+DOPPLER (Doppler clock gate open), SEARCH (search clock gate open), an
+optional WAIT while the report still holds the previous list, and back to
+IDLE after handing the list to the report. A unit behind a gate gets a
+one-cycle ``start`` at least one cycle after its gate opens and answers with
+a ``done`` level held until the next ``start``. The gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind ``brx_clock_gate``, with the test
+enable tied to ``scan_mode``.
+
+The report word and handshake are specified in *Comacchio-BRX interface*,
+section *Report*.
+
+
+Register ring and configuration crossing
+----------------------------------------
+
+The ring node runs on clk_ring and passes every beat on with one cycle of
+delay, replacing the data beats on reads addressed to it. Each write
+updates the ring-side copy and a held address and data, and flips a toggle.
+The core synchronizes the toggle with two flops, and on a change copies the
+held write into a clk_core staging copy within three cycles, whatever the
+sequencer is doing. The working copy, which the burst uses, is loaded from
+the staging copy on every cycle while the sequencer is idle, except the
+cycle that accepts a strobe. Writes are at least four clk_ring cycles
+(30 clk_core cycles) apart, so the held data is stable when the core takes
+it. The status register crosses back through synchronizers, with the burst
+count Gray-coded.
+
+Every configuration register in both domains (ring copy, held write,
+toggle, the core's toggle synchronizer and last-seen value, staging and
+working copies, zero-seed flag) is reset by either reset. Each domain's
+reset synchronizer takes the AND of ``rst_core_n`` and ``rst_ring_n``. The
+reason is given in *Comacchio-BRX interface*, section *Resets*.
+
+
+Throughput and latency
+----------------------
+
+A burst is 1,024 samples (54.6 us, 4,096 clk_core cycles), and bursts are at
+least 150 us (11,250 clk_core cycles) apart. The last report word must be
+taken within 6,000 clk_core cycles of the edge at which the capture register
+takes sample 1023, with ``rpt_ready`` high. The budget for 16 lanes:
+
+.. table:: Latency after sample 1023, 16 lanes
+
+   ==============================================================  ==============  =============
+   Step                                                            clk_core        Running total
+   ==============================================================  ==============  =============
+   Lanes 1 to 15 finish their last segment (30 samples)            120             120
+   Last dump through the beamspace into the banks                  12              132
+   Doppler, 2 pairs x 16 rows x 2 series x 32 points per engine    2,048           2,180
+   Doppler pipeline drain                                          100             2,280
+   Search pass 1, 512 reads at one per clk_mem cycle               1,034           3,314
+   Search pass 2, 16 rows x 34 reads                               1,100           4,414
+   Sort and eight report words                                     20              4,434
+   Pass 2 stalls for the sorter, 512 candidates worst case         up to 512       4,946
+   ==============================================================  ==============  =============
+
+This leaves 1,054 cycles (18%) in the worst case. For other lane counts the
+terms scale as ``8(LANES-1)``, ``128 LANES``, ``64 LANES + 10``,
+``68 LANES + 12`` and ``32 LANES``. From the strobe, a burst with 16 lanes
+takes about 4,220 cycles of capture (1,054 samples) and 4,310 of
+processing, about 8,530 cycles, or 9,050 with the worst sorter stalls. A
+burst that keeps the 150 us spacing therefore never meets the one before.
+The dense test case gives 248 candidates, so it reaches about half of the
+stall term.
+
+
+Cell budget
+-----------
+
+``LANES`` is set once after the first synthesis to bring the block nearest
+39,000 cells, never below 10 or above 16. The choice and both figures
+(planned and synthesized) are recorded in this table.
+
+.. table:: Cells per unit, LANES = 16
+
+   ======================================  ==========  ===========
+   Unit                                    Planned     Synthesized
+   ======================================  ==========  ===========
+   Clock and reset                         150
+   Capture                                 500
+   Code replica                            250
+   Correlators                             9,000
+   Beamspace                               3,500
+   Cube banks (8 wrappers)                 1,200
+   Doppler (2 engines)                     16,000
+   Peak search                             6,000
+   Sequencer and report                    1,000
+   Register ring and crossing              1,200
+   Total                                   38,800
+   ======================================  ==========  ===========
+
+
+Floorplan
+---------
+
+Utilization here counts standard cells, taps and macros over the core area
+less the PLL keep-out, which no cell can use. The eight banks take
+8 x 683.1 x 416.54 um = 2.276 mm2. With an estimated 0.50 mm2 of cells, 45%
+asks for 6.17 mm2 of usable core. The keep-out is a 250 um square at the
+die's south-west corner, and with a 20 um core margin it covers
+230 x 230 um = 0.053 mm2 of the core, so the core needs about 6.22 mm2.
+At 1.3:1 that is 2,850 x 2,190 um (6.24 mm2, 44.9% utilization), and the
+die is 2,890 x 2,230 um. The outline is derived again from the first
+synthesis, and the new figures replace these.
+
+The banks keep their long side horizontal (orientations N, S, FN and FS).
+Their met4 supply stripes run vertically, and the horizontal met5 straps
+can then cross and join them. They stand in two columns of four, banks 0
+to 3 west of a central corridor and banks 4 to 7 east of it, with 100 um
+channels between banks and above and below each column. A column is
+4 x 416.54 + 5 x 100 = 2,166 um of the 2,190 um core height. The west
+column is mirrored so that port 0's control pins of both columns face the
+corridor. Each channel carries one bank's port 0 pins and the next bank's
+port 1 pins and holds that bank's wrapper registers.
+
+Across the core, the two columns take 1,366 um and the corridor about
+600 um, which leaves about 700 um for the west region and about 180 um for
+an east strip. The west region holds capture against the west pins, the
+code replica and the correlator array, and its dump register drives the
+160-bit bus through the west column's channels into the corridor. The
+corridor holds the beamspace and sequencer in its south half, Doppler
+engine 0 beside the west column and engine 1 beside the east column, the
+peak search between them where the 256-bit read bus converges, and the
+report registers at its north end beside the ``rpt_*`` pins. The east strip
+holds the ring node and its synchronizers beside the east pins. Halos,
+channel-mouth blockages and exact offsets are found by query in the
+floorplan script.
+
+The keep-out has no cells, pins, routing or grid below met5. Signal routing
+uses met1 to met5.
+
+::
+
+                  north: rpt_*, burst_start over the corridor
+   +-------------------------------------------------------------------+
+   |                  | ch  |     report registers    | ch  |          |
+   |  west region     | B3  |                         | B7  |          |
+   |                  | ch  |  Doppler  peak  Doppler | ch  |  east:   |
+   |  capture,        | B2  |  eng. 0  search eng. 1  | B6  |  ring_*, |
+   |  code replica,   | ch  |                         | ch  |  scan_*  |
+   |  correlators,    | B1  |  beamspace, sequencer   | B5  |          |
+   |  dump register   | ch  |                         | ch  |          |
+   |                  | B0  |                         | B4  |          |
+   | PLL     | root,  | ch  |                         | ch  |          |
+   | keep-out| divid. |     |                         |     |          |
+   +-------------------------------------------------------------------+
+     south: clk_core, rst_core_n just east of the keep-out
+
+
+Clock structure
+---------------
+
+clk_core enters on the south edge just east of the keep-out. The root
+buffer, both dividers and the four clock muxes (``clk_core_root``,
+``clk_mem``, ``clk_smp``, ``clk_ring_int``, each selecting clk_scan when
+``scan_mode`` is 1) are placed at the root, so the three related trees
+start at one point. adc_clk is the clk_smp mux output, driven to the west
+edge. The Doppler and search trees hang below their clock gates, which sit
+in the corridor.
+
+The trees are built to one latency. The divider's clock-to-output is matched
+on the clk_core branch, so launch and capture at every crossing stay close.
+
+======================================  ==========================================
+Target                                  Value
+======================================  ==========================================
+Insertion delay, clk_core               at most 3.5 ns
+Insertion delay through a divider       at most 4.0 ns
+Skew within each domain                 at most 0.6 ns
+Skew at clk_core to clk_mem and         at most 0.6 ns, aim 0.3 ns
+clk_core to clk_smp crossings
+======================================  ==========================================
+
+Skew is the difference of propagated clock arrivals at each corner, taken
+in one analysis, because the 5% derate is already in every setup and hold
+check. The ratio-path skew report also gives the derated difference.
+
+
+Power grid
+----------
+
+The grid uses met1 rails under the standard cell rows, met4 vertical straps
+and met5 horizontal straps. Met5 straps run over the macros and join their
+met4 supply stripes. The chip grid feeds the block at the strap ends on its
+edges, and the IR analysis is fed at the same points. No grid is drawn
+below met5 inside the keep-out.
+
+Static drop is at most 3% per rail (48 mV at 1.60 V), with each SRAM taken
+at 5 mW at 37.5 MHz (40 mW for the eight) and the logic at the power from
+the workload run's activity. When the block sits in a hierarchy, the 3% is
+shared between the levels, since their drops add.
+
+
+Scan
+----
+
+Every flop is a scan flop, the divider flops included. There are eight
+chains (``scan_in[7:0]``, ``scan_out[7:0]``) of near-equal length, stitched
+by placement after global placement. A lockup latch is inserted where a
+chain passes from one clock branch to another, and no chain ends on the
+first stage of a synchronizer. In shift mode every flop runs on clk_scan and
+both resets are held inactive. ``scan_out`` is tied low until the chains
+are stitched. A scan shift simulation pushes a pattern through every chain.
