@@ -256,13 +256,13 @@ the configuration leaves reset, two clk_ring edges after ``rst_core_n``
 rises.
 
 **Ring reset alone.** ``ring_data_out`` and ``ring_frame_out`` are 0 and
-incoming beats are ignored during the reset. The node takes a frame whose
-beat 0 is sampled at the second clk_ring edge after ``rst_ring_n`` rises or
-later. The core's staging and working copies return to their defaults at
-once. A burst in progress continues and its list is delivered complete and
-well formed, but its contents are free, because the steps after the reset
-use the default settings. The next burst uses the defaults unless it is
-written again.
+incoming beats are ignored during the reset. The node leaves reset at the
+second clk_ring edge after ``rst_ring_n`` rises, so it takes a frame whose
+beat 0 is sampled at the third edge or later. The core's staging and working
+copies return to their defaults at once. A burst in progress continues and
+its list is delivered complete and well formed, but its contents are free,
+because the steps after the reset use the default settings. The next burst
+uses the defaults unless it is written again.
 
 **Configuration reset.** Either reset clears the whole configuration
 crossing on both sides: the ring copy, the held address and data, the

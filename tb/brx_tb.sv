@@ -1,0 +1,1475 @@
+// Top-level self-checking testbench of brx
+`timescale 1ns / 1ps
+
+module brx_tb;
+
+  localparam int MAX_SLOTS = 4;
+  localparam int MAX_BURSTS = 16;
+  localparam int MAX_ADC = 16384;
+  localparam int MAX_WORDS = 512;
+  localparam int MAX_WRITES = 512;
+  localparam int MAX_RECORDS = 64;
+  localparam int LATENCY_LIMIT = 6000;
+  localparam int LIST_TIMEOUT = 14000;
+  localparam int BURST_SPACING = 11250;
+  localparam logic [15:0] SEED_DEFAULT = 16'hACE1;
+  localparam logic [7:0] ADDR_SEED = 8'h10;
+  localparam logic [7:0] ADDR_WINDOW = 8'h11;
+  localparam logic [7:0] ADDR_CONTROL = 8'h12;
+  localparam logic [7:0] ADDR_STATUS = 8'h13;
+  localparam logic [7:0] BEAT_WRITE = 8'hB1;
+  localparam logic [7:0] BEAT_READ = 8'hB2;
+  localparam real PULSE_TOLERANCE = 0.3;
+
+  // ports
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b0;
+  wire adc_clk;
+  logic [63:0] adc_data = '0;
+  logic burst_start = 1'b0;
+  wire [47:0] rpt_data;
+  wire rpt_valid;
+  logic rpt_ready = 1'b1;
+  logic clk_ring = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic [7:0] ring_data_in = '0;
+  logic ring_frame_in = 1'b0;
+  wire [7:0] ring_data_out;
+  wire ring_frame_out;
+  logic clk_scan = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  brx dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .adc_clk(adc_clk),
+    .adc_data(adc_data),
+    .burst_start(burst_start),
+    .rpt_data(rpt_data),
+    .rpt_valid(rpt_valid),
+    .rpt_ready(rpt_ready),
+    .clk_ring(clk_ring),
+    .rst_ring_n(rst_ring_n),
+    .ring_data_in(ring_data_in),
+    .ring_frame_in(ring_frame_in),
+    .ring_data_out(ring_data_out),
+    .ring_frame_out(ring_frame_out),
+    .clk_scan(clk_scan),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test = "";
+  int unsigned seed = 1;
+  real period_ns = 13.333;
+  real core_offset_ns = 1.0;
+  real ring_offset_ns = 7.0;
+  int errors = 0;
+  int checks = 0;
+  int cycle = 0;
+
+  function automatic void pass(string what);
+    checks++;
+    $display("PASS %s", what);
+  endfunction
+
+  function automatic void fail(string what);
+    checks++;
+    errors++;
+    $display("FAIL %s (at %0.3f ns)", what, $realtime);
+  endfunction
+
+  function automatic void check(bit ok, string what);
+    if (ok)
+      pass(what);
+    else
+      fail(what);
+  endfunction
+
+  // clocks
+  task automatic run_core_clock();
+    #(core_offset_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    #(ring_offset_ns);
+    forever begin
+      #50.0;
+      clk_ring = ~clk_ring;
+    end
+  endtask
+
+  // case store
+  int slots_used = 0;
+  string slot_name [MAX_SLOTS];
+  int slot_lanes [MAX_SLOTS];
+  int slot_bursts [MAX_SLOTS];
+  int slot_nsamp [MAX_SLOTS];
+  int slot_nwrites [MAX_SLOTS];
+  int slot_nwords [MAX_SLOTS];
+  int slot_adc_base [MAX_SLOTS];
+  int slot_write_base [MAX_SLOTS];
+  int slot_word_base [MAX_SLOTS];
+  int list_start [MAX_SLOTS][MAX_BURSTS];
+  int list_length [MAX_SLOTS][MAX_BURSTS];
+  logic [63:0] adc_store [MAX_ADC];
+  logic [31:0] write_store [MAX_WRITES];
+  logic [47:0] word_store [MAX_WORDS];
+  int adc_used = 0;
+  int writes_used = 0;
+  int words_used = 0;
+
+  logic [31:0] meta_file [0:7];
+  logic [31:0] write_file [0:MAX_WRITES-1];
+  logic [63:0] adc_file [0:MAX_ADC-1];
+  logic [47:0] word_file [0:MAX_WORDS-1];
+
+  // A missing or short file only warns in $readmemh, so every array is
+  // filled with a marker first and the marker is looked for afterwards.
+  task automatic load_case(input string name, output int slot);
+    string path;
+    int lists;
+    int first;
+    bit ok;
+
+    slot = slots_used;
+    slots_used++;
+    path = {"tests/cases/", name, "/"};
+    foreach (meta_file[i]) meta_file[i] = 32'hDEAD_0000;
+    foreach (write_file[i]) write_file[i] = 32'hDEAD_0000;
+    foreach (word_file[i]) word_file[i] = 48'hDEAD_0000_0000;
+    for (int i = 0; i < MAX_ADC; i++) adc_file[i] = 64'hDEAD_0000_0000_0000;
+    $readmemh({path, "meta.hex"}, meta_file);
+    $readmemh({path, "adc.hex"}, adc_file);
+    $readmemh({path, "expect.hex"}, word_file);
+    if (meta_file[3] != 0)
+      $readmemh({path, "writes.hex"}, write_file);
+
+    slot_name[slot] = name;
+    slot_lanes[slot] = int'(meta_file[0]);
+    slot_bursts[slot] = int'(meta_file[1]);
+    slot_nsamp[slot] = int'(meta_file[2]);
+    slot_nwrites[slot] = int'(meta_file[3]);
+    slot_nwords[slot] = int'(meta_file[4]);
+    ok = meta_file[4] != 32'hDEAD_0000
+         && slot_lanes[slot] >= 10 && slot_lanes[slot] <= 16
+         && slot_bursts[slot] >= 1 && slot_bursts[slot] <= MAX_BURSTS
+         && slot_nsamp[slot] == 1024 + 2 * (slot_lanes[slot] - 1)
+         && slot_nwrites[slot] >= 0 && slot_nwrites[slot] <= MAX_WRITES
+         && slot_nwords[slot] >= 1 && slot_nwords[slot] <= MAX_WORDS;
+    if (!ok) begin
+      fail($sformatf("case %s: meta.hex missing or out of range (%h %h %h %h %h)", name,
+                     meta_file[0], meta_file[1], meta_file[2], meta_file[3], meta_file[4]));
+      finish_bench();
+    end
+    if (adc_used + slot_bursts[slot] * slot_nsamp[slot] > MAX_ADC
+        || writes_used + slot_nwrites[slot] > MAX_WRITES
+        || words_used + slot_nwords[slot] > MAX_WORDS) begin
+      fail($sformatf("case %s does not fit the testbench store", name));
+      finish_bench();
+    end
+
+    slot_adc_base[slot] = adc_used;
+    for (int i = 0; i < slot_bursts[slot] * slot_nsamp[slot]; i++) begin
+      if (adc_file[i] == 64'hDEAD_0000_0000_0000)
+        ok = 0;
+      adc_store[adc_used + i] = adc_file[i];
+    end
+    adc_used += slot_bursts[slot] * slot_nsamp[slot];
+    slot_write_base[slot] = writes_used;
+    for (int i = 0; i < slot_nwrites[slot]; i++) begin
+      if (write_file[i] == 32'hDEAD_0000)
+        ok = 0;
+      write_store[writes_used + i] = write_file[i];
+    end
+    writes_used += slot_nwrites[slot];
+    slot_word_base[slot] = words_used;
+    lists = 0;
+    first = 0;
+    for (int i = 0; i < slot_nwords[slot]; i++) begin
+      if (word_file[i] == 48'hDEAD_0000_0000)
+        ok = 0;
+      word_store[words_used + i] = word_file[i];
+      if (word_file[i][16]) begin
+        if (lists < MAX_BURSTS) begin
+          list_start[slot][lists] = words_used + first;
+          list_length[slot][lists] = i + 1 - first;
+        end
+        lists++;
+        first = i + 1;
+      end
+    end
+    words_used += slot_nwords[slot];
+    if (!ok || lists != slot_bursts[slot] || first != slot_nwords[slot]) begin
+      fail($sformatf("case %s: files short or lists (%0d) do not match bursts (%0d)",
+                     name, lists, slot_bursts[slot]));
+      finish_bench();
+    end
+    $display("INFO case %s: LANES %0d, %0d bursts, %0d samples, %0d writes, %0d report words",
+             name, slot_lanes[slot], slot_bursts[slot], slot_nsamp[slot], slot_nwrites[slot],
+             slot_nwords[slot]);
+  endtask
+
+  // phase tracking from adc_clk
+  // adc_clk is high in phases 0 and 1, so a rise seen at a falling clk_core
+  // edge marks the rising edge before it as the one that entered phase 0.
+  int tb_phase = 0;
+  bit phase_known = 0;
+  bit adc_last = 0;
+  int adc_low_count = 0;
+  event tracked;
+
+  always @(negedge clk_core) begin
+    if (adc_clk && !adc_last) begin
+      tb_phase = 0;
+      phase_known = 1;
+    end else begin
+      tb_phase = (tb_phase + 1) % 4;
+    end
+    adc_low_count = adc_clk ? 0 : adc_low_count + 1;
+    if (adc_low_count > 2)
+      phase_known = 0;
+    adc_last = adc_clk;
+    ->tracked;
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(tracked);
+  endtask
+
+  task automatic wait_phase_known();
+    int start = cycle;
+    while (!phase_known && cycle - start < 64)
+      @(tracked);
+    if (!phase_known) begin
+      fail("adc_clk does not run");
+      finish_bench();
+    end
+  endtask
+
+  // adc_clk pulse widths
+  bit judge_on = 0;
+  realtime adc_rise_time;
+  realtime adc_fall_time;
+  bit adc_rise_seen = 0;
+  bit adc_fall_seen = 0;
+  bit reset_in_low = 0;
+  int pulses_checked = 0;
+  int pulse_errors = 0;
+  real high_min = 1.0e9;
+  real high_max = 0.0;
+  real low_min = 1.0e9;
+
+  always @(negedge rst_core_n) reset_in_low = 1;
+
+  always @(posedge adc_clk) begin
+    real low;
+    if (judge_on && adc_fall_seen && rst_core_n) begin
+      low = $realtime - adc_fall_time;
+      if (low < low_min)
+        low_min = low;
+      if (low < 2.0 * period_ns - PULSE_TOLERANCE
+          || (!reset_in_low && low > 2.0 * period_ns + PULSE_TOLERANCE)) begin
+        pulse_errors++;
+        fail($sformatf("adc_clk low for %0.3f ns", low));
+      end
+    end
+    if (judge_on && !rst_core_n) begin
+      pulse_errors++;
+      fail("adc_clk rises during core reset");
+    end
+    adc_rise_time = $realtime;
+    adc_rise_seen = 1;
+    reset_in_low = !rst_core_n;
+  end
+
+  always @(negedge adc_clk) begin
+    real high;
+    if (judge_on && adc_rise_seen) begin
+      high = $realtime - adc_rise_time;
+      pulses_checked++;
+      if (high < high_min)
+        high_min = high;
+      if (high > high_max)
+        high_max = high;
+      if (high < 2.0 * period_ns - PULSE_TOLERANCE || high > 2.0 * period_ns + PULSE_TOLERANCE) begin
+        pulse_errors++;
+        fail($sformatf("adc_clk high for %0.3f ns", high));
+      end
+    end
+    adc_fall_time = $realtime;
+    adc_fall_seen = 1;
+    reset_in_low = !rst_core_n;
+  end
+
+  // burst records
+  int records = 0;
+  string rec_case [MAX_RECORDS];
+  int rec_burst [MAX_RECORDS];
+  int rec_number [MAX_RECORDS];
+  int rec_strobe [MAX_RECORDS];
+  int rec_phase [MAX_RECORDS];
+  int rec_launch [MAX_RECORDS];
+  int rec_done [MAX_RECORDS];
+  int rec_words [MAX_RECORDS];
+  int rec_errors [MAX_RECORDS];
+
+  // converter model
+  // A word is launched 2 ns after each adc_clk rise. Once armed, the first
+  // rise at or after edge arm_cycle launches sample 0 of the burst.
+  bit conv_armed = 0;
+  bit conv_running = 0;
+  int conv_arm_cycle = 0;
+  int conv_base = 0;
+  int conv_count = 0;
+  int conv_index = 0;
+  int conv_tag = 0;
+
+  always @(posedge adc_clk) begin
+    #2.0;
+    if (conv_armed && cycle >= conv_arm_cycle) begin
+      conv_armed = 0;
+      conv_running = 1;
+      conv_index = 0;
+      rec_launch[conv_tag] = cycle;
+    end
+    if (conv_running) begin
+      adc_data = adc_store[conv_base + conv_index];
+      conv_index++;
+      if (conv_index == conv_count)
+        conv_running = 0;
+    end else begin
+      adc_data = {$urandom, $urandom};
+    end
+  end
+
+  // report monitor
+  typedef struct {
+    logic [47:0] word;
+    bit wild;
+    int tag;
+  } expect_t;
+
+  expect_t expect_q[$];
+  bit monitor_on = 0;
+  bit last_valid = 0;
+  bit last_ready = 0;
+  bit last_reset = 1;
+  logic [47:0] last_data = '0;
+  int wild_words = 0;
+  int protocol_errors = 0;
+  int words_taken = 0;
+  int ready_mode = 0;
+
+  function automatic string word_text(logic [47:0] word);
+    return $sformatf("%h (mag %0d beam %0d delay %0d bin %0d rank %0d last %0d burst %0d empty %0d cut %0d)",
+                     word, word[47:32], word[31:29], word[28:25], word[24:20], word[19:17], word[16],
+                     word[15:8], word[7], word[6]);
+  endfunction
+
+  function automatic void protocol_fail(string what);
+    protocol_errors++;
+    if (protocol_errors <= 8)
+      fail(what);
+    else
+      errors++;
+  endfunction
+
+  function automatic void take_word(logic [47:0] word);
+    expect_t e;
+    int tag;
+    words_taken++;
+    if (expect_q.size() == 0) begin
+      fail($sformatf("extra report word %s", word_text(word)));
+      return;
+    end
+    e = expect_q[0];
+    tag = e.tag;
+    if (e.wild) begin
+      if (word[15:8] != e.word[15:8] || word[19:17] != 3'(wild_words) || word[5:0] != 0) begin
+        rec_errors[tag]++;
+        fail($sformatf("case %s burst %0d: word %0d is %s, burst number %0d expected",
+                       rec_case[tag], rec_burst[tag], wild_words, word_text(word), e.word[15:8]));
+      end
+      wild_words++;
+      rec_words[tag]++;
+      if (word[16] || wild_words == 8) begin
+        void'(expect_q.pop_front());
+        wild_words = 0;
+        rec_done[tag] = cycle;
+        if (!word[16]) begin
+          rec_errors[tag]++;
+          fail($sformatf("case %s burst %0d: list longer than eight words", rec_case[tag], rec_burst[tag]));
+        end
+        check(rec_errors[tag] == 0,
+              $sformatf("list of case %s burst %0d (unchecked content, burst number %0d): %0d words",
+                        rec_case[tag], rec_burst[tag], rec_number[tag], rec_words[tag]));
+      end
+      return;
+    end
+    void'(expect_q.pop_front());
+    rec_words[tag]++;
+    if (word !== e.word) begin
+      rec_errors[tag]++;
+      fail($sformatf("case %s burst %0d word %0d: expected %s, seen %s", rec_case[tag], rec_burst[tag],
+                     rec_words[tag] - 1, word_text(e.word), word_text(word)));
+    end
+    if (e.word[16]) begin
+      rec_done[tag] = cycle;
+      check(rec_errors[tag] == 0,
+            $sformatf("list of case %s burst %0d (burst number %0d): %0d words", rec_case[tag], rec_burst[tag],
+                      rec_number[tag], rec_words[tag]));
+    end
+  endfunction
+
+  function automatic void monitor_report();
+    if (!rst_core_n) begin
+      if (rpt_valid)
+        protocol_fail("rpt_valid high during core reset");
+    end else begin
+      if (last_valid && !last_ready && !last_reset) begin
+        if (!rpt_valid)
+          protocol_fail("rpt_valid fell without rpt_ready");
+        else if (rpt_data != last_data)
+          protocol_fail($sformatf("rpt_data changed from %h to %h while waiting for rpt_ready", last_data, rpt_data));
+      end
+      if (rpt_valid && expect_q.size() == 0)
+        protocol_fail($sformatf("rpt_valid high outside a list, rpt_data %s", word_text(rpt_data)));
+      else if (rpt_valid && rpt_ready)
+        take_word(rpt_data);
+    end
+    last_valid = rpt_valid;
+    last_ready = rpt_ready;
+    last_data = rpt_data;
+    last_reset = !rst_core_n;
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (monitor_on)
+      monitor_report();
+  end
+
+  // rpt_ready driver: 0 high, 1 low, 2 random
+  always @(tracked) begin
+    case (ready_mode)
+      0: rpt_ready = 1'b1;
+      1: rpt_ready = 1'b0;
+      default: rpt_ready = 1'($urandom % 2);
+    endcase
+  end
+
+  // ring monitor
+  // Every beat leaves one clk_ring cycle after it entered, except the two
+  // data beats of a read addressed to this node.
+  int ring_up = 0;
+  bit ring_last_frame = 0;
+  logic [7:0] ring_last_data = '0;
+  bit ring_last_reply = 0;
+  int ring_beat = -1;
+  bit ring_is_read = 0;
+  int ring_errors = 0;
+
+  function automatic void ring_fail(string what);
+    ring_errors++;
+    if (ring_errors <= 8)
+      fail(what);
+    else
+      errors++;
+  endfunction
+
+  always @(posedge clk_ring) begin
+    if (monitor_on) begin
+      if (!rst_ring_n) begin
+        if (ring_frame_out || ring_data_out != 0)
+          ring_fail($sformatf("ring outputs %b/%h during ring reset", ring_frame_out, ring_data_out));
+      end else if (ring_up >= 4) begin
+        if (ring_frame_out != ring_last_frame)
+          ring_fail($sformatf("ring_frame_out %b, %b entered one cycle before", ring_frame_out, ring_last_frame));
+        if (!ring_last_reply && ring_data_out != ring_last_data)
+          ring_fail($sformatf("ring_data_out %h, %h entered one cycle before", ring_data_out, ring_last_data));
+      end else if (ring_frame_out && !ring_last_frame) begin
+        ring_fail("ring_frame_out high without a frame");
+      end
+    end
+    ring_up = rst_ring_n ? ring_up + 1 : 0;
+    if (ring_frame_in) begin
+      ring_beat = 0;
+      ring_is_read = ring_data_in == BEAT_READ;
+    end else if (ring_beat >= 0 && ring_beat < 3) begin
+      ring_beat++;
+    end else begin
+      ring_beat = -1;
+    end
+    ring_last_frame = ring_frame_in;
+    ring_last_data = ring_data_in;
+    ring_last_reply = ring_is_read && (ring_beat == 2 || ring_beat == 3);
+  end
+
+  // register model
+  logic [15:0] model_reg [0:255];
+  bit model_zero = 0;
+  bit model_dropped = 0;
+  bit model_early = 0;
+  bit model_overrun = 0;
+  int core_bursts = 0;
+  int writes_since_reset = 0;
+
+  function automatic void model_defaults();
+    foreach (model_reg[i]) model_reg[i] = 16'h0000;
+    model_reg[ADDR_SEED] = SEED_DEFAULT;
+    model_reg[ADDR_CONTROL] = 16'h0001;
+    model_zero = 0;
+    writes_since_reset = 0;
+  endfunction
+
+  function automatic logic [15:0] model_status();
+    return {4'b0000, model_dropped, model_zero, model_early, model_overrun, 8'(core_bursts)};
+  endfunction
+
+  function automatic logic [15:0] model_read(logic [7:0] address);
+    if (address == ADDR_STATUS)
+      return model_status();
+    return model_reg[address];
+  endfunction
+
+  function automatic void model_write(logic [7:0] address, logic [15:0] data);
+    writes_since_reset++;
+    if (address < 8'h10) begin
+      model_reg[address] = data;
+    end else if (address == ADDR_SEED) begin
+      model_reg[address] = (data == 0) ? SEED_DEFAULT : data;
+      if (data == 0)
+        model_zero = 1;
+    end else if (address == ADDR_WINDOW) begin
+      model_reg[address] = data & 16'h03FF;
+    end else if (address == ADDR_CONTROL) begin
+      model_reg[address] = data & 16'h0001;
+      if (data[1]) begin
+        model_zero = 0;
+        model_dropped = 0;
+        model_early = 0;
+        model_overrun = 0;
+      end
+    end
+  endfunction
+
+  // ring access
+  task automatic ring_idle(int count);
+    repeat (count) @(negedge clk_ring);
+  endtask
+
+  task automatic ring_frame(input logic [7:0] beat0, input logic [7:0] beat1, input logic [7:0] beat2,
+                            input logic [7:0] beat3, output logic [7:0] out2, output logic [7:0] out3);
+    @(negedge clk_ring);
+    ring_frame_in = 1'b1;
+    ring_data_in = beat0;
+    @(negedge clk_ring);
+    ring_frame_in = 1'b0;
+    ring_data_in = beat1;
+    @(negedge clk_ring);
+    ring_data_in = beat2;
+    @(negedge clk_ring);
+    out2 = ring_data_out;
+    ring_data_in = beat3;
+    @(negedge clk_ring);
+    out3 = ring_data_out;
+    ring_data_in = 8'($urandom);
+  endtask
+
+  // applied = 0 when the configuration is held in reset and the write must be dropped
+  // A frame whose beat 0 is sampled at the second clk_ring edge after the
+  // release meets the node still in reset: it is neither answered nor taken,
+  // and its later beats pass on unchanged.
+  task automatic first_frame_after_ring_reset(input logic [7:0] address);
+    logic [7:0] out2;
+    logic [7:0] out3;
+    ring_frame(BEAT_WRITE, address, 8'hA5, 8'h5A, out2, out3);
+    check(out2 == 8'hA5 && out3 == 8'h5A,
+          $sformatf("frame in the first cycle after ring reset passes unanswered: %h%h", out2, out3));
+    ring_idle(1);
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data, input bit applied = 1);
+    logic [7:0] out2;
+    logic [7:0] out3;
+    ring_frame(BEAT_WRITE, address, data[15:8], data[7:0], out2, out3);
+    if (applied)
+      model_write(address, data);
+    else
+      model_dropped = 1;
+    ring_idle(1);
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] value);
+    logic [7:0] out2;
+    logic [7:0] out3;
+    logic [7:0] junk2;
+    logic [7:0] junk3;
+    junk2 = 8'($urandom);
+    junk3 = 8'($urandom);
+    ring_frame(BEAT_READ, address, junk2, junk3, out2, out3);
+    value = {out2, out3};
+    ring_idle(1);
+  endtask
+
+  task automatic ring_check(input logic [7:0] address, input string when, input logic [15:0] mask = 16'hFFFF);
+    logic [15:0] value;
+    logic [15:0] expected;
+    ring_read(address, value);
+    expected = model_read(address);
+    check((value & mask) == (expected & mask),
+          $sformatf("%s: ring read of %h gives %h, expected %h (mask %h)", when, address, value, expected, mask));
+  endtask
+
+  task automatic check_all_registers(input string when);
+    int bad = 0;
+    logic [15:0] value;
+    for (int address = 0; address <= ADDR_CONTROL; address++) begin
+      ring_read(8'(address), value);
+      if (value != model_read(8'(address))) begin
+        bad++;
+        fail($sformatf("%s: ring read of %h gives %h, expected %h", when, address, value, model_read(8'(address))));
+      end
+    end
+    if (bad == 0)
+      pass($sformatf("%s: registers 00-12 read back as expected", when));
+  endtask
+
+  task automatic check_status(input string when, input logic [15:0] mask = 16'hFFFF);
+    ring_idle(6);
+    ring_check(ADDR_STATUS, {when, " status"}, mask);
+  endtask
+
+  task automatic clear_flags();
+    ring_write(ADDR_CONTROL, 16'h0003);
+    ring_idle(4);
+  endtask
+
+  // case writes, numbered by the burst they are made before (from 0)
+  task automatic apply_writes(input int slot, input int number, input bit during, input int gap = 0);
+    logic [31:0] w;
+    for (int i = 0; i < slot_nwrites[slot]; i++) begin
+      w = write_store[slot_write_base[slot] + i];
+      if (w[31] == during && int'(w[30:24]) == number) begin
+        if (during && gap > 0)
+          wait_cycles(gap);
+        ring_write(w[23:16], w[15:0]);
+      end
+    end
+    if (!during)
+      wait_cycles(12);
+  endtask
+
+  function automatic int count_writes(int slot, int number, bit during);
+    logic [31:0] w;
+    int n = 0;
+    for (int i = 0; i < slot_nwrites[slot]; i++) begin
+      w = write_store[slot_write_base[slot] + i];
+      if (w[31] == during && int'(w[30:24]) == number)
+        n++;
+    end
+    return n;
+  endfunction
+
+  task automatic readback_writes(input int slot, input int number, input bit during);
+    logic [31:0] w;
+    for (int i = 0; i < slot_nwrites[slot]; i++) begin
+      w = write_store[slot_write_base[slot] + i];
+      if (w[31] == during && int'(w[30:24]) == number)
+        ring_check(w[23:16], $sformatf("case %s write %0d read-back", slot_name[slot], i));
+    end
+  endtask
+
+  // Registers that the first burst of a case leaves at reset values get a
+  // value that changes its list, so a value that survives a reset shows up.
+  function automatic logic [15:0] poison_value(int address);
+    if (address < 8)
+      return 16'h2000 + 16'(address * 16'h0111);
+    if (address < 16)
+      return 16'hFFFF;
+    if (address == ADDR_SEED)
+      return 16'h1234;
+    return 16'd37;
+  endfunction
+
+  function automatic bit written_by_case(int slot, int address);
+    logic [31:0] w;
+    for (int i = 0; i < slot_nwrites[slot]; i++) begin
+      w = write_store[slot_write_base[slot] + i];
+      if (w[31] == 1'b0 && w[30:24] == 7'd0 && int'(w[23:16]) == address)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  int poison_q[$];
+
+  function automatic void find_poison(int slot);
+    int order[18] = '{16, 17, 8, 9, 10, 11, 12, 13, 14, 15, 0, 1, 2, 3, 4, 5, 6, 7};
+    poison_q.delete();
+    foreach (order[i])
+      if (!written_by_case(slot, order[i]))
+        poison_q.push_back(order[i]);
+    $display("INFO %0d registers left at reset values by case %s", poison_q.size(), slot_name[slot]);
+  endfunction
+
+  task automatic write_poison(input int count, input bit applied = 1);
+    for (int i = 0; i < count && i < poison_q.size(); i++)
+      ring_write(8'(poison_q[i]), poison_value(poison_q[i]), applied);
+  endtask
+
+  // bursts
+  function automatic int edge_for_phase(int q);
+    for (int k = 3; k < 8; k++)
+      if ((tb_phase + k) % 4 == q)
+        return cycle + k;
+    return cycle + 3;
+  endfunction
+
+  // Called at a tracked event. The edge must be three or more edges ahead,
+  // unless adc_clk is stopped, because the converter is armed for edge - 2.
+  task automatic strobe_at(input int edge_cycle);
+    while (cycle + 1 < edge_cycle)
+      @(tracked);
+    burst_start = 1'b1;
+    @(tracked);
+    burst_start = 1'b0;
+  endtask
+
+  task automatic start_burst(input int slot, input int burst, input int edge_cycle, input bit wild,
+                             output int tag);
+    expect_t e;
+    if (edge_cycle < cycle + 1)
+      edge_cycle = cycle + 1;
+    tag = records;
+    records++;
+    core_bursts++;
+    rec_case[tag] = slot_name[slot];
+    rec_burst[tag] = burst + 1;
+    rec_number[tag] = core_bursts % 256;
+    rec_strobe[tag] = edge_cycle;
+    rec_launch[tag] = -1;
+    rec_done[tag] = -1;
+    rec_words[tag] = 0;
+    rec_errors[tag] = 0;
+    if (wild) begin
+      e.word = {32'h0, 8'(core_bursts), 8'h00};
+      e.wild = 1;
+      e.tag = tag;
+      expect_q.push_back(e);
+    end else begin
+      for (int i = 0; i < list_length[slot][burst]; i++) begin
+        e.word = word_store[list_start[slot][burst] + i];
+        e.word[15:8] = 8'(core_bursts);
+        e.wild = 0;
+        e.tag = tag;
+        expect_q.push_back(e);
+      end
+    end
+    conv_base = slot_adc_base[slot] + burst * slot_nsamp[slot];
+    conv_count = slot_nsamp[slot];
+    conv_arm_cycle = edge_cycle - 2;
+    conv_tag = tag;
+    conv_armed = 1;
+    strobe_at(edge_cycle);
+    rec_phase[tag] = phase_known ? tb_phase : -1;
+  endtask
+
+  // strobe that the block must ignore; nothing is armed
+  task automatic stray_strobe();
+    @(tracked);
+    burst_start = 1'b1;
+    @(tracked);
+    burst_start = 1'b0;
+  endtask
+
+  task automatic wait_lists(input int limit, input string when);
+    int start = cycle;
+    while (expect_q.size() != 0 && cycle - start < limit)
+      @(tracked);
+    if (expect_q.size() != 0) begin
+      fail($sformatf("%s: %0d report words missing after %0d cycles", when, expect_q.size(), limit));
+      expect_q.delete();
+      wild_words = 0;
+    end
+  endtask
+
+  task automatic during_writes(input int slot, input int number);
+    if (count_writes(slot, number, 1) != 0) begin
+      wait_cycles(200);
+      apply_writes(slot, number, 1, 1200);
+    end
+  endtask
+
+  task automatic run_case_burst(input int slot, input int burst, input int q, output int tag);
+    int edge_cycle;
+    apply_writes(slot, burst, 0);
+    edge_cycle = (q < 0) ? cycle + 3 : edge_for_phase(q);
+    start_burst(slot, burst, edge_cycle, 0, tag);
+    during_writes(slot, burst + 1);
+    wait_lists(LIST_TIMEOUT, $sformatf("case %s burst %0d", slot_name[slot], burst + 1));
+    wait_cycles(4);
+  endtask
+
+  task automatic run_case(input int slot);
+    int tag;
+    for (int b = 0; b < slot_bursts[slot]; b++)
+      run_case_burst(slot, b, -1, tag);
+  endtask
+
+  function automatic int latency_of(int tag);
+    if (rec_done[tag] < 0 || rec_launch[tag] < 0)
+      return -1;
+    return rec_done[tag] - (rec_launch[tag] + 4 * 1024);
+  endfunction
+
+  task automatic print_latency(input int first_tag, input int last_tag);
+    int worst = -1;
+    int lat;
+    for (int t = first_tag; t <= last_tag; t++) begin
+      lat = latency_of(t);
+      $display("INFO case %s burst %0d: last word %0d cycles after sample 1023 was captured",
+               rec_case[t], rec_burst[t], lat);
+      if (lat < 0) begin
+        fail($sformatf("no latency for case %s burst %0d", rec_case[t], rec_burst[t]));
+        return;
+      end
+      if (lat > worst)
+        worst = lat;
+    end
+    check(worst <= LATENCY_LIMIT, $sformatf("peak list latency %0d cycles, limit %0d", worst, LATENCY_LIMIT));
+    $display("FIGURE peak_latency_cycles %0d", worst);
+  endtask
+
+  // resets
+  function automatic void core_reset_model();
+    core_bursts = 0;
+    model_early = 0;
+    model_overrun = 0;
+    model_defaults();
+    expect_q.delete();
+    wild_words = 0;
+    conv_armed = 0;
+    conv_running = 0;
+  endfunction
+
+  function automatic void ring_reset_model();
+    model_defaults();
+    model_dropped = 0;
+  endfunction
+
+  task automatic assert_core_reset();
+    rst_core_n = 1'b0;
+    core_reset_model();
+  endtask
+
+  task automatic assert_ring_reset();
+    rst_ring_n = 1'b0;
+    ring_reset_model();
+  endtask
+
+  // Release at a falling clk_core edge. The rising edge after it is R1, and
+  // the block takes a strobe from R2 on.
+  task automatic release_core_reset();
+    @(tracked);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic release_ring_reset();
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    assert_core_reset();
+    wait_cycles(length);
+    release_core_reset();
+  endtask
+
+  task automatic ring_reset_pulse(input int length);
+    @(negedge clk_ring);
+    assert_ring_reset();
+    ring_idle(length);
+    rst_ring_n = 1'b1;
+
+    // the node takes frames from the third clk_ring edge after the release
+    ring_idle(1);
+  endtask
+
+  task automatic initial_reset();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #1.0;
+    monitor_on = 1;
+    core_reset_model();
+    ring_reset_model();
+    ring_idle(3);
+    rst_ring_n = 1'b1;
+    wait_cycles(4);
+    release_core_reset();
+    wait_cycles(2);
+    adc_rise_seen = 0;
+    adc_fall_seen = 0;
+    judge_on = 1;
+    ring_idle(4);
+    wait_phase_known();
+  endtask
+
+  // finish
+  task automatic finish_bench();
+    if (protocol_errors > 8)
+      $display("FAIL %0d report protocol errors in all", protocol_errors);
+    if (ring_errors > 8)
+      $display("FAIL %0d ring pass-through errors in all", ring_errors);
+    $display("INFO %0d checks, %0d failures, %0d report words, %0d adc_clk pulses checked",
+             checks, errors, words_taken, pulses_checked);
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // tests
+  task automatic test_workload();
+    int slot;
+    int tag;
+    int first_tag;
+    int first_edge;
+    int edge_cycle;
+    load_case("workload", slot);
+    first_tag = records;
+    for (int b = 0; b < slot_bursts[slot]; b++) begin
+      apply_writes(slot, b, 0);
+      if (b == 0) begin
+        edge_cycle = cycle + 3;
+        first_edge = edge_cycle;
+      end else begin
+        edge_cycle = first_edge + b * BURST_SPACING;
+        if (edge_cycle < cycle + 3)
+          fail($sformatf("burst %0d cannot keep the %0d-cycle spacing", b + 1, BURST_SPACING));
+      end
+      start_burst(slot, b, edge_cycle, 0, tag);
+      during_writes(slot, b + 1);
+      wait_lists(LIST_TIMEOUT, $sformatf("workload burst %0d", b + 1));
+    end
+    check_status("after the workload");
+    print_latency(first_tag, records - 1);
+  endtask
+
+  task automatic test_peaks();
+    int ties;
+    int silent;
+    load_case("ties", ties);
+    load_case("silent", silent);
+    run_case(ties);
+    check(list_length[silent][0] == 1 && word_store[list_start[silent][0]][7] == 1'b1,
+          "silent case expects one empty word");
+    run_case(silent);
+    check_status("after the peak cases");
+  endtask
+
+  task automatic test_dense();
+    int slot;
+    int first_tag;
+    load_case("dense", slot);
+    first_tag = records;
+    run_case(slot);
+    print_latency(first_tag, records - 1);
+  endtask
+
+  task automatic test_ringburst();
+    int slot;
+    int tag;
+    load_case("ringburst", slot);
+    check(count_writes(slot, 1, 1) + count_writes(slot, 2, 1) > 0, "ringburst case has writes during a burst");
+    for (int b = 0; b < slot_bursts[slot]; b++) begin
+      run_case_burst(slot, b, -1, tag);
+      readback_writes(slot, b, 0);
+      readback_writes(slot, b + 1, 1);
+    end
+    check_all_registers("after the ringburst case");
+    check_status("after the ringburst case");
+  endtask
+
+  task automatic test_reset_core();
+    int work;
+    int silent;
+    int tag;
+    logic [15:0] value;
+    load_case("workload", work);
+    load_case("silent", silent);
+    find_poison(work);
+    check(poison_q.size() >= 3, "workload leaves registers at reset values for the reset checks");
+
+    // one write, then a core reset during a burst
+    write_poison(1);
+    start_burst(work, 0, cycle + 3, 1, tag);
+    wait_cycles(500 + $urandom % 3000);
+    assert_core_reset();
+    wait_cycles(2);
+    stray_strobe();
+    ring_write(8'(poison_q[1]), poison_value(poison_q[1]), 0);
+    ring_check(8'(poison_q[0]), "read during core reset");
+    wait_cycles(10);
+    release_core_reset();
+    burst_start = 1'b1;
+    @(tracked);
+    burst_start = 1'b0;
+    wait_cycles(40);
+    check_status("strobe at the first edge after core reset is ignored");
+    check_all_registers("after a core reset that followed one write");
+    clear_flags();
+    check_status("after clearing flags");
+    run_case_burst(work, 0, -1, tag);
+
+    // an even number of writes, then a core reset during a write frame
+    if (writes_since_reset % 2 == 1)
+      write_poison(1);
+    else
+      write_poison(2);
+    check(writes_since_reset % 2 == 0, $sformatf("%0d writes before the second core reset", writes_since_reset));
+    fork
+      begin
+        logic [7:0] out2;
+        logic [7:0] out3;
+        ring_frame(BEAT_WRITE, 8'(poison_q[2]), 8'h5A, 8'h5A, out2, out3);
+      end
+      begin
+        ring_idle(2);
+        assert_core_reset();
+        model_dropped = 1;
+        wait_cycles(20);
+      end
+    join
+    release_core_reset();
+    wait_cycles(1);
+    start_burst(silent, 0, cycle + 1, 0, tag);
+    wait_lists(LIST_TIMEOUT, "burst strobed at the second edge after core reset");
+    check_all_registers("after a core reset during a write frame");
+    check_status("after a core reset during a write frame");
+    run_case_burst(work, 0, -1, tag);
+
+    // core reset during report output, then ring accesses right after it
+    ready_mode = 1;
+    start_burst(work, 0, cycle + 3, 0, tag);
+    while (!rpt_valid)
+      @(tracked);
+    ready_mode = 2;
+    wait_cycles(3);
+    ready_mode = 1;
+    wait_cycles(2);
+    @(posedge clk_ring);
+    assert_core_reset();
+    wait_cycles(8);
+    @(posedge clk_ring);
+    release_core_reset();
+    ready_mode = 0;
+    ring_write(ADDR_SEED, 16'h4321);
+    ring_check(ADDR_SEED, "write in the first ring cycle after core reset");
+    ring_read(8'(poison_q[0]), value);
+    check(value == model_read(8'(poison_q[0])), $sformatf("ring read after core reset: %h", value));
+    check_all_registers("after a core reset during report output");
+    check_status("after a core reset during report output");
+  endtask
+
+  task automatic test_reset_ring();
+    int work;
+    int tag;
+    logic [15:0] value;
+    logic [7:0] out2;
+    logic [7:0] out3;
+    load_case("workload", work);
+    find_poison(work);
+    check(poison_q.size() >= 3, "workload leaves registers at reset values for the reset checks");
+
+    // one write, then a ring reset during a burst
+    write_poison(1);
+    start_burst(work, 0, cycle + 3, 1, tag);
+    wait_cycles(500 + $urandom % 3000);
+    @(negedge clk_ring);
+    assert_ring_reset();
+    ring_frame(BEAT_WRITE, 8'(poison_q[1]), 8'h12, 8'h34, out2, out3);
+    rst_ring_n = 1'b1;
+    first_frame_after_ring_reset(8'(poison_q[0]));
+    ring_read(8'(poison_q[0]), value);
+    check(value == model_read(8'(poison_q[0])),
+          $sformatf("ring read after the node left reset: %h", value));
+    wait_lists(LIST_TIMEOUT, "burst with a ring reset inside it");
+    check_all_registers("after a ring reset that followed one write");
+    check_status("after a ring reset during a burst");
+    run_case_burst(work, 0, -1, tag);
+
+    // an even number of writes, then a ring reset during a write frame
+    if (writes_since_reset % 2 == 1)
+      write_poison(1);
+    else
+      write_poison(2);
+    check(writes_since_reset % 2 == 0, $sformatf("%0d writes before the second ring reset", writes_since_reset));
+    fork
+      begin
+        logic [7:0] out2;
+        logic [7:0] out3;
+        ring_frame(BEAT_WRITE, 8'(poison_q[2]), 8'h5A, 8'h5A, out2, out3);
+      end
+      begin
+        ring_idle(2);
+        assert_ring_reset();
+        ring_idle(2);
+      end
+    join
+    rst_ring_n = 1'b1;
+    first_frame_after_ring_reset(ADDR_WINDOW);
+    ring_write(ADDR_WINDOW, 16'h0155);
+    ring_check(ADDR_WINDOW, "write right after the node left reset");
+    check_all_registers("after a ring reset during a write frame");
+    check_status("after a ring reset during a write frame");
+
+    // ring reset during report output
+    ring_reset_pulse(2);
+    ring_idle(2);
+    apply_writes(work, 0, 0);
+    ready_mode = 2;
+    start_burst(work, 0, cycle + 3, 0, tag);
+    while (!rpt_valid)
+      @(tracked);
+    wait_cycles(4);
+    ring_reset_pulse(2);
+    wait_lists(LIST_TIMEOUT, "list with a ring reset during output");
+    ready_mode = 0;
+    check_all_registers("after a ring reset during report output");
+    check_status("after a ring reset during report output");
+  endtask
+
+  // One reset of the given kind at its minimum length: 0 core, 1 ring, 2 both.
+  task automatic minimum_reset(input int kind);
+    if (kind == 1) begin
+      assert_ring_reset();
+      #200.0;
+      rst_ring_n = 1'b1;
+    end else begin
+      assert_core_reset();
+      if (kind == 2) begin
+        assert_ring_reset();
+      end
+      #(8.0 * period_ns);
+      rst_core_n = 1'b1;
+      if (kind == 2) begin
+        #(200.0 - 8.0 * period_ns);
+        rst_ring_n = 1'b1;
+      end
+    end
+    wait_cycles(3);
+    ring_idle(2);
+  endtask
+
+  function automatic string kind_name(int kind);
+    return kind == 0 ? "core" : kind == 1 ? "ring" : "both";
+  endfunction
+
+  task automatic test_reset_min();
+    int work;
+    int tag;
+    int kind;
+    int wait_for;
+    logic [7:0] written;
+    logic [31:0] w;
+    load_case("workload", work);
+    written = ADDR_SEED;
+    for (int i = slot_nwrites[work] - 1; i >= 0; i--) begin
+      w = write_store[slot_write_base[work] + i];
+      if (w[31:24] == 0 && w[15:0] != model_read(w[23:16]))
+        written = w[23:16];
+    end
+
+    // every clk_core cycle of a write crossing
+    for (kind = 0; kind < 3; kind++) begin
+      for (int j = 0; j < 8; j++) begin
+        fork
+          ring_write(ADDR_SEED, 16'h1357);
+          begin
+            repeat (4) @(posedge clk_ring);
+            wait_cycles(j + 1);
+            minimum_reset(kind);
+          end
+        join
+        if (kind == 1)
+          ring_reset_model();
+        else
+          core_reset_model();
+        ring_check(ADDR_SEED, $sformatf("%s reset %0d cycles into a write crossing", kind_name(kind), j));
+      end
+    end
+
+    // every clk_ring cycle of a write frame
+    for (kind = 0; kind < 3; kind++) begin
+      for (int beat = 0; beat < 5; beat++) begin
+        fork
+          begin
+            logic [7:0] out2;
+            logic [7:0] out3;
+            ring_frame(BEAT_WRITE, ADDR_WINDOW, 8'h01, 8'h23, out2, out3);
+          end
+          begin
+            ring_idle(beat + 1);
+            minimum_reset(kind);
+          end
+        join
+        // A core reset that starts at beat 0 has ended two clk_ring edges
+        // before beat 3 arrives, so that write is taken.
+        if (kind == 0 && beat == 0)
+          model_write(ADDR_WINDOW, 16'h0123);
+        ring_idle(3);
+        ring_check(ADDR_WINDOW, $sformatf("%s reset in beat %0d of a write frame", kind_name(kind), beat));
+      end
+    end
+    clear_flags();
+
+    // random points in bursts
+    for (int episode = 0; episode < 3; episode++) begin
+      kind = $urandom % 3;
+      wait_for = $urandom % 9000;
+      apply_writes(work, 0, 0);
+      start_burst(work, 0, edge_for_phase($urandom % 4), 0, tag);
+      wait_cycles(wait_for);
+      if (kind == 1 && expect_q.size() != 0 && rec_words[tag] == 0) begin
+        expect_q.delete();
+        begin
+          expect_t e;
+          e.word = {32'h0, 8'(rec_number[tag]), 8'h00};
+          e.wild = 1;
+          e.tag = tag;
+          expect_q.push_back(e);
+        end
+      end
+      $display("INFO episode %0d: %s reset %0d cycles after the strobe in phase %0d", episode,
+               kind_name(kind), wait_for, rec_phase[tag]);
+      @(tracked);
+      #($urandom % 13000 / 1000.0);
+      minimum_reset(kind);
+      wait_lists(LIST_TIMEOUT, "list after a minimum reset");
+      wait_phase_known();
+      ring_check(written, $sformatf("episode %0d", episode));
+      check_status($sformatf("episode %0d", episode));
+    end
+    run_case_burst(work, 0, $urandom % 4, tag);
+    check_status("after the last burst");
+  endtask
+
+  task automatic test_phases();
+    int slot;
+    int tag;
+    int used [4] = '{0, 0, 0, 0};
+    int order [4] = '{2, 0, 3, 1};
+    int offset;
+    int expected_offset [4] = '{0, -1, -2, 1};
+    load_case("phases", slot);
+    for (int i = 0; i < 4; i++) begin
+      run_case_burst(slot, 0, order[i], tag);
+      if (rec_phase[tag] >= 0)
+        used[rec_phase[tag]]++;
+      offset = rec_launch[tag] - rec_strobe[tag];
+      check(rec_phase[tag] == order[i] && offset == expected_offset[order[i]],
+            $sformatf("strobe in phase %0d (wanted %0d), sample 0 launched %0d edges from the strobe edge",
+                      rec_phase[tag], order[i], offset));
+    end
+    check(used[0] == 1 && used[1] == 1 && used[2] == 1 && used[3] == 1,
+          $sformatf("strobes per phase %0d %0d %0d %0d", used[0], used[1], used[2], used[3]));
+  endtask
+
+  task automatic test_seed0();
+    int slot;
+    logic [31:0] w;
+    bit writes_zero = 0;
+    load_case("seed0", slot);
+    for (int i = 0; i < slot_nwrites[slot]; i++) begin
+      w = write_store[slot_write_base[slot] + i];
+      if (w[23:16] == ADDR_SEED && w[15:0] == 0)
+        writes_zero = 1;
+    end
+    check(writes_zero, "seed0 case writes a zero seed");
+    run_case(slot);
+    ring_check(ADDR_SEED, "seed written as zero");
+    check_status("after a zero seed");
+    check(model_zero, "zero-seed flag expected set");
+    clear_flags();
+    check_status("after clearing flags");
+    ring_check(ADDR_SEED, "seed after clearing flags");
+  endtask
+
+  task automatic test_divider();
+    int work;
+    int tag;
+    int high_in_reset;
+    int release_cycle;
+    int restart;
+    load_case("workload", work);
+    for (int q = 0; q < 4; q++) begin
+      wait_phase_known();
+      while (tb_phase != q)
+        @(tracked);
+      #(($urandom % 5000) / 1000.0);
+      assert_core_reset();
+      high_in_reset = 0;
+      for (int c = 0; c < 12; c++) begin
+        @(tracked);
+        if (c >= 2 && adc_clk)
+          high_in_reset++;
+      end
+      check(high_in_reset == 0, $sformatf("adc_clk stopped low during a core reset asserted in phase %0d", q));
+      release_core_reset();
+      release_cycle = cycle + 1;
+      restart = -1;
+      for (int c = 0; c < 10 && restart < 0; c++) begin
+        @(tracked);
+        if (adc_clk)
+          restart = tb_phase == 0 ? cycle - release_cycle + 1 : -2;
+      end
+      check(restart == 3, $sformatf("adc_clk restarts at edge R%0d after release (R3 expected)", restart));
+      run_case_burst(work, 0, -1, tag);
+    end
+    check(pulse_errors == 0 && pulses_checked > 1000,
+          $sformatf("%0d adc_clk pulses, high %0.3f..%0.3f ns, low at least %0.3f ns", pulses_checked,
+                    high_min, high_max, low_min));
+  endtask
+
+  task automatic test_backpressure();
+    int work;
+    int first;
+    int second;
+    load_case("workload", work);
+    check(slot_bursts[work] >= 2, "workload has two bursts");
+
+    ready_mode = 1;
+    apply_writes(work, 0, 0);
+    start_burst(work, 0, cycle + 3, 0, first);
+    during_writes(work, 1);
+    while (!rpt_valid && cycle - rec_strobe[first] < LIST_TIMEOUT)
+      @(tracked);
+    check(rpt_valid, "first list waits on the port");
+    wait_cycles(20);
+    apply_writes(work, 1, 0);
+    start_burst(work, 1, cycle + 3, 0, second);
+    wait_cycles(1000);
+    stray_strobe();
+    model_early = 1;
+    wait_cycles(LIST_TIMEOUT - 1100);
+    model_overrun = 1;
+    check(rpt_valid && expect_q.size() > 0 && expect_q[0].tag == first && rec_words[first] == 0,
+          "first list still waits with rpt_ready low");
+    check_status("with two lists waiting");
+
+    ready_mode = 2;
+    wait_lists(2 * LIST_TIMEOUT, "lists released with random rpt_ready");
+    ready_mode = 0;
+    check(rec_done[first] >= 0 && rec_done[second] > rec_done[first], "lists left in order");
+    check_status("after the lists left");
+    clear_flags();
+    check_status("after clearing flags");
+  endtask
+
+  task automatic test_extremes();
+    int slot;
+    logic [7:0] out2;
+    logic [7:0] out3;
+    int tag;
+    load_case("extremes", slot);
+    for (int b = 0; b < slot_bursts[slot]; b++) begin
+      run_case_burst(slot, b, -1, tag);
+      readback_writes(slot, b, 0);
+    end
+
+    ring_check(8'h14, "unused address");
+    ring_check(8'h3F, "unused address");
+    ring_check(8'hFF, "unused address");
+    ring_write(8'h14, 16'hBEEF);
+    ring_check(8'h14, "unused address after a write");
+    check_status("before a status write");
+    ring_write(ADDR_STATUS, 16'hFFFF);
+    check_status("after a status write");
+
+    ring_frame(8'hA1, 8'h00, 8'h12, 8'h34, out2, out3);
+    check(out2 == 8'h12 && out3 == 8'h34, $sformatf("write for node A passes as %h%h", out2, out3));
+    ring_frame(8'hA2, ADDR_SEED, 8'h56, 8'h78, out2, out3);
+    check(out2 == 8'h56 && out3 == 8'h78, $sformatf("read for node A passes as %h%h", out2, out3));
+    ring_frame(8'hB3, 8'h00, 8'h9A, 8'hBC, out2, out3);
+    check(out2 == 8'h9A && out3 == 8'hBC, $sformatf("command 3 for this node passes as %h%h", out2, out3));
+    ring_idle(2);
+    check_all_registers("after frames for other nodes");
+  endtask
+
+  // watchdog
+  initial begin
+    int budget;
+    #1.0;
+    case (test)
+      "workload": budget = 50000;
+      "peaks": budget = 60000;
+      "dense": budget = 30000;
+      "ringburst": budget = 60000;
+      "reset_core": budget = 70000;
+      "reset_ring": budget = 60000;
+      "reset_min": budget = 80000;
+      "phases": budget = 50000;
+      "seed0": budget = 40000;
+      "divider": budget = 50000;
+      "backpressure": budget = 40000;
+      "extremes": budget = 60000;
+      default: budget = 1000;
+    endcase
+    #(budget * period_ns);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test, budget));
+    finish_bench();
+  end
+
+  // main
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("INFO no +period_ns, using %0.3f ns", period_ns);
+    void'($urandom(seed));
+    if (test == "reset_min") begin
+      core_offset_ns = ($urandom % 10000) / 1000.0 + 0.5;
+      ring_offset_ns = ($urandom % 100000) / 1000.0 + 0.5;
+    end
+    $display("INFO test %s, seed %0d, clk_core period %0.3f ns", test, seed, period_ns);
+    fork
+      run_core_clock();
+      run_ring_clock();
+    join_none
+
+    initial_reset();
+    case (test)
+      "workload": test_workload();
+      "peaks": test_peaks();
+      "dense": test_dense();
+      "ringburst": test_ringburst();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_min": test_reset_min();
+      "phases": test_phases();
+      "seed0": test_seed0();
+      "divider": test_divider();
+      "backpressure": test_backpressure();
+      "extremes": test_extremes();
+      default: fail($sformatf("unknown test '%s'", test));
+    endcase
+    wait_cycles(20);
+    if (expect_q.size() != 0)
+      fail($sformatf("%0d report words still expected at the end", expect_q.size()));
+    finish_bench();
+  end
+
+endmodule
