@@ -42,9 +42,9 @@ module brx_fft_stage #(
   logic [OW-1:0]   addend_re;
   logic [OW-1:0]   addend_im;
 
-  // Sklansky prefix adder. We spell it out because the synthesis script maps
-  // its own adders to maj3 ripple chains that run about 0.9 ns a bit at the
-  // slow corner, which does not fit the 18 and 19 bit sums here.
+  // Sklansky prefix adder. Plain operators came out of synthesis as maj3
+  // ripple chains of about 0.9 ns a bit at the slow corner, which is too slow
+  // for the 15 to 19 bit sums here.
   function automatic logic [OW-1:0] add(
     input logic [OW-1:0] x,
     input logic [OW-1:0] y,

@@ -26,3 +26,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# The kit's SRAM model drives its read data a delay after the falling edge
+# and marks it unknown a delay after the rising edge; without those delays
+# the read register would sample the unknown value.
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "the behavioural SRAM model needs its delays, which the mutant build would drop"
