@@ -61,11 +61,13 @@ module brx_config_sync (
       toggle_seen <= toggle_sync;
       clear_flags <= update && (held_addr == ADDR_CONTROL) && held_data[1];
       if (update) begin
-        if (held_addr[4:3] == 2'd0) begin
-          staging_rates[16*held_addr[2:0] +: 16] <= held_data;
-        end
-        if (held_addr[4:3] == 2'd1) begin
-          staging_thresholds[16*held_addr[2:0] +: 16] <= held_data;
+        for (int beam = 0; beam < 8; beam++) begin
+          if (held_addr == 5'(beam)) begin
+            staging_rates[16*beam +: 16] <= held_data;
+          end
+          if (held_addr == 5'(8 + beam)) begin
+            staging_thresholds[16*beam +: 16] <= held_data;
+          end
         end
         if (held_addr == ADDR_SEED) begin
           staging_seed <= held_data;
