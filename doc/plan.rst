@@ -294,9 +294,17 @@ model checks this on every burst.
 
 Pass 2 sends candidates to the sorter in address order. The sorter keeps
 the eight largest, and equal magnitudes are ranked in cell order, so it
-compares (magnitude, bin, delay, beam) and not arrival time. Where the
-sorter falls behind, pass 2 stalls. A list is cut when more than eight
-candidates were found, and the report marks it.
+compares (magnitude, bin, delay, beam) and not arrival time. A list is cut
+when more than eight candidates were found, and the report marks it.
+
+The sorter takes one candidate per clk_core cycle, and pass 2 never has to
+wait for it. Pass 1 leaves at most one kept cell in each beam pair
+(``2k``, ``2k+1``), so a read carries at most four values to judge, and two
+neighbouring cells can never both be candidates. Two consecutive centre bins
+therefore give at most four candidates in the four cycles that their two
+reads take, and two candidate buffers in front of the sorter are enough.
+The plan's stall term is kept in the budget below as a bound, but the
+design does not stall.
 
 Pass 2 only starts after the last pass 1 write has been taken by the banks,
 and pass 1 only after the last Doppler write, so writes and reads of the
@@ -378,26 +386,39 @@ Cell budget
 -----------
 
 ``LANES`` is set once after the first synthesis to bring the block nearest
-39,000 cells, never below 10 or above 16. The choice and both figures
-(planned and synthesized) are recorded in this table.
+39,000 cells, never below 10 or above 16. The first synthesis, at 16 lanes,
+gave 60,098 cells. The lane count moves only the correlator and the bank
+depth, and every value from 10 to 16 stays above 39,000, so ``LANES`` is 10.
+The count is still off: at 10 lanes the block has 55,761 cells, 43% over the
+plan. The two Doppler engines take 30,774 cells against 16,000 (each keeps
+about 1,000 delay-line flops for its two interleaved series, and the dechirp
+and the first two FFT stages use general multipliers), and the peak search
+takes 9,164 against 6,000. Nothing was padded or cut to move the count.
 
-.. table:: Cells per unit, LANES = 16
+.. table:: Cells per unit (Yosys on sky130_fd_sc_hd at ss, 1.60 V, 100 C)
 
-   ======================================  ==========  ===========
-   Unit                                    Planned     Synthesized
-   ======================================  ==========  ===========
-   Clock and reset                         150
-   Capture                                 500
-   Code replica                            250
-   Correlators                             9,000
-   Beamspace                               3,500
-   Cube banks (8 wrappers)                 1,200
-   Doppler (2 engines)                     16,000
-   Peak search                             6,000
-   Sequencer and report                    1,000
-   Register ring and crossing              1,200
-   Total                                   38,800
-   ======================================  ==========  ===========
+   ======================================  ==========  =================  =================
+   Unit                                    Planned     First synthesis,   LANES = 10
+                                                       LANES = 16
+   ======================================  ==========  =================  =================
+   Clock and reset                         150         30                 30
+   Capture                                 500         187                180
+   Code replica                            250         178                161
+   Correlators                             9,000       10,980             7,183
+   Beamspace                               3,500       3,569              3,518
+   Cube banks (8 wrappers)                 1,200       1,439              1,439
+   Doppler (2 engines)                     16,000      33,774             30,774
+   Peak search                             6,000       8,932              9,164
+   Sequencer and report                    1,000       180 (no report)    871
+   Register ring and crossing              1,200       2,390              2,383
+   Flat netlist                            38,800      60,098             55,761
+   ======================================  ==========  =================  =================
+
+The first synthesis ran before the report unit existed, so its total lacks
+about 700 cells. The LANES = 10 column is from ``flow/synth.tcl`` after the
+Doppler adders were rewritten for timing, which took 3,000 cells out of the
+engines. ``make synth`` writes the current figures to
+``build/brx/synth_cells.txt``.
 
 
 Floorplan

@@ -1,0 +1,122 @@
+include flow/config.mk
+
+BUILD ?= build/$(DESIGN)
+LOGS = $(BUILD)/logs
+NETLIST ?= $(BUILD)/1_synth.v
+SDC ?= constraints/brx_func.sdc
+SDC_SHIFT ?= constraints/brx_shift.sdc
+SRAM_LEF = $(BUILD)/kit/$(SRAM_MASTER).lef
+SRAM_LIB_SLOW = $(BUILD)/kit/$(SRAM_MASTER)_slow.lib
+SRAM_LIB_FAST = $(BUILD)/kit/$(SRAM_MASTER)_fast.lib
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON = openroad -no_init -no_splash -threads $(THREADS) -exit -python
+
+# Settings that each stage reads
+SYNTH_SETTINGS = DESIGN LANES
+FLOORPLAN_SETTINGS = DESIGN THREADS NETLIST SDC TECH_LEF CELL_LEF LIB_SLOW LIB_FAST SRAM_MASTER \
+  SRAM_ANTENNA_GATE_AREA CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE KEEPOUT_SIZE \
+  CORRIDOR_WIDTH EAST_REGION_WIDTH BANK_CHANNEL MACRO_ROUTING_GRID MACRO_TOP_OFFSET MACRO_HALO \
+  CHANNEL_MOUTH_DEPTH BANK_PATTERN PIN_PITCH_TRACKS PIN_LENGTH TAP_CELL TAP_DISTANCE \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS = THREADS SDC TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL PLACE_DONT_USE PLACE_DENSITY \
+  PLACE_TIMING_OVERFLOW PLACE_REPAIR_TIMING TIE_CELL PORT_BUFFER SETUP_SLACK_MARGIN KEEPOUT_SIZE
+TIMING_SETTINGS = SDC
+FLOW_SETTINGS = $(sort BUILD SRAM_LEF SRAM_LIB_SLOW SRAM_LIB_FAST SCAN_CHAINS_REQUIRED $(SYNTH_SETTINGS) \
+  $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS))
+export $(FLOW_SETTINGS)
+
+# A stage runs again only when the content of its inputs or of its settings
+# changes. Its stamp holds the hash of both, and its output must exist.
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND VARIABLE,SETTINGS VARIABLE)
+define stage
+	@mkdir -p $(LOGS)
+	@hash=$$( { sha256sum $(2) | cut -d' ' -f1; echo '$(foreach setting,$($(5)),$(setting)=$($(setting)))'; } \
+	  | sha256sum | cut -d' ' -f1 ) || exit 1; \
+	if [ -f $(3) ] && [ -f $(BUILD)/$(1).stamp ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(BUILD)/$(1).stamp; \
+	  start=$$(date +%s); \
+	  ( $($(4)) ) || { echo "$(1): FAILED, see $(LOGS)"; exit 1; }; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time; \
+	  echo $$hash > $(BUILD)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: synth kit floorplan place timing check check-selftest early ci ci-tests ci-flow
+
+# Synthesis
+SYNTH_INPUTS = flow/synth.tcl design.json $(wildcard rtl/*.sv)
+SYNTH_STEPS = yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 && cp build/brx/synth.v $(BUILD)/1_synth.v
+synth:
+	$(call stage,1_synth,$(SYNTH_INPUTS),$(BUILD)/1_synth.v,SYNTH_STEPS,SYNTH_SETTINGS)
+
+# Run-time views of the SRAM
+# Its LEF has no antenna values, so every input pin gets a gate area, and its
+# Liberty caps input slew at 0.04 ns, which no driver meets at the slow corner.
+# The one typical view is loaded in both corners under two library names.
+kit:
+	@mkdir -p $(BUILD)/kit
+	@sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;' $(SRAM_LEF_KIT) > $(SRAM_LEF)
+	@for corner in slow fast; do \
+	  sed -e '/max_transition *: *0.04 *;/d' -e "s/^library *(\([^)]*\))/library (\1_$$corner)/" \
+	    $(SRAM_LIB_KIT) > $(BUILD)/kit/$(SRAM_MASTER)_$$corner.lib; \
+	done
+
+# Floorplan
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/common.tcl flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl \
+  $(SRAM_LEF) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
+FLOORPLAN_STEPS = $(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl > /dev/null \
+  && $(OPENROAD_PYTHON) flow/floorplan.py > $(LOGS)/2_2_floorplan_macro.log 2>&1 \
+  && $(OPENROAD) -log $(LOGS)/2_3_floorplan_pdn.log flow/pdn.tcl > /dev/null
+floorplan: kit $(if $(filter $(BUILD)/1_synth.v,$(NETLIST)),synth)
+	$(call stage,2_floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/2_floorplan.odb,FLOORPLAN_STEPS,FLOORPLAN_SETTINGS)
+
+# Placement
+PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC) flow/common.tcl flow/place.tcl
+PLACE_STEPS = QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null \
+  && test -s $(BUILD)/3_place.png
+place: floorplan
+	$(call stage,3_place,$(PLACE_INPUTS),$(BUILD)/3_place.odb,PLACE_STEPS,PLACE_SETTINGS)
+	$(MAKE) --no-print-directory timing
+
+TIMING_INPUTS = $(BUILD)/3_place.odb $(SDC) flow/timing.tcl
+TIMING_STEPS = TIMING_INPUT=$(BUILD)/3_place.odb TIMING_OUT=$(BUILD)/3_timing \
+  openroad -no_init -no_splash -exit flow/timing.tcl > $(LOGS)/3_timing.log 2>&1; \
+  status=$$?; cat $(BUILD)/3_timing/func/summary.txt; exit $$status
+timing:
+	$(call stage,3_timing,$(TIMING_INPUTS),$(BUILD)/3_timing/func/summary.txt,TIMING_STEPS,TIMING_SETTINGS)
+
+# Floorplan and scan targets
+CHECK = $(OPENROAD_PYTHON) scripts/check_floorplan.py
+check:
+	$(CHECK) $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
+
+# The check must fail on a database with one bank turned upright
+check-selftest:
+	@mkdir -p $(BUILD)/selftest
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --break-macro $(BUILD)/3_place.odb $(BUILD)/selftest/3_place_broken.odb
+	@if $(CHECK) $(BUILD)/2_floorplan.odb $(BUILD)/selftest/3_place_broken.odb > $(BUILD)/selftest/check.log 2>&1; then \
+	  echo "check-selftest: the floorplan check passed a broken database"; exit 1; \
+	fi
+	@grep FAIL $(BUILD)/selftest/check.log
+	@grep -q "^FAIL macros: bank 0 orientation R90" $(BUILD)/selftest/check.log \
+	  || { echo "check-selftest: the check did not name the upright bank"; exit 1; }
+	@echo "check-selftest: the floorplan check failed on the upright bank, as it must"
+
+early:
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
+
+# CI: the tests and the flow through placement run side by side
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j2 ci-tests ci-flow
+
+ci-tests:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-tests
+
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory check-selftest

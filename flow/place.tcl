@@ -1,0 +1,108 @@
+source flow/common.tcl
+
+read_design_db $::env(BUILD)/2_floorplan.odb
+read_constraints $::env(SDC)
+load_parasitics
+set_dont_use $::env(PLACE_DONT_USE)
+
+# Scan flops
+# Every flop becomes its scan twin here. The chains are stitched later, so the
+# scan inputs and enables stay unconnected for now.
+set_dft_config -max_chains 8
+scan_replace
+set plain_flops [list]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sky130_fd_sc_hd__(dfrtp|dfstp|dfxtp|dfbbp|dfrbp|dfsbp|dfxbp|dfrtn|edfxtp)_} $master]} {
+    lappend plain_flops "[$inst getName] ($master)"
+  }
+}
+if {[llength $plain_flops] > 0} {
+  stage_fail "[llength $plain_flops] flops have no scan twin, first [lindex $plain_flops 0]"
+}
+
+# Scan pins until the chains are stitched
+# Each scan flop holds its own value in shift (scan input from its own Q) and
+# takes the scan enable port, so no scan pin is left floating or untimed.
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  stage_fail "no scan_en net"
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} {
+    continue
+  }
+  [$inst findITerm SCE] connect $scan_enable
+  [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
+}
+
+# Tie cells
+set tie_low [get_lib_pins */$::env(TIE_CELL)/LO]
+set tie_high [get_lib_pins */$::env(TIE_CELL)/HI]
+repair_tie_fanout -separation 5 [lindex $tie_low 0]
+repair_tie_fanout -separation 5 [lindex $tie_high 0]
+
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# Global placement
+# Each timing-driven step runs a virtual repair_design, which takes minutes on
+# this block, so the nets are weighted at only a few overflow points.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW)
+estimate_parasitics -placement
+
+# Electrical repair
+repair_design
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+}
+global_connect
+
+# Detailed placement
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "check_placement: $message"
+}
+
+# Supply check on the placed cells
+foreach net_name {VPWR VGND} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    stage_fail "power grid check of $net_name: $message"
+  }
+}
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_tns -digits 3
+report_wns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Utilization less the keep-out
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set keepout [expr {$::env(KEEPOUT_SIZE) * $dbu}]
+set keepout_width [expr {max(0, $keepout - [$core xMin])}]
+set keepout_height [expr {max(0, $keepout - [$core yMin])}]
+set usable_area [expr {double([$core dx]) * [$core dy] - double($keepout_width) * $keepout_height}]
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight]}]
+}
+puts [format "Utilization less the keep-out: %.1f%%" [expr {100.0 * $used_area / $usable_area}]]
+
+write_db $::env(BUILD)/3_place.odb
+write_def $::env(BUILD)/3_place.def
+
+# Layout picture
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(BUILD)/3_place.png

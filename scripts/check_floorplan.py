@@ -1,0 +1,374 @@
+"""Floorplan and scan targets of brx on its floorplan and placed databases."""
+
+import argparse
+import os
+import re
+import sys
+import traceback
+
+import odb
+
+results = []
+
+
+def report(ok, name, detail):
+    results.append(ok)
+    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+
+
+def note(name, detail):
+    print(f"NOTE {name}: {detail}")
+
+
+def setting(name):
+    if name not in os.environ:
+        raise KeyError(f"setting {name} is not in the environment")
+    return os.environ[name]
+
+
+def load(path):
+    if not os.path.exists(path):
+        raise FileNotFoundError(path)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    return db, block
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def box_area(box):
+    return float(box.dx()) * box.dy()
+
+
+def overlaps(box, x1, y1, x2, y2):
+    return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
+
+
+def utilization(block, keepout):
+    core = block.getCoreArea()
+    keepout_width = max(0, keepout - core.xMin())
+    keepout_height = max(0, keepout - core.yMin())
+    usable = float(core.dx()) * core.dy() - float(keepout_width) * keepout_height
+    used = sum(float(inst.getMaster().getWidth()) * inst.getMaster().getHeight()
+               for inst in block.getInsts())
+    return 100.0 * used / usable
+
+
+def check_utilization(floorplan_block, placed_block, dbu):
+    keepout = int(round(float(setting("KEEPOUT_SIZE")) * dbu))
+    target = float(setting("CORE_UTILIZATION"))
+    at_floorplan = utilization(floorplan_block, keepout)
+    report(abs(at_floorplan - target) <= 5.0, "utilization",
+           f"{at_floorplan:.1f}% at the floorplan (target {target:.0f}%, allowed 40 to 50%), "
+           f"{utilization(placed_block, keepout):.1f}% after placement")
+
+    core = floorplan_block.getCoreArea()
+    aspect = core.dx() / core.dy()
+    report(1.2 <= aspect <= 1.4, "outline",
+           f"core {core.dx() / dbu:.1f} x {core.dy() / dbu:.1f} um, aspect {aspect:.2f}")
+
+
+def check_keepout(block, tech, dbu):
+    die = block.getDieArea()
+    keepout = int(round(float(setting("KEEPOUT_SIZE")) * dbu))
+    x1, y1, x2, y2 = die.xMin(), die.yMin(), die.xMin() + keepout, die.yMin() + keepout
+    met5 = tech.findLayer("met5").getRoutingLevel()
+    found = []
+
+    for inst in block.getInsts():
+        if overlaps(inst.getBBox(), x1, y1, x2, y2):
+            found.append(f"instance {plain(inst.getName())}")
+    for row in block.getRows():
+        if overlaps(row.getBBox(), x1, y1, x2, y2):
+            found.append(f"row {row.getName()}")
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                layer = box.getTechLayer()
+                if layer and layer.getRoutingLevel() >= met5:
+                    continue
+                if overlaps(box, x1, y1, x2, y2):
+                    found.append(f"pin {plain(bterm.getName())}")
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                layer = shape.getTechLayer()
+                if shape.isVia():
+                    layer = shape.getBlockVia().getBottomLayer() if shape.getBlockVia() else \
+                        shape.getTechVia().getBottomLayer()
+                if layer.getRoutingLevel() >= met5 or layer.getRoutingLevel() == 0:
+                    continue
+                if overlaps(shape, x1, y1, x2, y2):
+                    found.append(f"{net.getName()} {layer.getName()} grid shape")
+        wire = net.getWire()
+        if wire:
+            shapes = odb.dbWireShapeItr()
+            shapes.begin(wire)
+            shape = odb.dbShape()
+            while shapes.next(shape):
+                layer = shape.getTechLayer()
+                if layer and 0 < layer.getRoutingLevel() < met5 and overlaps(shape.getBox(), x1, y1, x2, y2):
+                    found.append(f"{plain(net.getName())} wire on {layer.getName()}")
+    blocked = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+               if obstruction.getBBox().xMin() <= x1 and obstruction.getBBox().yMin() <= y1
+               and obstruction.getBBox().xMax() >= x2 and obstruction.getBBox().yMax() >= y2}
+    for layer in ("met1", "met2", "met3", "met4"):
+        if layer not in blocked:
+            found.append(f"no routing blockage on {layer}")
+    report(not found, "keep-out",
+           f"{keepout / dbu:.0f} um square clear below met5" if not found
+           else f"{len(found)} objects inside, first {found[:3]}")
+
+
+SIDES = {
+    "west": ("met3", [r"adc_clk", r"adc_data\[\d+\]"]),
+    "north": ("met2", [r"rpt_data\[\d+\]", r"rpt_valid", r"rpt_ready", r"burst_start"]),
+    "east": ("met3", [r"clk_ring", r"rst_ring_n", r"ring_(data|frame)_(in|out)(\[\d+\])?",
+                      r"clk_scan", r"scan_mode", r"scan_en", r"scan_in\[\d+\]", r"scan_out\[\d+\]"]),
+    "south": ("met2", [r"clk_core", r"rst_core_n"]),
+}
+
+
+def pin_side(box, die):
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.xMax() == die.xMax():
+        return "east"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.yMax() == die.yMax():
+        return "north"
+    return "inside"
+
+
+def check_pins(block, banks, dbu):
+    die = block.getDieArea()
+    keepout = int(round(float(setting("KEEPOUT_SIZE")) * dbu))
+    west_edge = max(inst.getBBox().xMax() for index, inst in banks.items() if index < 4)
+    east_edge = min(inst.getBBox().xMin() for index, inst in banks.items() if index >= 4)
+    wrong = []
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = plain(bterm.getName())
+        expected = [side for side, (layer, patterns) in SIDES.items()
+                    if any(re.fullmatch(pattern, name) for pattern in patterns)]
+        pins = bterm.getBPins()
+        if len(expected) != 1 or not pins:
+            wrong.append(f"{name} unplaced or without a side")
+            continue
+        side = expected[0]
+        for pin in pins:
+            for box in pin.getBoxes():
+                count += 1
+                layer = box.getTechLayer().getName()
+                if pin_side(box, die) != side or layer != SIDES[side][0]:
+                    wrong.append(f"{name} on {pin_side(box, die)} {layer}")
+                elif side == "north" and not (west_edge <= box.xMin() and box.xMax() <= east_edge):
+                    wrong.append(f"{name} not over the corridor")
+                elif side == "south" and box.xMin() < die.xMin() + keepout:
+                    wrong.append(f"{name} under the keep-out")
+    report(not wrong, "pin sides", f"{count} signal pins on their sides" if not wrong
+           else f"{len(wrong)} misplaced, first {wrong[:3]}")
+
+
+def find_banks(block):
+    pattern = re.compile(setting("BANK_PATTERN"))
+    banks = {}
+    others = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        match = pattern.fullmatch(plain(inst.getName()))
+        if match:
+            banks[int(match.group(1))] = inst
+        else:
+            others.append(plain(inst.getName()))
+    return banks, others
+
+
+def check_macros(block, tech, banks, others, dbu):
+    core = block.getCoreArea()
+    grid = tech.getManufacturingGrid() if tech.hasManufacturingGrid() else 1
+    routing_grid = int(round(float(setting("MACRO_ROUTING_GRID")) * dbu))
+    top_offset = int(round(float(setting("MACRO_TOP_OFFSET")) * dbu))
+    channel = int(round(float(setting("BANK_CHANNEL")) * dbu))
+    problems = [f"{name} is not a bank" for name in others]
+    if sorted(banks) != list(range(8)):
+        problems.append(f"banks found {sorted(banks)}")
+    boxes = []
+    for index, inst in sorted(banks.items()):
+        name = f"bank {index}"
+        box = inst.getBBox()
+        orient = inst.getOrient()
+        if orient not in ("R0", "MX", "MY", "R180"):
+            problems.append(f"{name} orientation {orient}")
+        if box.xMax() - box.xMin() <= box.yMax() - box.yMin():
+            problems.append(f"{name} long side vertical")
+        west = index < 4
+        if west and orient not in ("MY", "R180") or not west and orient not in ("R0", "MX"):
+            problems.append(f"{name} {orient}: port 0 control pins do not face the corridor")
+        if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() \
+                or box.yMax() > core.yMax():
+            problems.append(f"{name} outside the core")
+        if box.xMin() % grid or box.yMin() % grid:
+            problems.append(f"{name} off the manufacturing grid")
+        if (box.yMax() - top_offset) % routing_grid:
+            problems.append(f"{name} top {box.yMax() / dbu:.3f} um off the macro routing grid")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            problems.append(f"{name} placement {inst.getPlacementStatus()}")
+        boxes.append((index, box))
+    for first, box in boxes:
+        for second, other in boxes:
+            if first < second and overlaps(box, other.xMin(), other.yMin(), other.xMax(), other.yMax()):
+                problems.append(f"banks {first} and {second} overlap")
+    for column in (range(0, 4), range(4, 8)):
+        column_boxes = [box for index, box in boxes if index in column]
+        if len(column_boxes) != 4:
+            continue
+        column_boxes.sort(key=lambda box: box.yMin())
+        if [index for index, box in sorted(boxes, key=lambda item: item[1].yMin()) if index in column] != list(column):
+            problems.append(f"banks {list(column)} not in order from south to north")
+        gaps = [column_boxes[0].yMin() - core.yMin(), core.yMax() - column_boxes[-1].yMax()]
+        gaps += [upper.yMin() - lower.yMax() for lower, upper in zip(column_boxes, column_boxes[1:])]
+        if min(gaps) < channel:
+            problems.append(f"a channel of {min(gaps) / dbu:.1f} um in banks {list(column)}")
+    if boxes and max(box.xMax() for index, box in boxes if index < 4) > \
+            min(box.xMin() for index, box in boxes if index >= 4):
+        problems.append("west column not west of the east column")
+    detail = ", ".join(f"{index}:{inst.getOrient()}@({inst.getBBox().xMin() / dbu:.2f},"
+                       f"{inst.getBBox().yMin() / dbu:.2f})" for index, inst in sorted(banks.items()))
+    report(not problems, "macros", detail if not problems else "; ".join(problems[:5]))
+
+
+def check_layers(block, tech):
+    wanted = (setting("MIN_ROUTING_LAYER"), setting("MAX_ROUTING_LAYER"))
+    levels = (block.getMinRoutingLayer(), block.getMaxRoutingLayer())
+    names = tuple(tech.findRoutingLayer(level).getName() if level > 0 else "unset" for level in levels)
+    report(names == wanted and wanted == ("met1", "met5"), "routing layers",
+           f"database {names[0]} to {names[1]}, flow {wanted[0]} to {wanted[1]}")
+
+
+FLOP = re.compile(r"sky130_fd_sc_hd__(s?e?df\w+)_\d+")
+
+
+def check_scan(block):
+    plain_flops = []
+    scan_flops = []
+    for inst in block.getInsts():
+        match = FLOP.fullmatch(inst.getMaster().getName())
+        if not match:
+            continue
+        if match.group(1).startswith(("sdf", "sedf")):
+            scan_flops.append(inst)
+        else:
+            plain_flops.append(plain(inst.getName()))
+    report(not plain_flops and scan_flops, "scan flops",
+           f"{len(scan_flops)} scan flops, {len(plain_flops)} plain"
+           + (f", first {plain_flops[:3]}" if plain_flops else ""))
+    return scan_flops
+
+
+def check_chains(block, scan_flops):
+    required = setting("SCAN_CHAINS_REQUIRED") == "1"
+    chains = 0
+    on_chain = set()
+    problems = []
+    for bterm in block.getBTerms():
+        match = re.fullmatch(r"scan_in\[(\d+)\]", plain(bterm.getName()))
+        if not match or not bterm.getNet():
+            continue
+        net = bterm.getNet()
+        length = 0
+        while net:
+            sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            ends = [other for other in net.getBTerms() if re.fullmatch(r"scan_out\[\d+\]", plain(other.getName()))]
+            if ends:
+                if plain(ends[0].getName()) != f"scan_out[{match.group(1)}]":
+                    problems.append(f"scan_in[{match.group(1)}] ends on {plain(ends[0].getName())}")
+                break
+            if len(sinks) != 1:
+                problems.append(f"scan_in[{match.group(1)}] branches or stops after {length} flops")
+                break
+            inst = sinks[0].getInst()
+            if inst.getId() in on_chain:
+                problems.append(f"{plain(inst.getName())} on two chains")
+                break
+            on_chain.add(inst.getId())
+            if FLOP.fullmatch(inst.getMaster().getName()):
+                length += 1
+            outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+            net = outputs[0].getNet() if outputs else None
+        if length:
+            chains += 1
+    missing = [plain(inst.getName()) for inst in scan_flops if inst.getId() not in on_chain]
+    if chains == 0:
+        message = "not yet stitched: no scan_in port reaches a flop"
+        if required:
+            report(False, "scan chains", message)
+        else:
+            note("scan chains", message)
+        return
+    report(not problems and not missing, "scan chains",
+           f"{chains} chains, {len(missing)} scan flops on none"
+           + (f"; {problems[:3]}" if problems else ""))
+
+
+def break_macro(source, target):
+    db, block = load(source)
+    banks, others = find_banks(block)
+    inst = banks[min(banks)]
+    inst.setPlacementStatus("PLACED")
+    inst.setOrient("R90")
+    inst.setPlacementStatus("FIRM")
+    odb.write_db(db, target)
+    print(f"{plain(inst.getName())} turned to R90 in {target}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--break-macro", action="store_true",
+                        help="write a copy of the first database with bank 0 upright")
+    parser.add_argument("floorplan")
+    parser.add_argument("placed")
+    args = parser.parse_args()
+    if args.break_macro:
+        break_macro(args.floorplan, args.placed)
+        return 0
+
+    floorplan_db, floorplan_block = load(args.floorplan)
+    placed_db, placed_block = load(args.placed)
+    tech = placed_db.getTech()
+    dbu = placed_block.getDbUnitsPerMicron()
+    banks, others = find_banks(placed_block)
+
+    checks = [
+        lambda: check_utilization(floorplan_block, placed_block, dbu),
+        lambda: check_keepout(placed_block, tech, dbu),
+        lambda: check_pins(placed_block, banks, dbu),
+        lambda: check_macros(placed_block, tech, banks, others, dbu),
+        lambda: check_layers(placed_block, tech),
+        lambda: check_chains(placed_block, check_scan(placed_block)),
+    ]
+    for check in checks:
+        try:
+            check()
+        except Exception:
+            report(False, "check crashed", traceback.format_exc().strip().splitlines()[-1])
+    failed = results.count(False)
+    print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")
+    return 1 if failed or not results else 0
+
+
+if __name__ == "__main__":
+    try:
+        status = main()
+    except Exception:
+        traceback.print_exc()
+        print("FAIL check_floorplan: could not run")
+        status = 1
+    sys.exit(status)
