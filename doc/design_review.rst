@@ -7,15 +7,17 @@ and power budgets. Each finding below comes with the case that fails, and
 the plan was changed as stated. No requirement was eased. Findings R1 to
 R10 come from that review, S1 and S2 from a second reading of the plan.
 
-Tests are named by the testbench plusargs that run them. At the time of
-writing the RTL and the testbench are not yet complete, so none of the
-testbench runs, RTL assertions, floorplan checks or flow checks in the last
-column has been run. The ratio-path skew report has not been run either.
-What has run is the reference model's own checking of the generated cases:
-the tied cells of the ties case are equal in the model's cube, the two-pass
-search agrees with the direct 3x3x3 rule on every burst of every case, a
-seed written as 0 gives the same list as ``16'hACE1``, and writes during a
-burst reach only the next one.
+Tests are named by the testbench plusargs that run them. All twelve
+testbench runs pass on the RTL, and the RTL assertions (phase counter in
+step with the dividers, bank port addresses) are active in every run. The
+floorplan check and the flow's supply check run on every placement. Two
+entries of the last column have not run yet, because the flow does not yet
+reach them: global route overflow (R9) and the ratio-path skew report
+(R10), which both need the clock tree and routing. The reference model
+also checks its own cases: the tied cells of the ties case are equal in the
+model's cube, the two-pass search agrees with the direct 3x3x3 rule on
+every burst, a seed written as 0 gives the same list as ``16'hACE1``, and
+writes during a burst reach only the next one.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +106,7 @@ burst reach only the next one.
      - Superseded by the columns of R4, which give every bank a 100 um
        channel on both long sides.
      - floorplan check script (channels, halos), the flow's supply check,
-       global route overflow at first placement
+       global route overflow (not yet run)
    * - R10
      - The 0.6 ns crossing skew budget ignored the 5% derate, which alone
        accounts for 0.35 ns on two 3.5 ns trees.
@@ -113,7 +115,8 @@ burst reach only the next one.
        analysis, since the derate is in every setup and hold check. Trees
        aim at 0.3 ns at crossings, and the report also gives the derated
        figure.
-     - ratio-path skew report at both corners (not yet run)
+     - ratio-path skew report at both corners (not yet run, needs the
+       clock tree)
    * - S1
      - A core reset alone could replay the last ring write. The clk_ring
        toggle and held data survived it while the core's synchronizer and

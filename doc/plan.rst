@@ -101,6 +101,14 @@ when their count reaches 3, so a pulse that has started is always finished.
 the same edge. An assertion in ``brx_clocks`` checks at every clk_core edge
 out of reset that ``phase`` equals the divider count.
 
+The two divider flops are the only registers without an asynchronous reset.
+A reset must never cut a divided clock pulse, so they are cleared through
+their data input, from the synchronized core reset, only when the count
+reaches 3. A two-state simulation starts them at any value and they reach 3
+within two clk_core edges of a reset. A four-state simulation leaves them
+unknown until something forces them, which the netlist simulations must
+allow for.
+
 In scan shift (``scan_mode`` = 1) every clock mux selects clk_scan, the
 divider flops included, and ``scan_mode`` holds both resets inactive.
 
@@ -148,8 +156,12 @@ so a segment sum lies within -256 to +256 and never overflows.
 The segments of neighbouring lanes start two samples apart. Lane ``k``
 finishes segment ``s`` at the odd sample ``32s + 2k + 31``, so at most one
 lane dumps in any two samples. After that sample the lane's eight I/Q
-pairs, with the lane and segment number, are copied at an odd edge into the
-160-bit dump register. It holds them for the beamspace for two samples.
+pairs, with the lane and segment number, are copied into the 160-bit dump
+register at the edge where the phase becomes 1 in the next sample. The
+elements 4 to 7 take their last term at the edge where the phase becomes 3,
+so that is the first odd edge at which all eight sums are final, and the
+lane keeps them until the next sample's first term at the edge where the
+phase becomes 2. It holds them for the beamspace for two samples.
 As an example with 16 lanes, lane 0 dumps after samples 31, 63 and so on,
 lane 15 after samples 61, 93 and so on, and lane 15's last segment ends at
 sample 1053.
@@ -426,27 +438,32 @@ Floorplan
 
 Utilization here counts standard cells, taps and macros over the core area
 less the PLL keep-out, which no cell can use. The eight banks take
-8 x 683.1 x 416.54 um = 2.276 mm2. With an estimated 0.50 mm2 of cells, 45%
-asks for 6.17 mm2 of usable core. The keep-out is a 250 um square at the
-die's south-west corner, and with a 20 um core margin it covers
-230 x 230 um = 0.053 mm2 of the core, so the core needs about 6.22 mm2.
-At 1.3:1 that is 2,850 x 2,190 um (6.24 mm2, 44.9% utilization), and the
-die is 2,890 x 2,230 um. The outline is derived again from the first
-synthesis, and the new figures replace these.
+8 x 683.1 x 416.54 um = 2.276 mm2. The plan started from an estimated
+0.50 mm2 of cells, which gave a core of 2,850 x 2,190 um. The outline is now
+derived from the synthesized netlist instead: at 10 lanes its cells take
+about 0.73 mm2, and with the taps the floorplan script asks for 45% of the
+usable core at an aspect of 1.3. That gives a core of 2,984.5 x 2,298.4 um
+(6.86 mm2) and, with the 20 um margin, a die of 3,024.7 x 2,340.2 um
+(7.08 mm2). The keep-out is a 250 um square at the die's south-west corner
+and covers 229.8 x 228.2 um (0.052 mm2) of the core. The floorplan then
+measures 44.9%, and placement brings it to 47.6% with the port buffers,
+tie cells and repair buffers.
 
 The banks keep their long side horizontal (orientations N, S, FN and FS).
 Their met4 supply stripes run vertically, and the horizontal met5 straps
 can then cross and join them. They stand in two columns of four, banks 0
 to 3 west of a central corridor and banks 4 to 7 east of it, with 100 um
-channels between banks and above and below each column. A column is
-4 x 416.54 + 5 x 100 = 2,166 um of the 2,190 um core height. The west
+channels between banks and above and below each column. The banks are
+stacked at a pitch of 517.5 um (75 routing-grid steps of 6.9 um), which
+leaves 100.96 um channels, and each bank's top edge sits 0.8 um above a
+multiple of 6.9 um so that its pins line up with the routing grid. The west
 column is mirrored so that port 0's control pins of both columns face the
 corridor. Each channel carries one bank's port 0 pins and the next bank's
 port 1 pins and holds that bank's wrapper registers.
 
-Across the core, the two columns take 1,366 um and the corridor about
-600 um, which leaves about 700 um for the west region and about 180 um for
-an east strip. The west region holds capture against the west pins, the
+Across the core, the two columns take 1,366 um, the corridor 600 um and
+the east strip 200 um, which leaves about 820 um for the west region. The
+west column stands at x = 838.1 um and the east one at x = 2,121.5 um. The west region holds capture against the west pins, the
 code replica and the correlator array, and its dump register drives the
 160-bit bus through the west column's channels into the corridor. The
 corridor holds the beamspace and sequencer in its south half, Doppler

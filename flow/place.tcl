@@ -53,7 +53,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 estimate_parasitics -placement
 
 # Electrical repair
+# Both modes hold scan_en constant, so repair would leave its net of over
+# 12,000 scan enables unbuffered. The case analysis is lifted while the
+# repair builds its buffer tree.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 }
