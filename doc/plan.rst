@@ -390,8 +390,13 @@ terms scale as ``8(LANES-1)``, ``128 LANES``, ``64 LANES + 10``,
 takes about 4,220 cycles of capture (1,054 samples) and 4,310 of
 processing, about 8,530 cycles, or 9,050 with the worst sorter stalls. A
 burst that keeps the 150 us spacing therefore never meets the one before.
-The dense test case gives 248 candidates, so it reaches about half of the
-stall term.
+With the chosen 10 lanes the same terms give 72, 1,280, 650 and 692
+cycles for the lanes, Doppler, pass 1 and pass 2, about 2,830 cycles in
+all, and the testbench measures 2,817 cycles from sample 1023 to the last
+report word accepted (the largest over the workload and dense runs). The
+dense case gives 146 to 182 candidates a burst, well short of the worst
+case of 320 at 10 lanes, which pass 2 handles without stalling (see
+*Peak search*).
 
 
 Cell budget

@@ -288,28 +288,206 @@ def case_silent(lanes):
     return case
 
 
-def case_dense(lanes):
+def pair_stream_burst(rng, nsamp):
     # Elements 0 and 4 carry one noise stream and the rest are silent, so odd beams are exactly zero and every
     # even beam is a separate two-dimensional search. That roughly doubles the count over plain noise.
+    stream_i = rng.integers(-8, 8, nsamp)
+    stream_q = rng.integers(-8, 8, nsamp)
+    samples_i = np.zeros((nsamp, model.ELEMENTS), dtype=np.int64)
+    samples_q = np.zeros_like(samples_i)
+    for element in (0, 4):
+        samples_i[:, element] = stream_i
+        samples_q[:, element] = stream_q
+    return samples_i, samples_q
+
+
+def full_noise_burst(rng, nsamp):
+    return rng.integers(-8, 8, (nsamp, model.ELEMENTS)), rng.integers(-8, 8, (nsamp, model.ELEMENTS))
+
+
+# Rounding screen for the dense case
+
+ENGINE_BEAMS = (range(0, 4), range(4, 8))
+TWIDDLE_STAGES = (1, 2, 3)
+ROUNDING_ERRORS = (-2, -1, 1, 2)
+
+
+def fft32_offset(x_i, x_q, error_stage=0, error_part=0, error=0):
+    """model.fft32 with `error` added before the rounding shift of one part (0 re, 1 im) of every twiddle
+    multiply in one stage."""
+    x_i = x_i.copy()
+    x_q = x_q.copy()
+    for stage in range(1, 6):
+        span = model.BINS >> stage
+        for index in range(model.BINS):
+            offset = index % (2 * span)
+            if offset >= span:
+                continue
+            upper_i, upper_q = x_i[..., index].copy(), x_q[..., index].copy()
+            a = upper_i - x_i[..., index + span]
+            b = upper_q - x_q[..., index + span]
+            x_i[..., index] = upper_i + x_i[..., index + span]
+            x_q[..., index] = upper_q + x_q[..., index + span]
+            power = offset << (stage - 1)
+            if power in (0, 8):
+                x_i[..., index + span], x_q[..., index + span] = model.twiddle(a, b, power)
+                continue
+            cr = model.TWIDDLE_COS[power]
+            ci = model.TWIDDLE_SIN[power]
+            added = error if stage == error_stage else 0
+            x_i[..., index + span] = (a * cr + b * ci + 1024 + (added if error_part == 0 else 0)) >> 11
+            x_q[..., index + span] = (b * cr - a * ci + 1024 + (added if error_part == 1 else 0)) >> 11
+    order = [model.bit_reverse5(position) for position in range(model.BINS)]
+    bins_i = np.zeros_like(x_i)
+    bins_q = np.zeros_like(x_q)
+    bins_i[..., order] = x_i
+    bins_q[..., order] = x_q
+    return bins_i, bins_q
+
+
+def beam_magnitudes(cube_i, cube_q, rates, beams, **error):
+    result = []
+    for beam in beams:
+        u_i, u_q = model.dechirp(cube_i[beam], cube_q[beam], model.to_signed(rates[beam], 16))
+        result.append(model.magnitude(*fft32_offset(u_i, u_q, **error)))
+    return np.array(result)
+
+
+def report_list(magnitudes):
+    """Top of the list for threshold 0, vectorized: the same 3x3x3 rule as model.search_direct."""
+    beams, lanes, bins = magnitudes.shape
+    beam, delay, bin_index = np.indices(magnitudes.shape)
+    keep = magnitudes > 0
+    for beam_step in (-1, 0, 1):
+        for delay_step in (-1, 0, 1):
+            for bin_step in (-1, 0, 1):
+                if beam_step == 0 and delay_step == 0 and bin_step == 0:
+                    continue
+                other_beam = (beam + beam_step) % beams
+                other_delay = delay + delay_step
+                other_bin = (bin_index + bin_step) % bins
+                inside = (other_delay >= 0) & (other_delay < lanes)
+                other = magnitudes[other_beam, np.clip(other_delay, 0, lanes - 1), other_bin]
+                lower = (other_bin < bin_index) | ((other_bin == bin_index) & (
+                    (other_delay < delay) | ((other_delay == delay) & (other_beam < beam))))
+                wins = np.where(lower, magnitudes > other, magnitudes >= other)
+                keep &= wins | ~inside
+    found = sorted((-int(magnitudes[cell]), cell[2], cell[1], cell[0]) for cell in zip(*np.nonzero(keep)))
+    return tuple(found[:model.LIST_LENGTH]), len(found) > model.LIST_LENGTH
+
+
+def rounding_cover(samples_i, samples_q, rates, lanes):
+    """The twiddle rounding errors (engine, stage, part, error) that change the report of this burst."""
+    config = model.Config()
+    for beam in ALL_BEAMS:
+        config.write(model.REG_RATE + beam, rates[beam])
+    sums_i, sums_q = model.correlate(samples_i, samples_q, config.seed, config.window, lanes)
+    cube_i, cube_q = model.build_cube(sums_i, sums_q)
+    clean = beam_magnitudes(cube_i, cube_q, config.rates, ALL_BEAMS)
+    reference = report_list(clean)
+    covered = set()
+    for engine, beams in enumerate(ENGINE_BEAMS):
+        for stage in TWIDDLE_STAGES:
+            for part in (0, 1):
+                for error in ROUNDING_ERRORS:
+                    changed = clean.copy()
+                    changed[list(beams)] = beam_magnitudes(cube_i, cube_q, config.rates, beams, error_stage=stage,
+                                                           error_part=part, error=error)
+                    if report_list(changed) != reference:
+                        covered.add((engine, stage, part, error))
+    return covered
+
+
+def dechirp_many(y, rates):
+    """Dechirp of complex series y (candidates, SEGMENTS), one rate per candidate."""
+    segment = np.arange(model.SEGMENTS)
+    index = ((rates[:, None] * segment[None, :] ** 2) & 0xFFFF) >> 10
+    cos = np.array(model.DECHIRP_COS)[index]
+    sin = np.array(model.DECHIRP_SIN)[index]
+    return (y.real * cos + y.imag * sin + 256).astype(np.int64) >> 9, (y.imag * cos - y.real * sin + 256).astype(np.int64) >> 9
+
+
+def tone_candidates(rng, count):
+    """Segment amplitudes of one beam: a tone at a bin whose path crosses a twiddle multiply in stages 1 to 3,
+    chirped by the beam rate so that the dechirp takes it back to that bin, with a small dither."""
+    segment = np.arange(model.SEGMENTS)
+    rates = rng.integers(1, 0x10000, count)
+    bins = rng.choice([7, 15, 23, 31], count)
+    start = rng.uniform(0, 2 * math.pi, count)
+    chirp = 2 * math.pi * ((rates[:, None] * segment[None, :] ** 2) % 65536) / 65536
+    tone = 1.6 * np.exp(1j * (2 * math.pi * bins[:, None] * segment[None, :] / model.BINS + chirp + start[:, None]))
+    tone += rng.uniform(-0.5, 0.5, tone.shape) + 1j * rng.uniform(-0.5, 0.5, tone.shape)
+    amplitudes = np.clip(np.round(tone.real), -2, 2) + 1j * np.clip(np.round(tone.imag), -2, 2)
+    return amplitudes, rates, bins
+
+
+def tone_cover(amplitudes, rates, bins):
+    """Per candidate, the rounding errors (stage, part, error) that move the magnitude of its tone bin."""
+    u_i, u_q = dechirp_many(model.BEAMS * model.SEGMENT_SAMPLES * amplitudes, rates)
+    pick = np.arange(len(bins))
+    clean = model.magnitude(*fft32_offset(u_i, u_q))[pick, bins]
+    cover = [set() for _ in bins]
+    for stage in TWIDDLE_STAGES:
+        for part in (0, 1):
+            for error in ROUNDING_ERRORS:
+                moved = model.magnitude(*fft32_offset(u_i, u_q, error_stage=stage, error_part=part, error=error))
+                for index in np.nonzero(moved[pick, bins] != clean)[0]:
+                    cover[index].add((stage, part, error))
+    return cover
+
+
+def case_dense(lanes, extra_bursts=16, pool=30000, wanted=1):
+    nsamp = model.sample_count(lanes)
     best = None
     for seed in range(8):
-        rng = np.random.default_rng(2200 + seed)
-        nsamp = model.sample_count(lanes)
-        stream_i = rng.integers(-8, 8, nsamp)
-        stream_q = rng.integers(-8, 8, nsamp)
-        samples_i = np.zeros((nsamp, model.ELEMENTS), dtype=np.int64)
-        samples_q = np.zeros_like(samples_i)
-        for element in (0, 4):
-            samples_i[:, element] = stream_i
-            samples_q[:, element] = stream_q
+        samples = pair_stream_burst(np.random.default_rng(2200 + seed), nsamp)
         config = model.Config()
-        magnitudes = model.burst_cube(config, samples_i, samples_q, lanes)[2]
+        magnitudes = model.burst_cube(config, *samples, lanes)[2]
         count = len(model.search_direct(magnitudes, config.thresholds))
         if best is None or count > best[0]:
-            best = (count, samples_i, samples_q)
+            best = (count, samples)
 
     case = Case("dense", lanes)
-    case.add_burst(best[1], best[2])
+    case.add_burst(*best[1])
+
+    # More bursts at threshold 0, each with one chirped tone on each even beam in one lane. The tones are picked
+    # so that an error of one or two units before the rounding shift of any twiddle multiply, in stages 1 to 3
+    # of either engine, changes a list. Even beams keep the beamspace exact, so every tone reaches its own beam.
+    rng = np.random.default_rng(2300)
+    amplitudes, rates, bins = tone_candidates(rng, pool)
+    cover = tone_cover(amplitudes, rates, bins)
+    classes = [(engine, stage, part, error) for engine in (0, 1) for stage in TWIDDLE_STAGES for part in (0, 1)
+               for error in ROUNDING_ERRORS]
+    hits = {key: 0 for key in classes}
+    used = (set(), set())
+    chips = model.lfsr_chips(model.SEED_DEFAULT, nsamp // 2 + 1)
+    while len(case.bursts) < 1 + extra_bursts:
+        lane = int(rng.integers(1, lanes - 1))
+        beam_rates = [0] * model.BEAMS
+        field = np.zeros((nsamp, model.ELEMENTS), dtype=complex)
+        for beam in (0, 2, 4, 6):
+            engine = beam // 4
+            skip = set()
+            while True:
+                gain = [0 if index in used[engine] or index in skip else sum(1 for key in cover[index] if hits[(engine,) + key] < wanted)
+                        + rng.uniform(0, 0.5) for index in range(pool)]
+                index = int(np.argmax(gain))
+                skip.add(index)
+                steering = np.exp(2j * math.pi * beam * np.arange(model.ELEMENTS) / model.ELEMENTS).round()
+                trial = field + exact_signal(nsamp, model.SEED_DEFAULT, 0, lane, steering, amplitudes[index])
+                if np.abs(trial.real).max() <= 7 and np.abs(trial.imag).max() <= 7:
+                    break
+            used[engine].add(index)
+            field = trial
+            beam_rates[beam] = int(rates[index])
+            for key in cover[index]:
+                hits[(engine,) + key] += 1
+        burst = len(case.bursts)
+        for beam in ALL_BEAMS:
+            case.write(burst, model.REG_RATE + beam, beam_rates[beam])
+        case.add_burst(*quantize(field))
+    thin = [key for key in classes if hits[key] < wanted]
+    assert not thin, f"dense: rounding errors that move fewer than {wanted} tones: {thin}"
     return case
 
 

@@ -4,8 +4,8 @@
 module brx_tb;
 
   localparam int MAX_SLOTS = 4;
-  localparam int MAX_BURSTS = 16;
-  localparam int MAX_ADC = 16384;
+  localparam int MAX_BURSTS = 32;
+  localparam int MAX_ADC = 65536;
   localparam int MAX_WORDS = 512;
   localparam int MAX_WRITES = 512;
   localparam int MAX_RECORDS = 64;
@@ -101,11 +101,26 @@ module brx_tb;
     end
   endtask
 
+  // clk_ring stops low while ring_clock_run is clear
+  bit ring_clock_run = 1;
+
   task automatic run_ring_clock();
     #(ring_offset_ns);
     forever begin
       #50.0;
-      clk_ring = ~clk_ring;
+      if (ring_clock_run || clk_ring)
+        clk_ring = ~clk_ring;
+    end
+  endtask
+
+  bit scan_clock_run = 0;
+
+  task automatic run_scan_clock();
+    while (scan_clock_run) begin
+      #20.0;
+      clk_scan = 1'b1;
+      #20.0;
+      clk_scan = 1'b0;
     end
   endtask
 
@@ -1342,6 +1357,83 @@ module brx_tb;
     check(pulse_errors == 0 && pulses_checked > 1000,
           $sformatf("%0d adc_clk pulses, high %0.3f..%0.3f ns, low at least %0.3f ns", pulses_checked,
                     high_min, high_max, low_min));
+
+    shift_mode_check();
+    check_all_registers("after shift mode and a reset");
+    check_status("after shift mode and a reset");
+    run_case_burst(work, 0, -1, tag);
+  endtask
+
+  // One beat per clk_scan cycle. Frames never address this node, so every
+  // beat must leave one clk_scan cycle after it entered.
+  task automatic shift_beats(input int count, input string when);
+    logic [8:0] sent;
+    logic [8:0] beat;
+    int ring_bad = 0;
+    int adc_bad = 0;
+    sent = {ring_frame_in, ring_data_in};
+    for (int i = 0; i < count; i++) begin
+      beat = 9'($urandom);
+      if (beat[8] && beat[7:4] == 4'hB)
+        beat[7:4] = 4'hA;
+      @(negedge clk_scan);
+      #5.0;
+      if (adc_clk !== 1'b0)
+        adc_bad++;
+      if (i > 0 && {ring_frame_out, ring_data_out} !== sent) begin
+        ring_bad++;
+        if (ring_bad <= 4)
+          fail($sformatf("%s: ring out %b/%h, %b/%h entered one clk_scan cycle before", when,
+                         ring_frame_out, ring_data_out, sent[8], sent[7:0]));
+      end
+      {ring_frame_in, ring_data_in} = beat;
+      sent = beat;
+      @(posedge clk_scan);
+      #5.0;
+      if (adc_clk !== 1'b1)
+        adc_bad++;
+    end
+    check(ring_bad == 0, $sformatf("%s: %0d beats passed on clk_scan with one cycle of delay", when, count - 1));
+    check(adc_bad == 0, $sformatf("%s: adc_clk follows clk_scan (%0d of %0d samples differ)", when, adc_bad,
+                                  2 * count));
+  endtask
+
+  task automatic shift_mode_check();
+    // stop clk_ring low, then switch with clk_scan and clk_core low
+    judge_on = 0;
+    ring_clock_run = 0;
+    #120.0;
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    scan_clock_run = 1;
+    fork
+      run_scan_clock();
+    join_none
+    shift_beats(64, "shift mode");
+
+    // resets are held off in shift mode
+    assert_core_reset();
+    assert_ring_reset();
+    shift_beats(16, "shift mode with both resets low");
+
+    // leave shift mode inside the resets
+    scan_clock_run = 0;
+    #50.0;
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    ring_frame_in = 1'b0;
+    ring_data_in = '0;
+    ring_clock_run = 1;
+    ring_idle(3);
+    rst_ring_n = 1'b1;
+    ring_idle(1);
+    release_core_reset();
+    wait_cycles(2);
+    adc_rise_seen = 0;
+    adc_fall_seen = 0;
+    judge_on = 1;
+    ring_idle(4);
+    wait_phase_known();
   endtask
 
   task automatic test_backpressure();
@@ -1377,6 +1469,17 @@ module brx_tb;
     check_status("after the lists left");
     clear_flags();
     check_status("after clearing flags");
+
+    // the clear is a single event, so a new early strobe must stay flagged
+    start_burst(work, 1, cycle + 3, 1, second);
+    wait_cycles(400);
+    stray_strobe();
+    model_early = 1;
+    check_status("early strobe after the clear");
+    ring_idle(40);
+    check_status("early strobe flag 40 clk_ring cycles later");
+    wait_lists(LIST_TIMEOUT, "burst after the clear");
+    check_status("after the burst that followed the clear");
   endtask
 
   task automatic test_extremes();
@@ -1416,14 +1519,14 @@ module brx_tb;
     case (test)
       "workload": budget = 50000;
       "peaks": budget = 60000;
-      "dense": budget = 30000;
+      "dense": budget = 400000;
       "ringburst": budget = 60000;
       "reset_core": budget = 70000;
       "reset_ring": budget = 60000;
       "reset_min": budget = 80000;
       "phases": budget = 50000;
       "seed0": budget = 40000;
-      "divider": budget = 50000;
+      "divider": budget = 70000;
       "backpressure": budget = 40000;
       "extremes": budget = 60000;
       default: budget = 1000;

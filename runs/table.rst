@@ -1,0 +1,16 @@
+Run table
+=========
+
+One row for each flow run that decided something. Timing is at the slow
+corner (ss, 1.60 V, 100 C) in the func mode unless a row says otherwise, and
+hold at the fast corner. Area is the standard-cell area without fill, decap or
+taps. A record of each run, with its report lines, is in this folder under
+the run's name.
+
+.. table::
+
+   =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
+   Run    Commit    Stage       WNS (ns)      TNS (ns)    Hold (ns)  Overflow   DRC       Util   Area (um2)
+   =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
+   P1     e6c86f2   place       +0.127        0.000       +0.125     not run    not run   47.6%  735,000
+   =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
