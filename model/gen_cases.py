@@ -277,7 +277,45 @@ def case_ties(lanes):
         case.write_thresholds(burst, [threshold] * model.BEAMS)
         found = {entry[1:] for entry in model.search_direct(magnitudes, [threshold] * model.BEAMS)}
         assert found == wanted, f"ties burst {burst}: candidates {sorted(found)}"
+
+    add_twin_batches(case, seed)
     return case
+
+
+def add_twin_batches(case, seed, lane=5, first_bin=12):
+    """Eight candidates in bins v and v+2 of one delay row, on beams 0, 2, 4, 6.
+
+    The second pass reads bin v+2 two addresses after bin v, so the second batch of four arrives while the
+    sorter still drains the first and both candidate buffers are in use.
+    """
+    beams = (0, 2, 4, 6)
+    bins = (first_bin, first_bin + 2)
+    beam_gains = (1.0, 0.85, 0.7, 0.55)
+    tone_gains = (1.3, 1.05)
+    targets = [Target(tone * gain, beam, lane, bin_index, 0, 0.3 * beam + 1.1 * tone)
+               for bin_index, tone in zip(bins, tone_gains) for beam, gain in zip(beams, beam_gains)]
+    field = target_field(case.nsamp, seed, 0, targets)
+    assert np.abs(field.real).max() < 7.5 and np.abs(field.imag).max() < 7.5, "twin batches: samples clip"
+    samples_i, samples_q = quantize(field)
+
+    # Elements e and e+4 must carry the same sample, which keeps every odd beam at exactly zero
+    assert np.array_equal(samples_i[:, 4:], samples_i[:, :4]) and np.array_equal(samples_q[:, 4:], samples_q[:, :4])
+    burst = case.add_burst(samples_i, samples_q)
+
+    magnitudes = case.magnitudes(burst)
+    wanted = {(beam, lane, bin_index) for beam in beams for bin_index in bins}
+    assert not magnitudes[1::2].any(), "twin batches: odd beams are not empty"
+    weakest = min(int(magnitudes[cell]) for cell in wanted)
+    between = int(magnitudes[list(beams), lane, first_bin + 1].max())
+    assert between * 8 < weakest, f"twin batches: bin {first_bin + 1} leaks {between} against {weakest}"
+
+    threshold = threshold_excluding(magnitudes, wanted)
+    assert threshold < weakest
+    case.write_thresholds(burst, [threshold] * model.BEAMS)
+    entries, candidates = model.peak_search(magnitudes, [threshold] * model.BEAMS)[:2]
+    assert {entry[1:] for entry in candidates} == wanted, f"twin batches: candidates {sorted(candidates)}"
+    assert {entry[1:] for entry in entries} == wanted
+    assert [entry[3] for entry in candidates] == [first_bin] * 4 + [first_bin + 2] * 4
 
 
 def case_silent(lanes):
