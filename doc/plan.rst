@@ -406,11 +406,11 @@ Cell budget
 39,000 cells, never below 10 or above 16. The first synthesis, at 16 lanes,
 gave 60,098 cells. The lane count moves only the correlator and the bank
 depth, and every value from 10 to 16 stays above 39,000, so ``LANES`` is 10.
-The count is still off: at 10 lanes the block has 55,761 cells, 43% over the
-plan. The two Doppler engines take 30,774 cells against 16,000 (each keeps
+The count is still off: at 10 lanes the block has 55,611 cells, 43% over the
+plan. The two Doppler engines take 30,756 cells against 16,000 (each keeps
 about 1,000 delay-line flops for its two interleaved series, and the dechirp
 and the first two FFT stages use general multipliers), and the peak search
-takes 9,164 against 6,000. Nothing was padded or cut to move the count.
+takes 9,057 against 6,000. Nothing was padded or cut to move the count.
 
 .. table:: Cells per unit (Yosys on sky130_fd_sc_hd at ss, 1.60 V, 100 C)
 
@@ -421,20 +421,20 @@ takes 9,164 against 6,000. Nothing was padded or cut to move the count.
    Clock and reset                         150         30                 30
    Capture                                 500         187                180
    Code replica                            250         178                161
-   Correlators                             9,000       10,980             7,183
-   Beamspace                               3,500       3,569              3,518
+   Correlators                             9,000       10,980             7,185
+   Beamspace                               3,500       3,569              3,575
    Cube banks (8 wrappers)                 1,200       1,439              1,439
-   Doppler (2 engines)                     16,000      33,774             30,774
-   Peak search                             6,000       8,932              9,164
+   Doppler (2 engines)                     16,000      33,774             30,756
+   Peak search                             6,000       8,932              9,057
    Sequencer and report                    1,000       180 (no report)    871
-   Register ring and crossing              1,200       2,390              2,383
-   Flat netlist                            38,800      60,098             55,761
+   Register ring and crossing              1,200       2,390              2,299
+   Flat netlist                            38,800      60,098             55,611
    ======================================  ==========  =================  =================
 
 The first synthesis ran before the report unit existed, so its total lacks
-about 700 cells. The LANES = 10 column is from ``flow/synth.tcl`` after the
-Doppler adders were rewritten for timing, which took 3,000 cells out of the
-engines. ``make synth`` writes the current figures to
+about 700 cells. The LANES = 10 column is from ``flow/synth.tcl`` at the commit of
+run P2, after the Doppler adders were rewritten for timing, which took
+3,000 cells out of the engines. ``make synth`` writes the current figures to
 ``build/brx/synth_cells.txt``.
 
 

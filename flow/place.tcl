@@ -6,8 +6,7 @@ load_parasitics
 set_dont_use $::env(PLACE_DONT_USE)
 
 # Scan flops
-# Every flop becomes its scan twin here. The chains are stitched later, so the
-# scan inputs and enables stay unconnected for now.
+# Every flop becomes its scan twin here. The chains are stitched later.
 set_dft_config -max_chains 8
 scan_replace
 set plain_flops [list]
@@ -19,22 +18,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $plain_flops] > 0} {
   stage_fail "[llength $plain_flops] flops have no scan twin, first [lindex $plain_flops 0]"
-}
-
-# Scan pins until the chains are stitched
-# Each scan flop holds its own value in shift (scan input from its own Q) and
-# takes the scan enable port, so no scan pin is left floating or untimed.
-set block [ord::get_db_block]
-set scan_enable [$block findNet scan_en]
-if {$scan_enable eq "NULL"} {
-  stage_fail "no scan_en net"
-}
-foreach inst [$block getInsts] {
-  if {![regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} {
-    continue
-  }
-  [$inst findITerm SCE] connect $scan_enable
-  [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
 }
 
 # Tie cells
@@ -51,6 +34,24 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW)
 estimate_parasitics -placement
+
+# Scan pins until the chains are stitched
+# Each scan flop holds its own value in shift (scan input from its own Q) and
+# takes the scan enable port, so no scan pin is left floating or untimed. This
+# comes after global placement, whose timing-driven repair otherwise spends
+# most of an hour on the scan enable net.
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  stage_fail "no scan_en net"
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} {
+    continue
+  }
+  [$inst findITerm SCE] connect $scan_enable
+  [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
+}
 
 # Electrical repair
 # Both modes hold scan_en constant, so repair would leave its net of over
