@@ -33,7 +33,6 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 # this block, so the nets are weighted at only a few overflow points.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW)
-estimate_parasitics -placement
 
 # Scan pins until the chains are stitched
 # Each scan flop holds its own value in shift (scan input from its own Q) and
@@ -52,6 +51,7 @@ foreach inst [$block getInsts] {
   [$inst findITerm SCE] connect $scan_enable
   [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
 }
+estimate_parasitics -placement
 
 # Electrical repair
 # Both modes hold scan_en constant, so repair would leave its net of over
