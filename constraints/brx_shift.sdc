@@ -63,6 +63,7 @@ set_output_delay {*}$scan_outside -min 0.0 \
 set_output_delay {*}$scan_outside -max 8.0 [get_ports adc_clk]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports adc_clk]
 
-# The reset pins reach no flop while scan_mode holds the resets off, so they
-# get only an input delay.
-set_input_delay {*}$scan_outside 0.0 [get_ports {rst_core_n rst_ring_n}]
+# The reset pins reach no flop while scan_mode holds the resets off. They
+# take the scan budget like the other inputs.
+set_input_delay {*}$scan_outside -max 8.0 [get_ports {rst_core_n rst_ring_n}]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports {rst_core_n rst_ring_n}]

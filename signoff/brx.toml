@@ -35,13 +35,7 @@ module = "sky130_sram_2kbyte_1rw1r_32x512_8"
 reason = "the behavioural SRAM model needs its delays, which the mutant build would drop"
 
 # Shift mode: every port is on the scan budget of the specification (8 ns in
-# and out against clk_scan). The resets are held inactive by scan_mode and
-# only carry a zero input delay.
-[[timing.port]]
-name = "rst_*_n"
-modes = ["shift"]
-input_ns = [0.0, 0.0]
-
+# and out against clk_scan)
 [[timing.port]]
 name = "*"
 modes = ["shift"]
