@@ -451,7 +451,7 @@ usable core at an aspect of 1.3. That gives a core of 2,984.5 x 2,298.4 um
 (6.86 mm2) and, with the 20 um margin, a die of 3,024.7 x 2,340.2 um
 (7.08 mm2). The keep-out is a 250 um square at the die's south-west corner
 and covers 229.8 x 228.2 um (0.052 mm2) of the core. The floorplan then
-measures 44.9%, and placement brings it to 47.6% with the port buffers,
+measures 44.9%, and placement brings it to 47.8% (run P4) with the port buffers,
 tie cells and repair buffers.
 
 The banks keep their long side horizontal (orientations N, S, FN and FS).

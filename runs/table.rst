@@ -13,4 +13,7 @@ the run's name.
    Run    Commit    Stage       WNS (ns)      TNS (ns)    Hold (ns)  Overflow   DRC       Util   Area (um2)
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
    P1     e6c86f2   place       +0.127        0.000       +0.125     not run    not run   47.6%  735,000
+   P2     1430643   stopped     not run       not run     not run    not run    not run   44.9%  not run
+   P3     e890970   failed      not run       not run     not run    not run    not run   44.9%  not run
+   P4     18c5f55   place       -0.973        -2.033      +0.128     not run    not run   47.8%  707,327
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
