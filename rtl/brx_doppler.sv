@@ -56,6 +56,7 @@ module brx_doppler #(
   logic [15:0]           rate;
   logic [13:0]           u_i;
   logic [13:0]           u_q;
+  logic [5:0]            count_next;
   logic [4:0]            index1;
   logic [3:0]            index2;
   logic [2:0]            index3;
@@ -167,12 +168,27 @@ module brx_doppler #(
     .u_q    (u_q)
   );
 
-  // FFT stages, each told the index of its input point within the row
-  assign index1 = 5'((count[5:0] - 6'(OFFSET_STAGE1)) >> 1);
-  assign index2 = 4'((count[5:0] - 6'(OFFSET_STAGE2)) >> 1);
-  assign index3 = 3'((count[5:0] - 6'(OFFSET_STAGE3)) >> 1);
-  assign index4 = 2'((count[5:0] - 6'(OFFSET_STAGE4)) >> 1);
-  assign index5 = 1'((count[5:0] - 6'(OFFSET_STAGE5)) >> 1);
+  // FFT stages, each told the index of its input point within the row. The
+  // indices are decoded from the next count and registered, so that each
+  // equals its decode of the present count in every cycle: the subtraction
+  // and its fan-out to a stage's butterfly selects then start at a register.
+  assign count_next = begin_run ? 6'd0 : (running ? count[5:0] + 6'd1 : count[5:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index1 <= 5'((6'd0 - 6'(OFFSET_STAGE1)) >> 1);
+      index2 <= 4'((6'd0 - 6'(OFFSET_STAGE2)) >> 1);
+      index3 <= 3'((6'd0 - 6'(OFFSET_STAGE3)) >> 1);
+      index4 <= 2'((6'd0 - 6'(OFFSET_STAGE4)) >> 1);
+      index5 <= 1'((6'd0 - 6'(OFFSET_STAGE5)) >> 1);
+    end else begin
+      index1 <= 5'((count_next - 6'(OFFSET_STAGE1)) >> 1);
+      index2 <= 4'((count_next - 6'(OFFSET_STAGE2)) >> 1);
+      index3 <= 3'((count_next - 6'(OFFSET_STAGE3)) >> 1);
+      index4 <= 2'((count_next - 6'(OFFSET_STAGE4)) >> 1);
+      index5 <= 1'((count_next - 6'(OFFSET_STAGE5)) >> 1);
+    end
+  end
 
   brx_fft_stage #(
     .WIDTH  (14),
