@@ -95,19 +95,23 @@ Both rules keep every crossing path at one full clk_core period, so no
 multicycle path is needed.
 
 In reset the divider count and ``phase`` both stand at 3, with both divided
-clocks low. The dividers are cleared from the synchronized core reset only
-when their count reaches 3, so a pulse that has started is always finished.
+clocks low. Under the synchronized core reset a clk_mem pulse is not started
+and a clk_smp pulse that has started runs its two clk_core cycles, so the
+count reaches 3 without a short pulse.
 ``phase`` is reset to 3 asynchronously. On release both step from 3 to 0 at
 the same edge. An assertion in ``brx_clocks`` checks at every clk_core edge
 out of reset that ``phase`` equals the divider count.
 
 The two divider flops are the only registers without an asynchronous reset.
 A reset must never cut a divided clock pulse, so they are cleared through
-their data input, from the synchronized core reset, only when the count
-reaches 3. A two-state simulation starts them at any value and they reach 3
-within two clk_core edges of a reset. A four-state simulation leaves them
-unknown until something forces them, which the netlist simulations must
-allow for.
+their data input, from the synchronized core reset. The clk_mem flop takes
+``~divider_mem & rst_core_sync_n``, which is low from the first edge of
+reset whatever its value was, and the clk_smp flop is cleared at the next
+edge where clk_mem is low. Both are therefore known within two clk_core
+edges of a reset, also in a four-state netlist simulation that starts them
+unknown. The first version held clk_mem's next value on the present one,
+which is correct in two-state logic but never resolves an unknown at gate
+level.
 
 In scan shift (``scan_mode`` = 1) every clock mux selects clk_scan, the
 divider flops included, and ``scan_mode`` holds both resets inactive.

@@ -84,15 +84,14 @@ module brx_clocks (
   // Dividers
   // The count is {~divider_smp, ~divider_mem}. The two flops have no
   // asynchronous reset on purpose: a reset must never cut a divided clock
-  // pulse short, so they keep counting until both are low and hold there
-  // while the synchronized reset is asserted.
+  // pulse short, so they finish the pulse under way, go low and hold there
+  // while the synchronized reset is asserted. A clk_mem pulse lasts one
+  // cycle, so the reset simply stops the next one from starting. That also
+  // makes both flops known within two cycles of reset when they start
+  // unknown, which a four-state netlist simulation relies on.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk_core_root) begin
-    if (divider_mem) begin
-      divider_mem <= 1'b0;
-    end else begin
-      divider_mem <= divider_smp | rst_core_sync_n;
-    end
+    divider_mem <= ~divider_mem & rst_core_sync_n;
   end
 
   always_ff @(posedge clk_core_root) begin
