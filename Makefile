@@ -5,6 +5,7 @@ LOGS = $(BUILD)/logs
 NETLIST ?= $(BUILD)/1_synth.v
 SDC ?= constraints/brx_func.sdc
 SDC_SHIFT ?= constraints/brx_shift.sdc
+SDC_SCAN ?= constraints/brx_func_scan.sdc
 SRAM_LEF = $(BUILD)/kit/$(SRAM_MASTER).lef
 SRAM_LIB_SLOW = $(BUILD)/kit/$(SRAM_MASTER)_slow.lib
 SRAM_LIB_FAST = $(BUILD)/kit/$(SRAM_MASTER)_fast.lib
@@ -22,8 +23,17 @@ FLOORPLAN_SETTINGS = DESIGN THREADS NETLIST SDC TECH_LEF CELL_LEF LIB_SLOW LIB_F
 PLACE_SETTINGS = THREADS SDC TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL PLACE_DONT_USE PLACE_DENSITY \
   PLACE_TIMING_OVERFLOW PLACE_REPAIR_TIMING TIE_CELL PORT_BUFFER SETUP_SLACK_MARGIN KEEPOUT_SIZE
 TIMING_SETTINGS = SDC
+SCAN_SETTINGS = THREADS SDC TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL PLACE_DONT_USE TIE_CELL PORT_BUFFER \
+  SCAN_CHAINS SCAN_LOCKUP_CELL
+CTS_SETTINGS = THREADS SDC SDC_SHIFT SDC_SCAN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL DONT_USE TIE_CELL \
+  CTS_TRUNK_CELL CTS_ROOT_CELL CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALANCE_TOLERANCE \
+  CTS_BALANCE_SMALL CTS_BALANCE_LARGE CTS_BALANCE_LARGE_ABOVE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+ROUTE_SETTINGS = THREADS SDC SDC_SCAN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL DONT_USE TIE_CELL \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN \
+  HOLD_SLACK_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN ROUTE_END_ITERATION FILL_CELLS
+GDS_SETTINGS = TECH_LEF CELL_LEF KLAYOUT_TECH CELL_GDS SRAM_GDS
 FLOW_SETTINGS = $(sort BUILD SRAM_LEF SRAM_LIB_SLOW SRAM_LIB_FAST SCAN_CHAINS_REQUIRED $(SYNTH_SETTINGS) \
-  $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS))
+  $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(GDS_SETTINGS))
 export $(FLOW_SETTINGS)
 
 # A stage runs again only when the content of its inputs or of its settings
@@ -44,7 +54,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth kit floorplan place timing check check-selftest early ci ci-tests ci-flow
+.PHONY: synth kit floorplan place scan cts route gds timing check check-selftest early ci ci-tests ci-flow
 
 # Synthesis
 SYNTH_INPUTS = flow/synth.tcl design.json $(wildcard rtl/*.sv)
@@ -81,6 +91,43 @@ place: floorplan
 	$(call stage,3_place,$(PLACE_INPUTS),$(BUILD)/3_place.odb,PLACE_STEPS,PLACE_SETTINGS)
 	$(MAKE) --no-print-directory timing
 
+# Scan chains
+SCAN_INPUTS = $(BUILD)/3_place.odb $(SDC) flow/common.tcl flow/scan_stitch.py flow/scan.tcl
+SCAN_STEPS = $(OPENROAD_PYTHON) flow/scan_stitch.py > $(LOGS)/4_1_scan_stitch.log 2>&1 \
+  && $(OPENROAD) -log $(LOGS)/4_2_scan.log flow/scan.tcl > /dev/null
+scan: place
+	$(call stage,4_scan,$(SCAN_INPUTS),$(BUILD)/4_scan.odb,SCAN_STEPS,SCAN_SETTINGS)
+
+# Clock trees, then repair in the functional and the shift mode
+CTS_INPUTS = $(BUILD)/4_scan.odb $(SDC) $(SDC_SHIFT) $(SDC_SCAN) flow/common.tcl flow/cts.tcl \
+  flow/cts_balance.tcl flow/cts_repair.tcl flow/cts_shift.tcl
+CTS_STEPS = $(OPENROAD) -log $(LOGS)/5_1_cts_tree.log flow/cts.tcl > /dev/null \
+  && $(OPENROAD) -log $(LOGS)/5_2_cts_balance.log flow/cts_balance.tcl > /dev/null \
+  && $(OPENROAD) -log $(LOGS)/5_3_cts_repair.log flow/cts_repair.tcl > /dev/null \
+  && $(OPENROAD) -log $(LOGS)/5_4_cts_shift.log flow/cts_shift.tcl > /dev/null
+cts: scan
+	$(call stage,5_cts,$(CTS_INPUTS),$(BUILD)/5_cts.odb,CTS_STEPS,CTS_SETTINGS)
+
+# Routing and the final database, DEF and netlist
+ROUTE_INPUTS = $(BUILD)/5_cts.odb $(SDC) $(SDC_SCAN) flow/common.tcl flow/route.tcl
+ROUTE_STEPS = $(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl > /dev/null
+route: cts
+	$(call stage,6_route,$(ROUTE_INPUTS),$(BUILD)/final.odb,ROUTE_STEPS,ROUTE_SETTINGS)
+
+# GDS, streamed by KLayout from the final DEF with the cells' and the banks'
+# layouts. Its technology file lists the LEFs relative to the DEF's folder.
+GDS_INPUTS = $(BUILD)/final.def $(SRAM_LEF)
+GDS_STEPS = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+    --output $(BUILD)/kit/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+    --reference-dir $(BUILD) > $(LOGS)/7_gds.log 2>&1 \
+  && klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+    -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds \
+    -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/7_gds.log 2>&1 \
+  && ! grep -qi "error" $(LOGS)/7_gds.log
+gds: route
+	$(call stage,7_gds,$(GDS_INPUTS),$(BUILD)/final.gds,GDS_STEPS,GDS_SETTINGS)
+
 TIMING_INPUTS = $(BUILD)/3_place.odb $(SDC) flow/timing.tcl
 TIMING_STEPS = TIMING_INPUT=$(BUILD)/3_place.odb TIMING_OUT=$(BUILD)/3_timing \
   openroad -no_init -no_splash -exit flow/timing.tcl > $(LOGS)/3_timing.log 2>&1; \
@@ -106,7 +153,7 @@ check-selftest:
 	@echo "check-selftest: the floorplan check failed on the upright bank, as it must"
 
 early:
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_scan.odb
 
 # CI: the tests and the flow through placement run side by side
 ci:
@@ -116,7 +163,11 @@ ci-tests:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-tests
 
 ci-flow:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory scan
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-selftest
+
+# Print the flow's settings as shell assignments, for a stage run by hand
+env:
+	@$(foreach setting,$(FLOW_SETTINGS),echo 'export $(setting)="$($(setting))"';)

@@ -60,5 +60,36 @@ TIE_CELL := sky130_fd_sc_hd__conb_1
 PORT_BUFFER := sky130_fd_sc_hd__buf_4
 SETUP_SLACK_MARGIN := 0.0
 
-# Scan chains are stitched after placement in a later stage
+# Scan chains, stitched after placement, with a negative-level latch where a
+# chain passes from one clock branch to another
+SCAN_CHAINS := 8
+SCAN_LOCKUP_CELL := sky130_fd_sc_hd__dlxtn_1
 SCAN_CHAINS_REQUIRED := 0
+
+# Clock trees
+CTS_TRUNK_CELL := sky130_fd_sc_hd__clkbuf_16
+CTS_ROOT_CELL := sky130_fd_sc_hd__clkbuf_16
+CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_CLUSTER_SIZE := 30
+CTS_CLUSTER_DIAMETER := 60
+# The divided trees are delayed at their muxes until their mean arrival is
+# within this of clk_core's, at the slow corner
+CTS_BALANCE_TOLERANCE := 0.1
+CTS_BALANCE_SMALL := sky130_fd_sc_hd__clkbuf_2
+CTS_BALANCE_LARGE := sky130_fd_sc_hd__clkdlybuf4s50_1
+CTS_BALANCE_LARGE_ABOVE := 0.5
+# Hold is repaired to this margin at the fast corner
+HOLD_SLACK_MARGIN := 0.1
+
+# Routing
+MIN_CLOCK_ROUTING_LAYER := met3
+ROUTE_LAYER_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1
+DIODE_CELL := sky130_fd_sc_hd__diode_2
+ANTENNA_RATIO_MARGIN := 30
+ROUTE_END_ITERATION := 64
+FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# GDS
+KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(KIT_SRAM)/gds/$(SRAM_MASTER).gds

@@ -1,7 +1,11 @@
 # Static timing of brx at the slow and fast corners, for one mode
 #
 #   TIMING_INPUT=build/brx/placed.odb TIMING_OUT=build/brx/timing [TIMING_MODE=func] \
-#       [TIMING_CLOCK_TREE=1] openroad -exit -no_init flow/timing.tcl
+#       [TIMING_CLOCK_TREE=1] [TIMING_SCAN=1] openroad -exit -no_init flow/timing.tcl
+#
+# With TIMING_SCAN=1 (a database with stitched chains) the mode's
+# constraints on the scan cells, constraints/brx_MODE_scan.sdc, are read too
+# where that file exists.
 #
 # Each corner runs in an openroad session of its own, because with several
 # corners loaded a generated clock's latency mixes them.
@@ -19,6 +23,10 @@ foreach name {TIMING_INPUT TIMING_OUT} {
 set input [file normalize $::env(TIMING_INPUT)]
 set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
 set sdc [file join $root constraints brx_$mode.sdc]
+set sdc_scan [file join $root constraints brx_${mode}_scan.sdc]
+if {!([info exists ::env(TIMING_SCAN)] && $::env(TIMING_SCAN)) || ![file exists $sdc_scan]} {
+    set sdc_scan ""
+}
 set out_root [file normalize [file join $::env(TIMING_OUT) $mode]]
 
 # Corners
@@ -107,6 +115,9 @@ if {[info exists ::env(TIMING_CLOCK_TREE)] && $::env(TIMING_CLOCK_TREE)} {
     set ::clock_tree_built 1
 }
 read_sdc $sdc
+if {$sdc_scan ne ""} {
+    read_sdc $sdc_scan
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

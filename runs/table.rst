@@ -4,7 +4,8 @@ Run table
 One row for each flow run that decided something. Timing is at the slow
 corner (ss, 1.60 V, 100 C) in the func mode unless a row says otherwise, and
 hold at the fast corner. Area is the standard-cell area without fill, decap or
-taps. A record of each run, with its report lines, is in this folder under
+taps (P5 on: the placed database, scan flops and placement buffers
+included; earlier rows give the synthesized area). A record of each run, with its report lines, is in this folder under
 the run's name.
 
 .. table::
@@ -16,4 +17,5 @@ the run's name.
    P2     1430643   stopped     not run       not run     not run    not run    not run   44.9%  not run
    P3     e890970   failed      not run       not run     not run    not run    not run   44.9%  not run
    P4     18c5f55   place       -0.973        -2.033      +0.128     not run    not run   47.8%  707,327
+   P5     de0effc   place       +0.277        0.000       +0.124     not run    not run   47.7%  895,860
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========

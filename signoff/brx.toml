@@ -9,7 +9,7 @@ gds = "build/brx/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/brx_func.sdc"]
+sdc = ["constraints/brx_func.sdc", "constraints/brx_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -40,4 +40,17 @@ reason = "the behavioural SRAM model needs its delays, which the mutant build wo
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Functional mode: the scan ports are idle, and the SDC keeps them on the
+# scan budget against clk_core, so that the chains' first and last hops stay
+# timed in this mode too
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 8.0]

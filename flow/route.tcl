@@ -1,0 +1,73 @@
+# Routing: global route, repair at global-route parasitics, antennas,
+# detailed route on met1 to met5, filler cells, and the final views.
+source flow/common.tcl
+
+read_design_db $::env(BUILD)/5_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+read_constraints $::env(SDC_SCAN)
+set_propagated_clock [all_clocks]
+load_parasitics
+set_dont_use $::env(DONT_USE)
+
+# Global route
+# Lower layers are derated so that the detailed router finds room for pin
+# access; the clock nets use met3 and above.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+file mkdir $::env(BUILD)/route
+global_route -congestion_iterations 100 \
+  -congestion_report_file $::env(BUILD)/route/congestion.rpt -verbose
+
+# Repair at global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "check_placement after repair: $message"
+}
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $::env(BUILD)/route/congestion_repair.rpt
+
+# Antennas
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "check_placement after antenna repair: $message"
+}
+global_connect
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_db $::env(BUILD)/6_1_grt.odb
+
+# Detailed route
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(BUILD)/route/drc.rpt \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -verbose 1
+write_db $::env(BUILD)/6_2_route.odb
+check_antennas -report_file $::env(BUILD)/route/antenna.rpt
+
+# Filler cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "check_placement after fill: $message"
+}
+
+write_db $::env(BUILD)/final.odb
+write_def $::env(BUILD)/final.def
+write_verilog $::env(BUILD)/final.v

@@ -17,7 +17,7 @@ routing or GDS yet.
 
 ![Placed layout](doc/img/brx_placed.png)
 
-*Placed database, run P4 (commit 18c5f55): banks 0 to 3 in the west
+*Placed database, run P5 (commit de0effc): banks 0 to 3 in the west
 column, 4 to 7 in the east one, the corridor between them, the PLL keep-out
 at the south-west corner.*
 
@@ -26,12 +26,12 @@ at the south-west corner.*
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Peak list latency after the last sample | at most 6,000 clk_core cycles | 2,813 (workload), 2,817 (dense) | bench, 1430643 |
-| Cells | about 39,000 (ceiling 78,000) | 55,611 at `LANES` = 10 (60,098 at 16) | P4, 18c5f55 |
-| clk_core setup, placed, ss 1.60 V 100 C | WNS no worse than -0.67 ns at placement | **-0.973 ns**, TNS -2.03 ns, 3 endpoints (P1: +0.127 ns) | P4, 18c5f55 |
-| clk_mem / clk_smp / clk_ring setup, placed | met | +4.64 / +7.84 / +7.57 ns | P4, 18c5f55 |
-| Hold, placed, ff -40 C 1.95 V | met | +0.128 ns | P4, 18c5f55 |
+| Cells | about 39,000 (ceiling 78,000) | 55,655 at `LANES` = 10 (60,098 at 16) | P5, de0effc |
+| clk_core setup, placed, ss 1.60 V 100 C | WNS no worse than -0.67 ns at placement | +0.277 ns, TNS 0 (P4 before the fix: -0.973 ns) | P5, de0effc |
+| clk_mem / clk_smp / clk_ring setup, placed | met | +5.23 / +7.97 / +7.41 ns | P5, de0effc |
+| Hold, placed, ff -40 C 1.95 V | met | +0.124 ns | P5, de0effc |
 | Shift mode, placed (clk_scan) | met | setup +9.03 ns, hold +0.061 ns | P1 |
-| Outline | about 1.3:1, 45% starting utilization | 3,024.7 x 2,340.2 um die, 1.30:1, 44.9% (47.8% placed) | P4, 18c5f55 |
+| Outline | about 1.3:1, 45% starting utilization | 3,024.7 x 2,340.2 um die, 1.30:1, 44.9% (47.7% placed) | P5, de0effc |
 | PLL keep-out | 250 um square, nothing below met5 | no cell, pin or grid inside (placed) | P4, 18c5f55 |
 | Setup / hold uncertainty | 3% of each period / 50 ps | in both SDCs; early sign-off `sdc` passes | a521821 |
 | Skew, insertion delay | 0.6 ns; 3.5 ns and 4.0 ns | not measured (no clock tree) | |
@@ -51,17 +51,15 @@ Closed:
   twelve runs pass in `signoff run signoff/brx.toml --only lock,design,bench`.
 - Constraints for the `func` and `shift` modes, and the flow through
   synthesis, floorplan, power grid, scan replacement and placement.
+- Placed timing within the specification's 5% of each period: clk_core
+  +0.277 ns at the slow corner (run P5, commit de0effc), after the Doppler
+  stage indices were registered.
 
 Open:
-- Placed clk_core timing at the current commit: -0.973 ns on three
-  endpoints (run P4), against -0.67 ns. The worst path runs from the Doppler
-  engine's point counter through a 40-load select buffer into the stage-3
-  butterfly adder, which synthesis mapped partly as a ripple chain. Run P1,
-  with the same RTL and the scan pins hooked later, had +0.127 ns.
 - Clock tree, routing, GDS, the hand-off views and a full sign-off run.
-- Scan chains are not stitched: every flop is a scan flop, each takes the
-  `scan_en` port and its own output until the chains are built, and the
-  floorplan check says so.
+- Scan chains are stitched after placement (eight chains with lockup
+  latches, `flow/scan_stitch.py`), but the floorplan check does not trace
+  them yet and no shift simulation runs on them yet.
 - The mutant check catches 25 of 30 against 26 needed; the five survivors
   change nothing visible at the ports (see `signoff/pending`).
 - The cell count is 43% over the plan's 39,000 with `LANES` at its minimum
