@@ -28,15 +28,20 @@ proc report_arrivals {label} {
 }
 report_arrivals built
 
-# Related trees to one latency
+# Trees to one latency
 # The latest of clk_core, clk_mem and clk_smp (mean arrival at the slow
-# corner) sets the target. Each round puts one delay cell at the root of a
+# corner) sets the target. The ring tree is brought to it too: it is
+# asynchronous in the functional mode, but in the shift mode clk_scan
+# reaches it through its mux, and a short ring tree would put every
+# functional path from the ring into the core on a hold check against the
+# whole difference. Each round puts one delay cell at the root of a
 # tree that is short of it by more than the tolerance: on the trunk's output
 # for clk_core, which matches the dividers' clock-to-output on that branch,
 # or at the mux output of a divided clock.
-set roots {clk_core clk_core_trunk/X clk_mem u_clocks.u_mem_mux.u_cell/X clk_smp u_clocks.u_smp_mux.u_cell/X}
+set roots {clk_core clk_core_trunk/X clk_mem u_clocks.u_mem_mux.u_cell/X clk_smp u_clocks.u_smp_mux.u_cell/X
+  clk_ring u_clocks.u_ring_mux.u_cell/X}
 set target 0.0
-foreach {clock pin} $roots {
+foreach {clock pin} [lrange $roots 0 5] {
   set target [expr {max($target, [mean_clock_arrival $clock])}]
 }
 foreach {clock pin} $roots {
