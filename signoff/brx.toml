@@ -54,3 +54,14 @@ input_ns = [0.0, 8.0]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 8.0]
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "brx_sequencer"
+text = ["default: begin"]
+reason = "the state register holds one of seven codes in three bits, is cleared to IDLE and is only assigned named states, so the default arm for code 7 is never entered"
+
+[[coverage.exclude]]
+module = "brx_magnitude"
+text = ["magnitude <= (|estimate[19:18])"]
+reason = "a beam value is at most 2,896 in modulus and neither the dechirp nor the FFT twiddles enlarge it, so a bin is at most 32 x 2,897 and the estimate (max + min / 4) stays below 96,000, short of the 2^18 at which the 16-bit magnitude saturates"

@@ -1305,6 +1305,7 @@ module brx_tb;
 
   task automatic test_seed0();
     int slot;
+    int tag;
     logic [31:0] w;
     bit writes_zero = 0;
     load_case("seed0", slot);
@@ -1318,6 +1319,21 @@ module brx_tb;
     ring_check(ADDR_SEED, "seed written as zero");
     check_status("after a zero seed");
     check(model_zero, "zero-seed flag expected set");
+
+    // bursts disabled, flags left standing
+    ring_write(ADDR_CONTROL, 16'h0000);
+    ring_check(ADDR_CONTROL, "bursts disabled");
+    check_status("after disabling bursts, zero-seed flag kept");
+    wait_cycles(12);
+    stray_strobe();
+    wait_cycles(200);
+    check_status("strobe while bursts are disabled is ignored without a flag");
+    ring_write(ADDR_CONTROL, 16'h0001);
+    ring_check(ADDR_CONTROL, "bursts enabled again");
+    check_status("after enabling bursts, zero-seed flag kept");
+    run_case_burst(slot, slot_bursts[slot] - 1, -1, tag);
+    check_status("after a burst that followed the enable");
+
     clear_flags();
     check_status("after clearing flags");
     ring_check(ADDR_SEED, "seed after clearing flags");
@@ -1525,7 +1541,7 @@ module brx_tb;
       "reset_ring": budget = 60000;
       "reset_min": budget = 80000;
       "phases": budget = 50000;
-      "seed0": budget = 40000;
+      "seed0": budget = 50000;
       "divider": budget = 70000;
       "backpressure": budget = 40000;
       "extremes": budget = 60000;
