@@ -31,6 +31,7 @@ CTS_SETTINGS = THREADS SDC SDC_SHIFT SDC_SCAN TECH_LEF CELL_LEF LIB_SLOW LIB_FAS
 ROUTE_SETTINGS = THREADS SDC SDC_SCAN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL DONT_USE TIE_CELL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN ROUTE_END_ITERATION FILL_CELLS
+NETLIST_SETTINGS = TECH_LEF CELL_LEF
 GDS_SETTINGS = TECH_LEF CELL_LEF KLAYOUT_TECH CELL_GDS SRAM_GDS
 FLOW_SETTINGS = $(sort BUILD SRAM_LEF SRAM_LIB_SLOW SRAM_LIB_FAST SCAN_CHAINS_REQUIRED $(SYNTH_SETTINGS) \
   $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(GDS_SETTINGS))
@@ -54,7 +55,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth kit floorplan place scan cts route gds timing check check-selftest early ci ci-tests ci-flow
+.PHONY: synth kit floorplan place scan scan-netlist cts route gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff check check-selftest early ci ci-tests ci-flow
 
 # Synthesis
 SYNTH_INPUTS = flow/synth.tcl design.json $(wildcard rtl/*.sv)
@@ -128,6 +129,13 @@ GDS_STEPS = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template 
 gds: route
 	$(call stage,7_gds,$(GDS_INPUTS),$(BUILD)/final.gds,GDS_STEPS,GDS_SETTINGS)
 
+# Netlists for the own simulations
+NETLIST_STEPS = echo 'source flow/common.tcl; read_design_db $$::env(NETLIST_DB); write_verilog $$::env(NETLIST_OUT)' \
+  > $(BUILD)/write_netlist.tcl && NETLIST_DB=$(BUILD)/4_scan.odb NETLIST_OUT=$(BUILD)/4_scan.v \
+  $(OPENROAD) $(BUILD)/write_netlist.tcl > $(LOGS)/4_3_scan_netlist.log 2>&1
+scan-netlist: scan
+	$(call stage,4_3_scan_netlist,$(BUILD)/4_scan.odb,$(BUILD)/4_scan.v,NETLIST_STEPS,NETLIST_SETTINGS)
+
 TIMING_INPUTS = $(BUILD)/3_place.odb $(SDC) flow/timing.tcl
 TIMING_STEPS = TIMING_INPUT=$(BUILD)/3_place.odb TIMING_OUT=$(BUILD)/3_timing \
   openroad -no_init -no_splash -exit flow/timing.tcl > $(LOGS)/3_timing.log 2>&1; \
@@ -138,9 +146,10 @@ timing:
 # Floorplan and scan targets
 CHECK = $(OPENROAD_PYTHON) scripts/check_floorplan.py
 check:
-	$(CHECK) $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
+	$(CHECK) $(BUILD)/2_floorplan.odb $(BUILD)/4_scan.odb
 
-# The check must fail on a database with one bank turned upright
+# The check must fail on a placed database, before stitching, with one bank
+# turned upright
 check-selftest:
 	@mkdir -p $(BUILD)/selftest
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --break-macro $(BUILD)/3_place.odb $(BUILD)/selftest/3_place_broken.odb
@@ -150,10 +159,73 @@ check-selftest:
 	@grep FAIL $(BUILD)/selftest/check.log
 	@grep -q "^FAIL macros: bank 0 orientation R90" $(BUILD)/selftest/check.log \
 	  || { echo "check-selftest: the check did not name the upright bank"; exit 1; }
-	@echo "check-selftest: the floorplan check failed on the upright bank, as it must"
+	@grep -q "^FAIL scan chains: not yet stitched" $(BUILD)/selftest/check.log \
+	  || { echo "check-selftest: the check did not find the unstitched chains"; exit 1; }
+	@echo "check-selftest: the floorplan check failed on the upright bank and the missing chains, as it must"
 
 early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_scan.odb
+
+# Own checks
+# The scan shift and four-state simulations, each with its self-test, which
+# must show it failing on a broken input.
+scan-sim:
+	python3 scripts/scan_shift_sim.py --work $(BUILD)/scansim $(SIM_NETLIST) $(BUILD)/scan/chains.txt
+	python3 scripts/scan_shift_sim.py --selftest --work $(BUILD)/scansim-selftest $(SIM_NETLIST) $(BUILD)/scan/chains.txt
+
+four-state:
+	python3 scripts/four_state_sim.py --work $(BUILD)/fourstate $(SIM_NETLIST)
+	python3 scripts/four_state_sim.py --selftest --work $(BUILD)/fourstate-selftest $(SIM_NETLIST)
+
+# Clock insertion delay, skew and ratio-path skew at both corners
+CLOCK_REPORT = openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl
+CLOCK_REPORT_DB ?= $(BUILD)/final.odb
+clock-report:
+	CLOCK_REPORT_INPUT=$(CLOCK_REPORT_DB) CLOCK_REPORT_OUT=$(BUILD)/clock_report $(CLOCK_REPORT)
+
+# The report must fail on a copy with one clk_mem register delayed, and name it
+clock-report-selftest:
+	@mkdir -p $(BUILD)/selftest
+	CLOCK_REPORT_INPUT=$(CLOCK_REPORT_DB) CLOCK_REPORT_BREAK=$(BUILD)/selftest/clock_delayed.odb $(CLOCK_REPORT) \
+	  > $(BUILD)/selftest/clock_break.log 2>&1
+	@pin=$$(sed -n 's/^clock_report: three delay cells ahead of \(.*\) in .*/\1/p' $(BUILD)/selftest/clock_break.log); \
+	if CLOCK_REPORT_INPUT=$(BUILD)/selftest/clock_delayed.odb CLOCK_REPORT_OUT=$(BUILD)/selftest/clock_report \
+	    $(CLOCK_REPORT) > $(BUILD)/selftest/clock_report.log 2>&1; then \
+	  echo "clock-report-selftest: the report passed a delayed clk_mem register"; exit 1; \
+	fi; \
+	grep -F "FAIL slow clk_mem skew" $(BUILD)/selftest/clock_report/summary.txt | grep -F "to $$pin" \
+	  || { echo "clock-report-selftest: the report did not name $$pin"; exit 1; }; \
+	echo "clock-report-selftest: the report failed on the delayed register $$pin, as it must"
+
+# Keep-out, layers and utilization of the routed database
+check-final:
+	$(CHECK) --final $(BUILD)/final.odb $(BUILD)/2_floorplan.odb $(BUILD)/final.odb
+
+# The routed checks must fail on a met2 route in the keep-out and an li1 segment
+check-final-selftest:
+	@mkdir -p $(BUILD)/selftest
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --break-route $(BUILD)/3_place.odb $(BUILD)/selftest/route_broken.odb
+	@if $(CHECK) --final $(BUILD)/selftest/route_broken.odb $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb \
+	    > $(BUILD)/selftest/check_route.log 2>&1; then \
+	  echo "check-final-selftest: the routed check passed a route in the keep-out"; exit 1; \
+	fi
+	@grep FAIL $(BUILD)/selftest/check_route.log
+	@grep -q "^FAIL routed keep-out: .*wire on met2" $(BUILD)/selftest/check_route.log \
+	  && grep -q "^FAIL routed layers: .*li1" $(BUILD)/selftest/check_route.log \
+	  || { echo "check-final-selftest: the check did not name the met2 route and the li1 segment"; exit 1; }
+	@echo "check-final-selftest: the routed check failed on both, as it must"
+
+# Sign-off: the level rebuilt to GDS, the full sign-off run in both modes,
+# then the own checks on the final database. Every step runs even when one
+# before it fails, and the target fails if any did.
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory four-state SIM_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory clock-report clock-report-selftest || status=1; \
+	$(MAKE) --no-print-directory check-final check-final-selftest || status=1; \
+	exit $$status
 
 # CI: the tests and the flow through placement run side by side
 ci:
@@ -163,7 +235,9 @@ ci-tests:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-tests
 
 ci-flow:
-	$(MAKE) --no-print-directory scan
+	$(MAKE) --no-print-directory scan-netlist
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/4_scan.v
+	$(MAKE) --no-print-directory four-state SIM_NETLIST=$(BUILD)/4_scan.v
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-selftest

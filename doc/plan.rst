@@ -532,6 +532,21 @@ Skew is the difference of propagated clock arrivals at each corner, taken
 in one analysis, because the 5% derate is already in every setup and hold
 check. The ratio-path skew report also gives the derated difference.
 
+In the flow, the core clock mux drives only the two divider flops, the
+lockup latch that follows them on their scan chain, and one trunk buffer.
+Everything else on clk_core hangs below the trunk. The tree builder balances
+every register of a clock, the dividers too, so after it has run the
+divider flops and that latch are moved back onto the mux output and the
+delay buffers it had put ahead of them are removed. The trees are then
+brought to one mean arrival at the slow corner: delay cells go at the trunk
+output for clk_core and at the mux outputs of clk_mem and clk_smp, whichever
+is early. The ring tree is brought to the same arrival. It is asynchronous
+in the functional mode, but in the shift mode clk_scan reaches every tree,
+and a ring tree shorter than the core tree by 4 ns put every ring-to-core
+data path on a hold check of that size. The balancing runs with the slow
+corner alone loaded, because with both corners in one session the divided
+clocks' latency mixes them (about 1 ns off at clk_mem).
+
 
 Power grid
 ----------
@@ -556,5 +571,25 @@ chains (``scan_in[7:0]``, ``scan_out[7:0]``) of near-equal length, stitched
 by placement after global placement. A lockup latch is inserted where a
 chain passes from one clock branch to another, and no chain ends on the
 first stage of a synchronizer. In shift mode every flop runs on clk_scan and
-both resets are held inactive. ``scan_out`` is tied low until the chains
-are stitched. A scan shift simulation pushes a pattern through every chain.
+both resets are held inactive. A scan shift simulation pushes a pattern
+through every chain.
+
+The flow stitches the chains on the placed database. Flops are grouped by
+clock branch in this order: the core tree, the dividers, the ring, the
+Doppler gate, the peak gate, clk_mem and clk_smp. Within a branch they
+follow a serpentine through horizontal bands of the die, so each hop is
+short. The whole sequence is cut into eight runs of equal flop count (1,549
+or 1,550 flops), and a cut never separates a synchronizer's first stage
+from its second, which follows it directly. The lockup latch
+(``sky130_fd_sc_hd__dlxtn_1``) is gated by the launching flop's clock and is
+transparent while that clock is low. The hop into the dividers takes none:
+the root clocks them ahead of every tree, so the hop cannot miss hold, and a
+latch would take half the period from its setup time. No chain starts or
+ends on the dividers or on the ring, because the scan ports are timed
+against the mean clk_core arrival in both modes.
+
+The scan inputs keep their setup and hold checks in the functional mode.
+The hops between the ring and a clk_core branch are bounded like the ring
+crossings, by one clk_core period with no hold check, by names that only
+the stitched database has (``scan_ring_lockup_*``), in a second SDC of the
+functional mode.

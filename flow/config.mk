@@ -64,7 +64,7 @@ SETUP_SLACK_MARGIN := 0.0
 # chain passes from one clock branch to another
 SCAN_CHAINS := 8
 SCAN_LOCKUP_CELL := sky130_fd_sc_hd__dlxtn_1
-SCAN_CHAINS_REQUIRED := 0
+SCAN_CHAINS_REQUIRED := 1
 
 # Clock trees
 CTS_TRUNK_CELL := sky130_fd_sc_hd__clkbuf_16

@@ -47,23 +47,27 @@ def overlaps(box, x1, y1, x2, y2):
     return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
 
 
-def utilization(block, keepout):
+def utilization(block, keepout, left_out=()):
     core = block.getCoreArea()
     keepout_width = max(0, keepout - core.xMin())
     keepout_height = max(0, keepout - core.yMin())
     usable = float(core.dx()) * core.dy() - float(keepout_width) * keepout_height
     used = sum(float(inst.getMaster().getWidth()) * inst.getMaster().getHeight()
-               for inst in block.getInsts())
+               for inst in block.getInsts() if inst.getMaster().getName() not in left_out)
     return 100.0 * used / usable
 
 
-def check_utilization(floorplan_block, placed_block, dbu):
+def check_utilization(floorplan_block, placed_block, dbu, final_block=None):
     keepout = int(round(float(setting("KEEPOUT_SIZE")) * dbu))
     target = float(setting("CORE_UTILIZATION"))
     at_floorplan = utilization(floorplan_block, keepout)
+    routed = ""
+    if final_block:
+        fills = set(setting("FILL_CELLS").split())
+        routed = f", {utilization(final_block, keepout, fills):.1f}% routed without fill cells"
     report(abs(at_floorplan - target) <= 5.0, "utilization",
            f"{at_floorplan:.1f}% at the floorplan (target {target:.0f}%, allowed 40 to 50%), "
-           f"{utilization(placed_block, keepout):.1f}% after placement")
+           f"{utilization(placed_block, keepout):.1f}% after placement{routed}")
 
     core = floorplan_block.getCoreArea()
     aspect = core.dx() / core.dy()
@@ -71,7 +75,22 @@ def check_utilization(floorplan_block, placed_block, dbu):
            f"core {core.dx() / dbu:.1f} x {core.dy() / dbu:.1f} um, aspect {aspect:.2f}")
 
 
-def check_keepout(block, tech, dbu):
+def via_layers(shape):
+    via = shape.getTechVia() or shape.getVia()
+    return via.getBottomLayer(), via.getTopLayer()
+
+
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            yield item.shape
+
+
+def check_keepout(block, tech, dbu, name="keep-out"):
     die = block.getDieArea()
     keepout = int(round(float(setting("KEEPOUT_SIZE")) * dbu))
     x1, y1, x2, y2 = die.xMin(), die.yMin(), die.xMin() + keepout, die.yMin() + keepout
@@ -105,20 +124,20 @@ def check_keepout(block, tech, dbu):
                     found.append(f"{net.getName()} {layer.getName()} grid shape")
         wire = net.getWire()
         if wire:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                layer = shape.getTechLayer()
-                if layer and 0 < layer.getRoutingLevel() < met5 and overlaps(shape.getBox(), x1, y1, x2, y2):
-                    found.append(f"{plain(net.getName())} wire on {layer.getName()}")
+            for shape in wire_shapes(wire):
+                if not overlaps(shape.getBox(), x1, y1, x2, y2):
+                    continue
+                if shape.isVia():
+                    found.append(f"{plain(net.getName())} via {'-'.join(layer.getName() for layer in via_layers(shape))}")
+                elif 0 < shape.getTechLayer().getRoutingLevel() < met5:
+                    found.append(f"{plain(net.getName())} wire on {shape.getTechLayer().getName()}")
     blocked = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
                if obstruction.getBBox().xMin() <= x1 and obstruction.getBBox().yMin() <= y1
                and obstruction.getBBox().xMax() >= x2 and obstruction.getBBox().yMax() >= y2}
     for layer in ("met1", "met2", "met3", "met4"):
         if layer not in blocked:
             found.append(f"no routing blockage on {layer}")
-    report(not found, "keep-out",
+    report(not found, name,
            f"{keepout / dbu:.0f} um square clear below met5" if not found
            else f"{len(found)} objects inside, first {found[:3]}")
 
@@ -245,12 +264,51 @@ def check_macros(block, tech, banks, others, dbu):
     report(not problems, "macros", detail if not problems else "; ".join(problems[:5]))
 
 
-def check_layers(block, tech):
+def check_layers(block, tech, name="routing layers"):
     wanted = (setting("MIN_ROUTING_LAYER"), setting("MAX_ROUTING_LAYER"))
     levels = (block.getMinRoutingLayer(), block.getMaxRoutingLayer())
     names = tuple(tech.findRoutingLayer(level).getName() if level > 0 else "unset" for level in levels)
-    report(names == wanted and wanted == ("met1", "met5"), "routing layers",
+    report(names == wanted and wanted == ("met1", "met5"), name,
            f"database {names[0]} to {names[1]}, flow {wanted[0]} to {wanted[1]}")
+
+
+def check_routes(block, tech):
+    lowest = tech.findLayer(setting("MIN_ROUTING_LAYER")).getRoutingLevel()
+    highest = tech.findLayer(setting("MAX_ROUTING_LAYER")).getRoutingLevel()
+    routed = 0
+    unrouted = 0
+    wrong = {}
+    for net in block.getNets():
+        if net.isSpecial():
+            shapes = [(box.getTechLayer(), None) if not box.isVia() else
+                      ((box.getBlockVia() or box.getTechVia()).getBottomLayer(),
+                       (box.getBlockVia() or box.getTechVia()).getTopLayer())
+                      for swire in net.getSWires() for box in swire.getWires()]
+            kind = "grid"
+        else:
+            wire = net.getWire()
+            if not wire:
+                unrouted += len(net.getITerms()) + len(net.getBTerms()) > 1
+                continue
+            routed += 1
+            shapes = [via_layers(shape) if shape.isVia() else (shape.getTechLayer(), None)
+                      for shape in wire_shapes(wire)]
+            kind = "signal"
+        for bottom, top in shapes:
+            # A via from met1 down to li1 only reaches a cell's pin
+            if top is None:
+                outside = not lowest <= bottom.getRoutingLevel() <= highest
+            else:
+                outside = bottom.getRoutingLevel() < lowest - 1 or top.getRoutingLevel() > highest
+            if outside:
+                layers = bottom.getName() if top is None else f"{bottom.getName()}-{top.getName()}"
+                wrong.setdefault(f"{kind} {layers}", plain(net.getName()))
+    if not routed:
+        report(False, "routed layers", "no signal net has a route")
+        return
+    report(not wrong, "routed layers",
+           f"{routed} signal nets on met1 to met5, {unrouted} nets of two or more pins without a route"
+           if not wrong else f"shapes off met1 to met5: {', '.join(f'{kind} on net {net}' for kind, net in wrong.items())}")
 
 
 FLOP = re.compile(r"sky130_fd_sc_hd__(s?e?df\w+)_\d+")
@@ -274,47 +332,72 @@ def check_scan(block):
 
 
 def check_chains(block, scan_flops):
+    # Each chain is traced backwards from its scan_out port, since every net
+    # has one driver: through buffers and delay cells to their input, through
+    # a lockup latch to its D, and through a flop to its scan input, until the
+    # scan_in port of the same number.
     required = setting("SCAN_CHAINS_REQUIRED") == "1"
-    chains = 0
+    expected = int(setting("SCAN_CHAINS"))
+    lengths = {}
     on_chain = set()
     problems = []
     for bterm in block.getBTerms():
-        match = re.fullmatch(r"scan_in\[(\d+)\]", plain(bterm.getName()))
-        if not match or not bterm.getNet():
+        match = re.fullmatch(r"scan_out\[(\d+)\]", plain(bterm.getName()))
+        if not match:
             continue
+        number = match.group(1)
         net = bterm.getNet()
         length = 0
-        while net:
-            sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-            ends = [other for other in net.getBTerms() if re.fullmatch(r"scan_out\[\d+\]", plain(other.getName()))]
-            if ends:
-                if plain(ends[0].getName()) != f"scan_out[{match.group(1)}]":
-                    problems.append(f"scan_in[{match.group(1)}] ends on {plain(ends[0].getName())}")
+        steps = 0
+        while net is not None and steps < 100000:
+            steps += 1
+            start = [other for other in net.getBTerms() if plain(other.getName()) == f"scan_in[{number}]"]
+            if start:
                 break
-            if len(sinks) != 1:
-                problems.append(f"scan_in[{match.group(1)}] branches or stops after {length} flops")
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1:
+                problems.append(f"scan_out[{number}] traced to a net with {len(drivers)} drivers after {length} flops")
+                net = None
                 break
-            inst = sinks[0].getInst()
-            if inst.getId() in on_chain:
-                problems.append(f"{plain(inst.getName())} on two chains")
-                break
-            on_chain.add(inst.getId())
-            if FLOP.fullmatch(inst.getMaster().getName()):
+            inst = drivers[0].getInst()
+            master = inst.getMaster().getName()
+            if FLOP.fullmatch(master):
+                if inst.getId() in on_chain:
+                    problems.append(f"{plain(inst.getName())} on two chains")
+                    net = None
+                    break
+                on_chain.add(inst.getId())
                 length += 1
-            outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
-            net = outputs[0].getNet() if outputs else None
+                pin = inst.findITerm("SCD")
+            elif "__dlxtn_" in master:
+                pin = inst.findITerm("D")
+            elif re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)\w*_\d+$", master):
+                pin = inst.findITerm("A")
+            else:
+                problems.append(f"scan_out[{number}] traced to {plain(inst.getName())} ({master}) after {length} flops")
+                net = None
+                break
+            net = pin.getNet() if pin is not None else None
+        if net is None:
+            if length == 0 and not problems:
+                continue
+            if not problems or not problems[-1].startswith(f"scan_out[{number}]"):
+                problems.append(f"scan_out[{number}] does not reach scan_in[{number}]")
+            continue
         if length:
-            chains += 1
+            lengths[int(number)] = length
     missing = [plain(inst.getName()) for inst in scan_flops if inst.getId() not in on_chain]
-    if chains == 0:
-        message = "not yet stitched: no scan_in port reaches a flop"
+    if not lengths and not problems:
+        message = "not yet stitched: no scan_out port traces back to a flop"
         if required:
             report(False, "scan chains", message)
         else:
             note("scan chains", message)
         return
-    report(not problems and not missing, "scan chains",
-           f"{chains} chains, {len(missing)} scan flops on none"
+    counts = [lengths[number] for number in sorted(lengths)]
+    balanced = bool(counts) and max(counts) - min(counts) <= 1
+    report(not problems and not missing and len(lengths) == expected and balanced, "scan chains",
+           f"{len(lengths)} chains of {expected}, lengths {counts}, {len(missing)} scan flops on none"
            + (f"; {problems[:3]}" if problems else ""))
 
 
@@ -329,15 +412,48 @@ def break_macro(source, target):
     print(f"{plain(inst.getName())} turned to R90 in {target}")
 
 
+# A met2 route runs from the middle of the keep-out to its east edge, and an li1
+# segment is put on another net outside it.
+def break_route(source, target):
+    db, block = load(source)
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    keepout = int(round(float(setting("KEEPOUT_SIZE")) * dbu))
+    nets = [net for net in block.getNets() if not net.isSpecial() and len(net.getITerms()) > 1]
+    for net, layer, x1, y1, x2 in ((nets[0], "met2", die.xMin() + keepout // 2, die.yMin() + keepout // 2,
+                                    die.xMin() + keepout + 10 * dbu),
+                                   (nets[1], "li1", die.xMin() + 2 * keepout, die.yMin() + 2 * keepout,
+                                    die.xMin() + 2 * keepout + 10 * dbu)):
+        encoder = odb.dbWireEncoder()
+        if net.getWire():
+            encoder.append(net.getWire())
+        else:
+            encoder.begin(odb.dbWire.create(net))
+        encoder.newPath(tech.findLayer(layer), "ROUTED")
+        encoder.addPoint(x1, y1)
+        encoder.addPoint(x2, y1)
+        encoder.end()
+        print(f"{plain(net.getName())} routed on {layer} from ({x1 / dbu:.1f}, {y1 / dbu:.1f}) um "
+              f"to ({x2 / dbu:.1f}, {y1 / dbu:.1f}) um")
+    odb.write_db(db, target)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--break-macro", action="store_true",
                         help="write a copy of the first database with bank 0 upright")
+    parser.add_argument("--break-route", action="store_true",
+                        help="write a copy of the first database with routes in the keep-out and on li1")
+    parser.add_argument("--final", metavar="ODB", help="the routed database, for its keep-out, layers and utilization")
     parser.add_argument("floorplan")
     parser.add_argument("placed")
     args = parser.parse_args()
     if args.break_macro:
         break_macro(args.floorplan, args.placed)
+        return 0
+    if args.break_route:
+        break_route(args.floorplan, args.placed)
         return 0
 
     floorplan_db, floorplan_block = load(args.floorplan)
@@ -345,15 +461,22 @@ def main():
     tech = placed_db.getTech()
     dbu = placed_block.getDbUnitsPerMicron()
     banks, others = find_banks(placed_block)
+    final_db, final_block = load(args.final) if args.final else (None, None)
 
     checks = [
-        lambda: check_utilization(floorplan_block, placed_block, dbu),
+        lambda: check_utilization(floorplan_block, placed_block, dbu, final_block),
         lambda: check_keepout(placed_block, tech, dbu),
         lambda: check_pins(placed_block, banks, dbu),
         lambda: check_macros(placed_block, tech, banks, others, dbu),
         lambda: check_layers(placed_block, tech),
         lambda: check_chains(placed_block, check_scan(placed_block)),
     ]
+    if final_block:
+        checks += [
+            lambda: check_keepout(final_block, final_db.getTech(), dbu, "routed keep-out"),
+            lambda: check_layers(final_block, final_db.getTech(), "routed database layers"),
+            lambda: check_routes(final_block, final_db.getTech()),
+        ]
     for check in checks:
         try:
             check()
