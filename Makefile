@@ -32,7 +32,7 @@ ROUTE_SETTINGS = THREADS SDC SDC_SCAN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN ROUTE_END_ITERATION FILL_CELLS
 NETLIST_SETTINGS = TECH_LEF CELL_LEF
-GDS_SETTINGS = TECH_LEF CELL_LEF KLAYOUT_TECH CELL_GDS SRAM_GDS
+GDS_SETTINGS = TECH_LEF CELL_LEF KLAYOUT_TECH CELL_GDS SRAM_GDS RCX_RULES
 FLOW_SETTINGS = $(sort BUILD SRAM_LEF SRAM_LIB_SLOW SRAM_LIB_FAST SCAN_CHAINS_REQUIRED $(SYNTH_SETTINGS) \
   $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(GDS_SETTINGS))
 export $(FLOW_SETTINGS)
@@ -55,7 +55,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth kit floorplan place scan scan-netlist cts route gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff check check-selftest early ci ci-tests ci-flow
+.PHONY: synth kit floorplan place scan scan-netlist cts route gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff check check-selftest early ci ci-tests ci-flow
 
 # Synthesis
 SYNTH_INPUTS = flow/synth.tcl design.json $(wildcard rtl/*.sv)
@@ -165,6 +165,13 @@ check-selftest:
 
 early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_scan.odb
+
+# Hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty for each
+# corner, and the SDC of both modes
+handoff: gds
+	HANDOFF_CORNER=slow $(OPENROAD) -log $(LOGS)/8_handoff_slow.log flow/handoff.tcl > /dev/null
+	HANDOFF_CORNER=fast $(OPENROAD) -log $(LOGS)/8_handoff_fast.log flow/handoff.tcl > /dev/null
+	ls -l $(BUILD)/handoff
 
 # Own checks
 # The scan shift and four-state simulations, each with its self-test, which

@@ -10,10 +10,9 @@ R10 come from that review, S1 and S2 from a second reading of the plan.
 Tests are named by the testbench plusargs that run them. All twelve
 testbench runs pass on the RTL, and the RTL assertions (phase counter in
 step with the dividers, bank port addresses) are active in every run. The
-floorplan check and the flow's supply check run on every placement. Two
-entries of the last column have not run yet, because the flow does not yet
-reach them: global route overflow (R9) and the ratio-path skew report
-(R10), which both need the clock tree and routing. The reference model
+floorplan check and the flow's supply check run on every placement. The
+ratio-path skew report (R10) runs on the database after the clock tree and
+on the routed one, and still fails at the slow corner. The reference model
 also checks its own cases: the tied cells of the ties case are equal in the
 model's cube, the two-pass search agrees with the direct 3x3x3 rule on
 every burst, a seed written as 0 gives the same list as ``16'hACE1``, and
@@ -115,8 +114,11 @@ writes during a burst reach only the next one.
        analysis, since the derate is in every setup and hold check. Trees
        aim at 0.3 ns at crossings, and the report also gives the derated
        figure.
-     - ratio-path skew report at both corners (not yet run, needs the
-       clock tree)
+     - ratio-path skew report at both corners (``make clock-report``).
+       After the tree of run P6 it fails at the slow corner: clk_core to
+       clk_mem pairs from -1.41 to -0.24 ns, clk_mem to clk_core from
+       +0.41 to +1.16 ns; the clk_smp crossings and every crossing at the
+       fast corner pass. Open.
    * - S1
      - A core reset alone could replay the last ring write. The clk_ring
        toggle and held data survived it while the core's synchronizer and

@@ -89,6 +89,9 @@ ANTENNA_RATIO_MARGIN := 30
 ROUTE_END_ITERATION := 64
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
+# Hand-off extraction
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
 # GDS
 KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
