@@ -20,7 +20,11 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 file mkdir $::env(BUILD)/route
-global_route -congestion_iterations 100 \
+# The first full run spent 30 minutes on overflow iterations without
+# reporting, so the global route stops after a few, keeps its overflow and
+# writes the congestion report; the detailed router then has the final word
+# and its violations are counted.
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion \
   -congestion_report_file $::env(BUILD)/route/congestion.rpt -verbose
 
 # Repair at global-route parasitics
@@ -35,7 +39,7 @@ if {[catch {check_placement -verbose} message]} {
   stage_fail "check_placement after repair: $message"
 }
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $::env(BUILD)/route/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/route/congestion_repair.rpt
 
 # Antennas
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
