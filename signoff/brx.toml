@@ -65,3 +65,39 @@ reason = "the state register holds one of seven codes in three bits, is cleared 
 module = "brx_magnitude"
 text = ["magnitude <= (|estimate[19:18])"]
 reason = "a beam value is at most 2,896 in modulus and neither the dechirp nor the FFT twiddles enlarge it, so a bin is at most 32 x 2,897 and the estimate (max + min / 4) stays below 96,000, short of the 2^18 at which the 16-bit magnitude saturates"
+
+# Lockup latches that scan stitching puts where a chain changes clock branch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "scan_ring_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the launching branch's clock is low"
+
+# Crossings between the ring and the core (interface, register ring)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.held_toggle*"]
+modes = ["func"]
+reason = "the ring write toggle, into a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_addr*", "u_ring.held_data*"]
+modes = ["func"]
+reason = "held for at least four clk_ring cycles and taken only after the toggle's synchronizer shows the change"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.burst_count_gray*", "u_sequencer.early_flag*", "u_sequencer.overrun_flag*"]
+modes = ["func"]
+reason = "Gray-coded burst count and level flags, each bit into a two-flop synchronizer on clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through reset synchronizers in each domain"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[0]", "rpt_data[1]", "rpt_data[2]", "rpt_data[3]", "rpt_data[4]", "rpt_data[5]"]
+reason = "bits 5 to 0 of the report word are specified as zero (interface, report word)"
