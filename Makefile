@@ -55,7 +55,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth kit floorplan place scan scan-netlist cts route gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff check check-selftest early ci ci-tests ci-flow
+.PHONY: synth kit floorplan place scan scan-netlist cts route gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff picture check check-selftest early ci ci-tests ci-flow
 
 # Synthesis
 SYNTH_INPUTS = flow/synth.tcl design.json $(wildcard rtl/*.sv)
@@ -165,6 +165,11 @@ check-selftest:
 
 early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_scan.odb
+
+# Picture of the routed block
+picture: route
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/8_picture.log flow/picture.tcl > /dev/null
+	test -s $(BUILD)/final.png
 
 # Hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty for each
 # corner, and the SDC of both modes
