@@ -105,7 +105,10 @@ writes during a burst reach only the next one.
      - Superseded by the columns of R4, which give every bank a 100 um
        channel on both long sides.
      - floorplan check script (channels, halos), the flow's supply check,
-       global route overflow (not yet run)
+       global route overflow. Run P6's global route did not converge
+       (15,239 after two iterations, almost all over the banks, from cells
+       placed in the channels); the channels are now kept free of cells,
+       not yet judged. Open.
    * - R10
      - The 0.6 ns crossing skew budget ignored the 5% derate, which alone
        accounts for 0.35 ns on two 3.5 ns trees.
