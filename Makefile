@@ -159,7 +159,7 @@ check-selftest:
 	@grep FAIL $(BUILD)/selftest/check.log
 	@grep -q "^FAIL macros: bank 0 orientation R90" $(BUILD)/selftest/check.log \
 	  || { echo "check-selftest: the check did not name the upright bank"; exit 1; }
-	@grep -q "^FAIL scan chains: not yet stitched" $(BUILD)/selftest/check.log \
+	@grep -q "^FAIL scan chains: 0 chains of $(SCAN_CHAINS)" $(BUILD)/selftest/check.log \
 	  || { echo "check-selftest: the check did not find the unstitched chains"; exit 1; }
 	@echo "check-selftest: the floorplan check failed on the upright bank and the missing chains, as it must"
 
