@@ -102,12 +102,10 @@ for box in macro_boxes:
     odb.dbBlockage_create(block, box.xMin() - halo, box.yMin() - halo,
                           box.xMax() + halo, box.yMax() + halo)
 
-# Channels
-# The channels between the banks of a column carry the banks' own pins, and
-# run P6 filled them with logic: its global route then spilled over the
-# banks, where met1 to met4 have no room. Those channels are kept free of
-# cells. The spaces above and below each column get soft blockages at their
-# ends only, so that routing can still enter them.
+# Channel mouths
+# Cells packed into the ends of a channel leave global routing no way into
+# it, so the ends get soft blockages. The middle of each channel stays open
+# for the bank wrapper registers.
 mouth = um(setting("CHANNEL_MOUTH_DEPTH"))
 for x in (west_x, east_x):
     for row in range(5):
@@ -115,9 +113,6 @@ for x in (west_x, east_x):
         bottom_of_upper = first_top + row * bank_pitch - sram_height if row < 4 else core.yMax() + halo
         y1 = top_of_lower + halo
         y2 = bottom_of_upper - halo
-        if 0 < row < 4:
-            odb.dbBlockage_create(block, x - halo, y1, x + sram_width + halo, y2)
-            continue
         for x1 in (x, x + sram_width - mouth):
             blockage = odb.dbBlockage_create(block, x1, y1, x1 + mouth, y2)
             blockage.setSoft()

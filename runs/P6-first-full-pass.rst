@@ -118,8 +118,18 @@ flop in the corridor (1623.3, 1311.0), and its guide crosses bank 2 on met1
 at y = 1545. The channels carry the banks' own pins as well, so the router
 spills over the banks rather than detour through them.
 
-The fix belongs in the floorplan and placement, and has not been tried:
-keep general logic out of the bank channels (placement blockages over
-them, leaving the bank interface registers at the mouths), check the
-channels' capacity against the banks' pin count, and judge the result at
-global route before any detailed route.
+The fix belongs in the floorplan and placement. A first try (run P7,
+commit d3e708c) put hard placement blockages over the three channels of
+each column. Global placement still left cells there, the bank read
+registers among them, and detailed placement could not move 163 of them
+out within its window, since a channel is a bank wide and has no rows
+above or below it::
+
+   [INFO DPL-0034] Detailed placement failed on the following 163 instances:
+   [INFO DPL-0035]  u_cube.g_bank\[1\].u_bank.rd_data\[16\]_reg
+   [ERROR DPL-0036] Detailed placement failed.
+
+Commit 43da350's successor returns the floorplan to the soft blockages at
+the channel mouths. The next try must leave the bank interface registers a
+strip along each bank's pin edge, keep the rest of the channel free, and be
+judged at global route before any detailed route.
