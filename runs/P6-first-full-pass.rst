@@ -129,7 +129,7 @@ above or below it::
    [INFO DPL-0035]  u_cube.g_bank\[1\].u_bank.rd_data\[16\]_reg
    [ERROR DPL-0036] Detailed placement failed.
 
-Commit 43da350's successor returns the floorplan to the soft blockages at
+Commit ed03dc8 returns the floorplan to the soft blockages at
 the channel mouths. The next try must leave the bank interface registers a
 strip along each bank's pin edge, keep the rest of the channel free, and be
 judged at global route before any detailed route.
