@@ -129,7 +129,16 @@ above or below it::
    [INFO DPL-0035]  u_cube.g_bank\[1\].u_bank.rd_data\[16\]_reg
    [ERROR DPL-0036] Detailed placement failed.
 
-Commit ed03dc8 returns the floorplan to the soft blockages at
-the channel mouths. The next try must leave the bank interface registers a
-strip along each bank's pin edge, keep the rest of the channel free, and be
-judged at global route before any detailed route.
+A second try on a side branch (run P7b, commit 8897e34, not on main) left a
+20 um strip open along each bank's pin edge and blocked the middle 50 um of
+each channel. Detailed placement then succeeded, but the placement check
+failed, because the tap cells of the rows under the blocked middle stand in
+a blockage::
+
+   [WARNING DPL-0004] Placed in rows check failed (2655).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The rows under a blocked middle must be cut before the taps are placed, and
+the result judged at global route before any detailed route. Neither try
+reached a global route. Commit ed03dc8 returns the floorplan to the soft
+blockages at the channel mouths.

@@ -24,4 +24,6 @@ folder under the run's name.
    P6     48d4841   place       +0.138        0.000       +0.114     not run    not run   47.8%  897,253
    P6     d45017b   CTS         -0.023        -0.023      +0.038     not run    not run   49.2%  993,816
    P6     dd5741e   stopped     not run       not run     not run    15,239     not run   49.2%  993,816
+   P7     d3e708c   failed      not run       not run     not run    not run    not run   45.0%  not run
+   P7b    8897e34   failed      not run       not run     not run    not run    not run   45.0%  not run
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========

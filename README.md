@@ -78,10 +78,11 @@ Closed:
 
 Open:
 - Global routing does not converge (run P6). The overflow sits over the
-  banks and comes from cells in the channels between banks; the channels
-  are now kept free of cells (commit d3e708c), which has not yet been judged
-  at global route. No detailed route, antenna repair, fill, GDS, hand-off
-  views or full sign-off run exists.
+  banks and comes from cells in the channels between banks, which carry
+  the banks' pins too. Two tries at keeping cells out of the channels failed
+  in placement (runs P7 and P7b, recorded in `runs/P6-first-full-pass.rst`),
+  and the floorplan is P6's again. No detailed route, antenna repair, fill,
+  GDS, hand-off views or full sign-off run exists.
 - Insertion delay is about twice the targets at the slow corner, and the
   clk_core to clk_mem crossings miss the 0.6 ns skew target there. Every
   gated and divided tree spreads over most of the die; the Doppler gate
