@@ -107,7 +107,8 @@ took 35 s and gives the picture::
    met5             99454          4513            4.54%             1 /  0 / 18
    Total          3511611        561171           15.98%            14 /  9 / 15239
 
-Usage is low everywhere, but 14,042 of the 15,192 overflow units in the
+A third global route on that database, allowed 50 overflow iterations, had
+not finished after 80 minutes and was stopped. Usage is low everywhere, but 14,042 of the 15,192 overflow units in the
 congestion report lie in gcells over the banks, most of them over banks 1
 and 2 of the west column, where met1 to met4 have no capacity. Only 47 nets
 have pins on both sides of that column. The wires over the banks belong to
