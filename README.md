@@ -100,7 +100,8 @@ Open:
   planned (`doc/plan.rst`, section *Cell budget*).
 - RTL freeze is not declared, and the outline has not been derived from a
   frozen netlist.
-- `make ci` takes about 50 minutes, over its 20-minute aim, because the
+- `make ci` took 47 minutes on a clean checkout (commit 8dc8c06), over its
+  20-minute aim, because the
   timing-driven global placement takes half an hour.
 
 ## Building and testing
