@@ -101,8 +101,8 @@ Open:
 - RTL freeze is not declared, and the outline has not been derived from a
   frozen netlist.
 - `make ci` took 47 minutes on a clean checkout (commit 8dc8c06), over its
-  20-minute aim, because the
-  timing-driven global placement takes half an hour.
+  20-minute aim, because the timing-driven global placement takes half an
+  hour.
 
 ## Building and testing
 
