@@ -248,9 +248,9 @@ flags and the zero-seed flag are cleared. ``adc_clk`` finishes a high pulse
 that has started and then stays low for the rest of the reset. It rises
 again one clk_core cycle after the synchronized release, at the edge where
 the phase counter enters phase 0. ``burst_start`` is ignored during the
-reset, and the core is out of reset from the second rising edge of
+reset, and the core is out of reset from the third rising edge of
 clk_core after ``rst_core_n`` rises, so a strobe sampled at that edge or
-later is accepted. The ring keeps passing beats, but writes are dropped
+later is accepted, and one sampled at the first or second edge is ignored. The ring keeps passing beats, but writes are dropped
 (and flagged) and reads return the default values until the ring side of
 the configuration leaves reset, two clk_ring edges after ``rst_core_n``
 rises.

@@ -34,7 +34,6 @@ module brx #(
   logic         clk_doppler;
   logic         clk_peak;
   logic [1:0]   phase;
-  logic         rst_core_pin_n;
   logic         rst_core_sync_n;
   logic         rst_ring_sync_n;
   logic         rst_config_core_n;
@@ -118,7 +117,6 @@ module brx #(
     .clk_doppler      (clk_doppler),
     .clk_peak         (clk_peak),
     .phase            (phase),
-    .rst_core_pin_n   (rst_core_pin_n),
     .rst_core_sync_n  (rst_core_sync_n),
     .rst_ring_sync_n  (rst_ring_sync_n),
     .rst_config_core_n(rst_config_core_n),
@@ -163,7 +161,6 @@ module brx #(
   brx_sequencer u_sequencer (
     .clk                 (clk_core_root),
     .rst_n               (rst_core_sync_n),
-    .rst_strobe_n        (rst_core_pin_n),
     .phase_odd           (phase[0]),
     .burst_start         (burst_start),
     .enable              (enable),

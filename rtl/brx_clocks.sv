@@ -20,7 +20,6 @@ module brx_clocks (
   output logic       clk_doppler,
   output logic       clk_peak,
   output logic [1:0] phase,
-  output logic       rst_core_pin_n,
   output logic       rst_core_sync_n,
   output logic       rst_ring_sync_n,
   output logic       rst_config_core_n,
@@ -29,6 +28,7 @@ module brx_clocks (
 
   logic divider_mem;
   logic divider_smp;
+  logic rst_core_pin_n;
   logic rst_ring_pin_n;
   logic rst_config_pin_n;
 

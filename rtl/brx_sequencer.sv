@@ -6,7 +6,6 @@
 module brx_sequencer (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       rst_strobe_n,
   input  logic       phase_odd,
   input  logic       burst_start,
   input  logic       enable,
@@ -52,11 +51,11 @@ module brx_sequencer (
   logic [7:0] burst_next;
 
   // Strobe input flop
-  // This flop is cleared from the reset pin rather than the synchronized
-  // reset so that it already samples at the edge where the synchronized reset
-  // is released. Its output is only used once the sequencer is out of reset.
-  always_ff @(posedge clk or negedge rst_strobe_n) begin
-    if (!rst_strobe_n) begin
+  // Cleared by the synchronized reset like every other clk_core register, so
+  // the first strobe that it takes is the one sampled at the third rising
+  // edge after the reset pin rises.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       strobe_q <= 1'b0;
     end else begin
       strobe_q <= burst_start;

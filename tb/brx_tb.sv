@@ -895,7 +895,7 @@ module brx_tb;
   endtask
 
   // Release at a falling clk_core edge. The rising edge after it is R1, and
-  // the block takes a strobe from R2 on.
+  // the block takes a strobe from R3 on.
   task automatic release_core_reset();
     @(tracked);
     rst_core_n = 1'b1;
@@ -1039,11 +1039,12 @@ module brx_tb;
     ring_check(8'(poison_q[0]), "read during core reset");
     wait_cycles(10);
     release_core_reset();
+    @(tracked);
     burst_start = 1'b1;
     @(tracked);
     burst_start = 1'b0;
     wait_cycles(40);
-    check_status("strobe at the first edge after core reset is ignored");
+    check_status("strobe at the second edge after core reset is ignored");
     check_all_registers("after a core reset that followed one write");
     clear_flags();
     check_status("after clearing flags");
@@ -1069,9 +1070,9 @@ module brx_tb;
       end
     join
     release_core_reset();
-    wait_cycles(1);
+    wait_cycles(2);
     start_burst(silent, 0, cycle + 1, 0, tag);
-    wait_lists(LIST_TIMEOUT, "burst strobed at the second edge after core reset");
+    wait_lists(LIST_TIMEOUT, "burst strobed at the third edge after core reset");
     check_all_registers("after a core reset during a write frame");
     check_status("after a core reset during a write frame");
     run_case_burst(work, 0, -1, tag);
