@@ -470,9 +470,17 @@ column is mirrored so that port 0's control pins of both columns face the
 corridor. Each channel carries one bank's port 0 pins and the next bank's
 port 1 pins and holds that bank's wrapper registers.
 
-Across the core, the two columns take 1,366 um, the corridor 600 um and
-the east strip 200 um, which leaves about 820 um for the west region. The
-west column stands at x = 838.1 um and the east one at x = 2,121.5 um. The west region holds capture against the west pins, the
+Across the core, the two columns take 1,366 um, the east strip 200 um, the
+corridor 1,118 um and the west region the remaining 300 um. The west column
+stands at x = 320.2 um and the east one at x = 2,121.5 um. The first layouts
+had a 600 um corridor and an 820 um west region, as first
+sized. With the Doppler engines at 1.93 times their cell budget, run P6
+found a third of the Doppler registers placed west of the west column, and
+its global route overflowed over banks 1 and 2, where their nets crossed the
+column. The corridor was therefore widened to hold everything that talks to
+the banks, and the west region narrowed to what capture and the correlators
+need (about 130,000 um2 of cells after scan and repair); 300 um also keeps
+bank 0 clear of the keep-out. The west region holds capture against the west pins, the
 code replica and the correlator array, and its dump register drives the
 160-bit bus through the west column's channels into the corridor. The
 corridor holds the beamspace and sequencer in its south half, Doppler

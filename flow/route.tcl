@@ -20,12 +20,32 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 file mkdir $::env(BUILD)/route
-# The first full run spent 30 minutes on overflow iterations without
-# reporting, so the global route stops after a few, keeps its overflow and
-# writes the congestion report; the detailed router then has the final word
-# and its violations are counted.
-global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion \
-  -congestion_report_file $::env(BUILD)/route/congestion.rpt -verbose
+# The global route stops after a bounded number of overflow iterations and
+# writes its congestion report. Detailed routing starts only from a global
+# route without overflow: otherwise the stage stops here and keeps the
+# database and the report for the congestion map.
+# The overflow is read from the router's final congestion table, captured
+# from its log; a missing or unreadable table stops the stage.
+proc routed_overflow {label command} {
+  tee -variable ::route_messages $command
+  set lines [split $::route_messages \n]
+  set final [lsearch -regexp $lines {Final congestion report}]
+  if {$final < 0} {
+    stage_fail "global route ($label): no final congestion report in its log"
+  }
+  set total [lsearch -inline -regexp [lrange $lines $final end] {^Total\s}]
+  if {![regexp {(\d+)\s*$} $total -> count]} {
+    stage_fail "global route ($label): unreadable total line '$total'"
+  }
+  puts "ROUTE-OVERFLOW $label: $count"
+  if {$count > 0} {
+    write_db $::env(BUILD)/route/${label}_congested.odb
+    stage_fail "global route ($label) left an overflow of $count, see the congestion report"
+  }
+}
+file delete -force $::env(BUILD)/route/congestion.rpt $::env(BUILD)/route/congestion_repair.rpt
+routed_overflow global [list global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -allow_congestion -congestion_report_file $::env(BUILD)/route/congestion.rpt -verbose]
 
 # Repair at global-route parasitics
 estimate_parasitics -global_routing
@@ -39,7 +59,8 @@ if {[catch {check_placement -verbose} message]} {
   stage_fail "check_placement after repair: $message"
 }
 global_route -start_incremental
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/route/congestion_repair.rpt
+routed_overflow repair [list global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(BUILD)/route/congestion_repair.rpt]
 
 # Antennas
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
