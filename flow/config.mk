@@ -83,8 +83,10 @@ HOLD_SLACK_MARGIN := 0.1
 
 # Routing
 MIN_CLOCK_ROUTING_LAYER := met3
+# On run P8a's placement, these adjustments reached no overflow after 12
+# overflow iterations; 0.45, 0.35 and 0.15 on met1 to met3 left 24 after 30.
 ROUTE_LAYER_ADJUSTMENTS := met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.1
-ROUTE_CONGESTION_ITERATIONS := 15
+ROUTE_CONGESTION_ITERATIONS := 30
 DIODE_CELL := sky130_fd_sc_hd__diode_2
 ANTENNA_RATIO_MARGIN := 30
 ROUTE_END_ITERATION := 64
