@@ -70,8 +70,11 @@ SCAN_CHAINS_REQUIRED := 1
 CTS_TRUNK_CELL := sky130_fd_sc_hd__clkbuf_16
 CTS_ROOT_CELL := sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-CTS_CLUSTER_SIZE := 30
-CTS_CLUSTER_DIAMETER := 60
+CTS_CLUSTER_SIZE := 50
+CTS_CLUSTER_DIAMETER := 125
+# The tree builder moves each tree's driver to the centre of its sinks; the
+# wire into it gets a repeater this often
+CTS_REPEATER_DISTANCE := 700
 # The divided trees are delayed at their muxes until their mean arrival is
 # within this of clk_core's, at the slow corner
 CTS_BALANCE_TOLERANCE := 0.1

@@ -1,15 +1,19 @@
 # Clock trees
 #
 # Structure (doc/plan.rst, clocking):
-# - The core clock mux at the root drives only the two divider flops and one
-#   trunk buffer. Everything else on clk_core hangs below the trunk, so the
-#   dividers are clocked straight from the root and the clk_mem and clk_smp
-#   trees start from their muxes at about the trunk's own delay.
-# - The tree builder then buffers each clock net: the trunk's net with the
-#   two clock gates below it, the gated nets, the clk_mem and clk_smp mux
-#   outputs and the ring root.
-# - The related trees are then balanced (flow/cts_balance.tcl) and timing is
-#   repaired (flow/cts_repair.tcl, flow/cts_shift.tcl).
+# - The core clock mux at the root drives only the two divider flops, the
+#   lockup latch that follows them on their chain, and one trunk buffer. The
+#   root net gets no tree of its own, so the dividers are clocked straight
+#   from the mux and nothing stands between the mux and the trunk.
+# - Everything else on clk_core hangs below the trunk: the two clock gates,
+#   each moved to the centre of the registers that it clocks, and the
+#   ungated registers.
+# - The tree builder buffers only the listed nets: the trunk's net, the gated
+#   nets, the clk_mem, clk_smp and ring mux outputs. It does not balance a
+#   gated tree against the registers beside its gate, so the branches of
+#   clk_core and then the related trees are brought to one latency by
+#   flow/cts_balance.tcl, and timing is repaired in flow/cts_repair.tcl and
+#   flow/cts_shift.tcl.
 source flow/common.tcl
 
 read_design_db $::env(BUILD)/4_scan.odb
@@ -58,70 +62,161 @@ if {$dividers != 2} {
 set mux_box [$root_mux getBBox]
 $trunk setLocation [$mux_box xMax] [$mux_box yMin]
 $trunk setPlacementStatus PLACED
+
+# Clock gates at the centre of their registers
+# A gate left where placement put it drives a long wire to the root of its
+# tree; at the centre of its registers the trunk's tree carries that
+# distance with its own buffers instead.
+proc clock_sinks_centre {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] == 0} {
+    stage_fail "clock net [$net getName] has no sinks"
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+set gated_nets {}
+foreach name {u_clocks.u_doppler_gate.u_cell u_clocks.u_peak_gate.u_cell} {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    stage_fail "no clock gate $name"
+  }
+  if {[[[$gate findITerm CLK] getNet] getName] ne [$tree_net getName]} {
+    stage_fail "clock gate $name is not on the trunk's net"
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  lappend gated_nets [$gated getName]
+  lassign [clock_sinks_centre $gated] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "CTS-GATE $name at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+}
 detailed_placement
 estimate_parasitics -placement
 
 # Trees
+set tree_nets [concat [list [$tree_net getName]] $gated_nets]
+foreach name {u_clocks.u_mem_mux.u_cell u_clocks.u_smp_mux.u_cell u_clocks.u_ring_mux.u_cell} {
+  set mux [$block findInst $name]
+  if {$mux eq "NULL"} {
+    stage_fail "no clock mux $name"
+  }
+  lappend tree_nets [[[$mux findITerm X] getNet] getName]
+}
+puts "CTS-NETS $tree_nets"
 clock_tree_synthesis \
+  -clk_nets $tree_nets \
   -root_buf $::env(CTS_ROOT_CELL) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -balance_levels \
   -repair_clock_nets
 
-# Dividers back on the root
-# The tree builder balances the divider flops with the rest of clk_core,
-# which puts a string of delay buffers ahead of them and so delays both
-# divided trees by the whole clk_core latency. They go back on the mux output
-# with the lockup latch that follows them on their chain, and the buffers
-# left driving nothing are removed.
+# The root net keeps only the dividers, their lockup latch and the trunk
 set root_net [[$root_mux findITerm X] getNet]
-set emptied {}
-foreach name [concat {u_clocks.divider_mem_reg u_clocks.divider_smp_reg} $root_latches] {
-  set inst [$block findInst $name]
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    set clock_pin [$inst findITerm GATE_N]
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend root_loads [[$iterm getInst] getName]
   }
-  if {[lsearch -exact $emptied [$clock_pin getNet]] < 0} {
-    lappend emptied [$clock_pin getNet]
-  }
-  $clock_pin disconnect
-  $clock_pin connect $root_net
 }
-set removed 0
-while {[llength $emptied] > 0} {
-  set net [lindex $emptied 0]
-  set emptied [lrange $emptied 1 end]
-  if {$net eq $root_net || [llength [$net getBTerms]] > 0} {
-    continue
+set expected [lsort [concat {u_clocks.divider_mem_reg u_clocks.divider_smp_reg clk_core_trunk} $root_latches]]
+if {[lsort $root_loads] ne $expected} {
+  stage_fail "root net loads are {[lsort $root_loads]}, expected {$expected}"
+}
+puts "CTS-ROOT [llength $root_loads] loads on the root net: $root_loads"
+
+# Repeaters on the long clock wires ahead of the trees
+# The tree builder moves each tree's driver (the trunk, the gates, the clock
+# muxes) to the centre of its sinks, which leaves a long unbuffered wire on
+# the driver's input: from the root mux to the trunk, from each divider to
+# its mux, and from the clock ports to the muxes. Each such input gets a
+# chain of repeaters along the shortest path from the wire's driver: the
+# first beside the driver, then one every CTS_REPEATER_DISTANCE or less;
+# wires under a third of that get none.
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc repeat_clock_wire {inst_name pin_name prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    stage_fail "no instance $inst_name for a clock repeater chain"
   }
-  set driver "NULL"
-  set loads 0
+  set load [$inst findITerm $pin_name]
+  set net [$load getNet]
+  if {$net eq "NULL"} {
+    stage_fail "$inst_name/$pin_name is not connected"
+  }
+  set source ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
+      set source [box_centre [[$iterm getInst] getBBox]]
     }
   }
-  if {$loads > 0 || $driver eq "NULL"} {
-    continue
+  foreach bterm [$net getBTerms] {
+    set source [box_centre [$bterm getBBox]]
   }
-  if {![regexp {^sky130_fd_sc_hd__clk(buf|dlybuf)} [[$driver getMaster] getName]]} {
-    continue
+  if {$source eq ""} {
+    stage_fail "the net at $inst_name/$pin_name has no driver"
   }
-  set input_net [[$driver findITerm A] getNet]
-  if {[lsearch -exact $emptied $input_net] < 0} {
-    lappend emptied $input_net
+  lassign $source x0 y0
+  lassign [box_centre [$inst getBBox]] x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set spacing [expr {$::env(CTS_REPEATER_DISTANCE) * $dbu}]
+  set count [expr {int(ceil(double($length) / $spacing))}]
+  if {$length < $spacing / 3.0} {
+    puts [format "CTS-REPEAT %s/%s: %.0f um, no repeater" $inst_name $pin_name [expr {$length / double($dbu)}]]
+    return 0
   }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  incr removed
+  set master [[ord::get_db] findMaster $::env(CTS_TRUNK_CELL)]
+  set previous $net
+  for {set i 1} {$i <= $count} {incr i} {
+    # along x first, then y; the first beside the wire's driver, which is
+    # often a weak cell (a mux or a divider flop)
+    set along [expr {$length * ($i - 1) / double($count)}]
+    if {$along <= abs($dx)} {
+      set x [expr {int($x0 + ($dx < 0 ? -$along : $along))}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {int($y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx)))}]
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$i]
+    set out [odb::dbNet_create $block ${prefix}_net_$i]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $out
+  }
+  $load disconnect
+  $load connect $previous
+  puts [format "CTS-REPEAT %s/%s: %.0f um, %d repeaters" $inst_name $pin_name [expr {$length / double($dbu)}] $count]
+  return $count
 }
-puts "CTS-ROOT dividers on the root net, $removed buffers removed"
+repeat_clock_wire clk_core_trunk A clk_core_repeat
+foreach {mux tag} {u_clocks.u_mem_mux.u_cell mem u_clocks.u_smp_mux.u_cell smp u_clocks.u_ring_mux.u_cell ring} {
+  repeat_clock_wire $mux A0 clk_${tag}_repeat
+  repeat_clock_wire $mux A1 clk_${tag}_scan_repeat
+}
+
 
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
