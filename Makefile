@@ -32,9 +32,11 @@ ROUTE_SETTINGS = THREADS SDC SDC_SCAN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN ROUTE_END_ITERATION FILL_CELLS ROUTE_CONGESTION_ITERATIONS
 NETLIST_SETTINGS = TECH_LEF CELL_LEF
+ECO_SETTINGS = THREADS SDC SDC_SCAN SDC_SHIFT TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL RCX_RULES DONT_USE \
+  TIE_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS DIODE_CELL
 GDS_SETTINGS = TECH_LEF CELL_LEF KLAYOUT_TECH CELL_GDS SRAM_GDS RCX_RULES
 FLOW_SETTINGS = $(sort BUILD SRAM_LEF SRAM_LIB_SLOW SRAM_LIB_FAST SCAN_CHAINS_REQUIRED $(SYNTH_SETTINGS) \
-  $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(GDS_SETTINGS))
+  $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(GDS_SETTINGS))
 export $(FLOW_SETTINGS)
 
 # A stage runs again only when the content of its inputs or of its settings
@@ -55,7 +57,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth kit floorplan place scan scan-netlist cts route gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff picture check check-selftest early ci ci-tests ci-flow
+.PHONY: synth kit floorplan place scan scan-netlist cts route eco gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff picture check check-selftest early ci ci-tests ci-flow
 
 # Synthesis
 SYNTH_INPUTS = flow/synth.tcl design.json $(wildcard rtl/*.sv)
@@ -109,11 +111,23 @@ CTS_STEPS = $(OPENROAD) -log $(LOGS)/5_1_cts_tree.log flow/cts.tcl > /dev/null \
 cts: scan
 	$(call stage,5_cts,$(CTS_INPUTS),$(BUILD)/5_cts.odb,CTS_STEPS,CTS_SETTINGS)
 
-# Routing and the final database, DEF and netlist
+# Routing
 ROUTE_INPUTS = $(BUILD)/5_cts.odb $(SDC) $(SDC_SCAN) flow/common.tcl flow/route.tcl
 ROUTE_STEPS = $(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl > /dev/null
 route: cts
-	$(call stage,6_route,$(ROUTE_INPUTS),$(BUILD)/final.odb,ROUTE_STEPS,ROUTE_SETTINGS)
+	$(call stage,6_route,$(ROUTE_INPUTS),$(BUILD)/6_final.odb,ROUTE_STEPS,ROUTE_SETTINGS)
+
+# Repair on the routed database with extracted parasitics, one corner a
+# session, then the final database, DEF and netlist
+ECO_INPUTS = $(BUILD)/6_final.odb $(SDC) $(SDC_SCAN) $(SDC_SHIFT) flow/common.tcl flow/eco.tcl
+ECO_STEPS = ECO_CORNER=slow ECO_INPUT=$(BUILD)/6_final.odb ECO_OUTPUT=$(BUILD)/7_1_eco_slow.odb \
+    $(OPENROAD) -log $(LOGS)/7_1_eco_slow.log flow/eco.tcl > /dev/null \
+  && ECO_CORNER=fast ECO_INPUT=$(BUILD)/7_1_eco_slow.odb ECO_OUTPUT=$(BUILD)/final.odb \
+    $(OPENROAD) -log $(LOGS)/7_2_eco_fast.log flow/eco.tcl > /dev/null \
+  && echo 'source flow/common.tcl; read_design_db $$::env(BUILD)/final.odb; write_def $$::env(BUILD)/final.def; write_verilog $$::env(BUILD)/final.v' > $(BUILD)/write_final.tcl \
+  && $(OPENROAD) $(BUILD)/write_final.tcl > $(LOGS)/7_3_final_views.log 2>&1
+eco: route
+	$(call stage,7_eco,$(ECO_INPUTS),$(BUILD)/final.odb,ECO_STEPS,ECO_SETTINGS)
 
 # GDS, streamed by KLayout from the final DEF with the cells' and the banks'
 # layouts. Its technology file lists the LEFs relative to the DEF's folder.
@@ -126,7 +140,7 @@ GDS_STEPS = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template 
     -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map= \
     -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/7_gds.log 2>&1 \
   && ! grep -qi "error" $(LOGS)/7_gds.log
-gds: route
+gds: eco
 	$(call stage,7_gds,$(GDS_INPUTS),$(BUILD)/final.gds,GDS_STEPS,GDS_SETTINGS)
 
 # Netlists for the own simulations

@@ -1,5 +1,5 @@
 # Routing: global route, repair at global-route parasitics, antennas,
-# detailed route on met1 to met5, filler cells, and the final views.
+# detailed route on met1 to met5 and filler cells.
 source flow/common.tcl
 
 read_design_db $::env(BUILD)/5_cts.odb
@@ -84,7 +84,29 @@ detailed_route \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
 write_db $::env(BUILD)/6_2_route.odb
-check_antennas -report_file $::env(BUILD)/route/antenna.rpt
+
+# Antennas left after detailed routing: diodes and another detailed route,
+# up to three rounds
+for {set round 0} {$round < 3} {incr round} {
+  set violations [check_antennas -report_file $::env(BUILD)/route/antenna_$round.rpt]
+  if {![string is integer -strict $violations]} {
+    stage_fail "check_antennas gave no count ($violations)"
+  }
+  puts "ROUTE-ANTENNA round $round: $violations"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(BUILD)/route/drc.rpt \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -verbose 1
+}
 
 # Filler cells
 filler_placement $::env(FILL_CELLS)
@@ -93,6 +115,5 @@ if {[catch {check_placement -verbose} message]} {
   stage_fail "check_placement after fill: $message"
 }
 
-write_db $::env(BUILD)/final.odb
-write_def $::env(BUILD)/final.def
-write_verilog $::env(BUILD)/final.v
+# The repair after routing (flow/eco.tcl) writes the final database and views
+write_db $::env(BUILD)/6_final.odb

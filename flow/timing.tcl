@@ -1,7 +1,10 @@
 # Static timing of brx at the slow and fast corners, for one mode
 #
 #   TIMING_INPUT=build/brx/placed.odb TIMING_OUT=build/brx/timing [TIMING_MODE=func] \
-#       [TIMING_CLOCK_TREE=1] [TIMING_SCAN=1] openroad -exit -no_init flow/timing.tcl
+#       [TIMING_CLOCK_TREE=1] [TIMING_SCAN=1] [TIMING_SPEF=routed.spef] openroad -exit -no_init flow/timing.tcl
+#
+# With TIMING_SPEF, the extracted parasitics of a routed database replace the
+# placement estimate at both corners.
 #
 # With TIMING_SCAN=1 (a database with stitched chains) the mode's
 # constraints on the scan cells, constraints/brx_MODE_scan.sdc, are read too
@@ -137,7 +140,11 @@ foreach {layer resistance capacitance} {
 }
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
-if {$placed} {
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+    # Extracted parasitics of a routed database, one file for both corners
+    if {![file exists $::env(TIMING_SPEF)]} { error "timing.tcl: $::env(TIMING_SPEF) is missing" }
+    read_spef $::env(TIMING_SPEF)
+} elseif {$placed} {
     estimate_parasitics -placement
 } else {
     # An unplaced netlist has its reset and enable trees still unbuffered, so

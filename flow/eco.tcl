@@ -1,0 +1,164 @@
+# Repair on the routed database, one corner a session
+#
+#   ECO_CORNER=slow ECO_INPUT=... ECO_OUTPUT=... openroad -exit flow/eco.tcl
+#
+# The slow session repairs functional setup, the fast one functional hold,
+# each with parasitics extracted from the routed wires and that corner's
+# Liberty alone: with both corners loaded, a divided clock's latency mixes
+# them, and the repair would chase misses that sign-off, one corner at a
+# time, does not see. A session with nothing to repair writes its input
+# unchanged. Otherwise, after the repair only new and resized cells are
+# legalized, the wires of every net whose pins moved are removed, and the
+# global and detailed routers reroute them; antennas are checked again and
+# the filler cells put back.
+source flow/common.tcl
+
+foreach name {ECO_CORNER ECO_INPUT ECO_OUTPUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stage_fail "eco.tcl: $name is not set"
+  }
+}
+set corner $::env(ECO_CORNER)
+if {$corner ni {slow fast}} {
+  stage_fail "eco.tcl: unknown corner $corner"
+}
+set upper [string toupper $corner]
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_liberty $::env(LIB_$upper)
+read_liberty $::env(SRAM_LIB_$upper)
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+read_constraints $::env(SDC_SCAN)
+set_propagated_clock [all_clocks]
+load_parasitics
+set_dont_use $::env(DONT_USE)
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+extract
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "ECO-BEFORE %s setup WNS %.3f ns, hold WNS %.3f ns" $corner [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+report_tns -digits 3
+
+set needed [expr {($corner eq "slow" && $setup < 0.0) || ($corner eq "fast" && $hold < 0.0)}]
+if {!$needed} {
+  puts "ECO-NONE $corner: nothing to repair"
+  write_db $::env(ECO_OUTPUT)
+  exit 0
+}
+
+# Cells before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {$corner eq "slow"} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
+# Only new and resized cells move in legalization
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend changed $inst
+  }
+}
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "check_placement after the $corner repair: $message"
+}
+
+# Wires of the nets whose pins moved
+set rerouted 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] ||
+      [dict get $pins_before $name] != [llength [$net getITerms]])} {
+    dict set nets $name $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO-CHANGE $corner: [llength $changed] new or resized cells, $rerouted nets to reroute"
+global_connect
+global_route -end_incremental -congestion_report_file $::env(BUILD)/route/congestion_eco_$corner.rpt
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(BUILD)/route/drc_eco_$corner.rpt \
+  -verbose 1
+
+# Antennas of the rerouted nets
+for {set round 0} {$round < 3} {incr round} {
+  set violations [check_antennas -report_file $::env(BUILD)/route/antenna_eco_${corner}_$round.rpt]
+  if {![string is integer -strict $violations]} {
+    stage_fail "check_antennas gave no count ($violations)"
+  }
+  puts "ECO-ANTENNA $corner round $round: $violations"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas $::env(DIODE_CELL) -iterations 5
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(BUILD)/route/drc_eco_$corner.rpt \
+    -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "check_placement after fill: $message"
+}
+extract
+puts [format "ECO-AFTER %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+write_db $::env(ECO_OUTPUT)
