@@ -51,9 +51,12 @@ routed_overflow global [list global_route -congestion_iterations $::env(ROUTE_CO
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# Hold is not repaired here: with both corners loaded, a divided clock's
+# latency mixes them, and run P8's tree stage saw 2,595 hold misses down to
+# -2.43 ns that one-corner timing of the same database did not (fast-corner
+# hold +0.113 ns). The eco stage repairs hold in a fast-corner session.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   stage_fail "check_placement after repair: $message"
