@@ -103,11 +103,12 @@ scan: place
 
 # Clock trees, then repair in the functional and the shift mode
 CTS_INPUTS = $(BUILD)/4_scan.odb $(SDC) $(SDC_SHIFT) $(SDC_SCAN) flow/common.tcl flow/cts.tcl \
-  flow/cts_balance.tcl flow/cts_repair.tcl flow/cts_shift.tcl
+  flow/cts_balance.tcl flow/cts_repair.tcl flow/cts_hold.tcl flow/cts_shift.tcl
 CTS_STEPS = $(OPENROAD) -log $(LOGS)/5_1_cts_tree.log flow/cts.tcl > /dev/null \
   && $(OPENROAD) -log $(LOGS)/5_2_cts_balance.log flow/cts_balance.tcl > /dev/null \
   && $(OPENROAD) -log $(LOGS)/5_3_cts_repair.log flow/cts_repair.tcl > /dev/null \
-  && $(OPENROAD) -log $(LOGS)/5_4_cts_shift.log flow/cts_shift.tcl > /dev/null
+  && $(OPENROAD) -log $(LOGS)/5_4_cts_hold.log flow/cts_hold.tcl > /dev/null \
+  && $(OPENROAD) -log $(LOGS)/5_5_cts_shift.log flow/cts_shift.tcl > /dev/null
 cts: scan
 	$(call stage,5_cts,$(CTS_INPUTS),$(BUILD)/5_cts.odb,CTS_STEPS,CTS_SETTINGS)
 

@@ -1,4 +1,4 @@
-# Repair after the clock tree, functional mode, both corners
+# Repair after the clock tree, functional mode: electrical and setup
 source flow/common.tcl
 
 read_design_db $::env(BUILD)/5_0_balanced.odb
@@ -12,10 +12,13 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair in the functional mode, both corners
+# Repair in the functional mode, both corners loaded
+# Setup only: with both corners loaded a divided clock's latency mixes them,
+# and in run P8 hold repair here chased 2,595 misses down to -2.43 ns that
+# one-corner timing did not show. Functional hold is repaired in a
+# fast-corner session of its own (flow/cts_hold.tcl).
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {

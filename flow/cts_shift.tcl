@@ -6,7 +6,7 @@
 # wherever a chain passes from one clock branch to another.
 source flow/common.tcl
 
-read_design_db $::env(BUILD)/5_1_cts.odb
+read_design_db $::env(BUILD)/5_2_hold.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
