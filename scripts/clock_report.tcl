@@ -355,8 +355,13 @@ if {[catch {
     foreach clock {clk_core clk_mem clk_smp clk_ring} {
         set registers {}
         set macro_pins {}
+        set lockups {}
         dict for {name values} $nominal {
             if {[lindex $values 0] ne $clock || [dict exists $dividers $name]} continue
+            if {[regexp {^scan_\w*lockup_} $name]} {
+                lappend lockups $name
+                continue
+            }
             if {[lindex $values 3]} { lappend macro_pins $name } else { lappend registers $name }
         }
         if {![llength $registers]} { error "$clock reaches no register" }
@@ -379,6 +384,11 @@ if {[catch {
             line [format $format "  dividers" [llength $divider_pins] [ns $divider_high] [ns $divider_mean] [ns $divider_low] \
                 [ns [expr {$divider_high - $divider_low}]] "" ""]
         }
+        if {[llength $lockups]} {
+            lassign [figures $lockups] lockup_high lockup_mean lockup_low
+            line [format $format "  scan lockup latches" [llength $lockups] [ns $lockup_high] [ns $lockup_mean] [ns $lockup_low] \
+                [ns [expr {$lockup_high - $lockup_low}]] "" ""]
+        }
         if {[llength $macro_pins]} {
             lassign [figures $macro_pins] macro_high macro_mean macro_low
             line [format $format "  SRAM clock pins" [llength $macro_pins] [ns $macro_high] [ns $macro_mean] [ns $macro_low] \
@@ -400,7 +410,9 @@ if {[catch {
     line
     line "Skew is the latest minus the earliest arrival. The targets hold every sink of a domain,"
     line "its SRAM clock pins included. The divider flops are shown under clk_core but count in"
-    line "neither of its figures. clk_ring has no insertion target."
+    line "neither of its figures. The scan lockup latches are shown too and count in neither figure:"
+    line "each is clocked by the branch that launches into it, carries only the scan path, and is"
+    line "timed in the shift mode. clk_ring has no insertion target."
     dict for {clock text} $domain_notes { line "  $text" }
     line "The constraints' own mean arrival (mean_clock_arrival, derated early and late averaged,"
     line "SRAM clock pins left out) is [join $constraint_means {, }] ns."
