@@ -442,6 +442,17 @@ run P2, after the Doppler adders were rewritten for timing, which took
 ``build/brx/synth_cells.txt``.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8a78cee. Its last change, which the crossings
+check called for, clears the burst strobe's input flop from the synchronized
+core reset rather than the reset pin, so the first strobe accepted after a
+core reset is the one sampled at the third rising clk_core edge. Later RTL
+changes need a reason from a report, a review or a failing test, named in
+their commit.
+
+
 Floorplan
 ---------
 
@@ -449,14 +460,14 @@ Utilization here counts standard cells, taps and macros over the core area
 less the PLL keep-out, which no cell can use. The eight banks take
 8 x 683.1 x 416.54 um = 2.276 mm2. The plan started from an estimated
 0.50 mm2 of cells, which gave a core of 2,850 x 2,190 um. The outline is now
-derived from the synthesized netlist instead: at 10 lanes its cells take
-about 0.73 mm2, and with the taps the floorplan script asks for 45% of the
-usable core at an aspect of 1.3. That gives a core of 2,984.5 x 2,298.4 um
-(6.86 mm2) and, with the 20 um margin, a die of 3,024.7 x 2,340.2 um
-(7.08 mm2). The keep-out is a 250 um square at the die's south-west corner
-and covers 229.8 x 228.2 um (0.052 mm2) of the core. The floorplan then
-measures 44.9%, and placement brings it to 47.8% (run P4) with the port buffers,
-tie cells and repair buffers.
+derived from the frozen netlist (commit 8a78cee, see *RTL freeze*): its
+55,638 cells take 708,040 um2 without the banks, and with the taps the
+floorplan script asks for 45% of the usable core at an aspect of 1.3. That
+gives a core of 2,984.5 x 2,295.7 um (6.85 mm2, 1.30:1) and, with the 20 um
+margin, a die of 3,024.7 x 2,337.4 um (**7.07 mm2**). The floorplan measures
+45% (3,058,967 um2 of cells, taps and banks over the usable core, run P8).
+The keep-out is a 250 um square at the die's south-west corner and covers
+229.8 x 228.2 um (0.052 mm2) of the core.
 
 The banks keep their long side horizontal (orientations N, S, FN and FS).
 Their met4 supply stripes run vertically, and the horizontal met5 straps

@@ -36,6 +36,12 @@ set_propagated_clock [all_clocks]
 load_parasitics
 set_dont_use $::env(DONT_USE)
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
@@ -127,8 +133,6 @@ puts "ECO-CHANGE $corner: [llength $changed] new or resized cells, $rerouted net
 global_connect
 global_route -end_incremental -congestion_report_file $::env(BUILD)/route/congestion_eco_$corner.rpt
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(BUILD)/route/drc_eco_$corner.rpt \
   -verbose 1
 
@@ -147,8 +151,6 @@ for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
   global_route -end_incremental
   detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(BUILD)/route/drc_eco_$corner.rpt \
     -verbose 1
 }

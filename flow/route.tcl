@@ -81,8 +81,6 @@ write_db $::env(BUILD)/6_1_grt.odb
 
 # Detailed route
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(BUILD)/route/drc.rpt \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
@@ -104,8 +102,6 @@ for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
   global_route -end_incremental
   detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(BUILD)/route/drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -verbose 1
