@@ -97,10 +97,10 @@ for {set round 0} {$round < 3} {incr round} {
   if {$violations == 0} {
     break
   }
+  # repair_antennas places its diodes itself; legalizing again here moved
+  # routed cells and stopped the router on a pin without access (DRT-1231,
+  # run P8)
   repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  detailed_placement
-  global_route -start_incremental
-  global_route -end_incremental
   detailed_route \
     -output_drc $::env(BUILD)/route/drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \

@@ -5,7 +5,11 @@ One row for each flow run that decided something. Timing is at the slow
 corner (ss, 1.60 V, 100 C) in the func mode unless a row says otherwise, and
 hold at the fast corner. From the clock tree on, timing is read with
 propagated clocks, one corner a session. The overflow of the stopped P6 row
-is that of a two-iteration global route of its tree database. Area is the
+is that of a two-iteration global route of its tree database; P8a's is that
+of a global route of its placed database. The stopped P8 row is the
+two-corner session's own report, and the GRT row is the route stage's own
+two-corner report at global-route parasitics; -- marks a figure not read.
+P8a is commit 06e5729 with the corridor of 18279b2. Area is the
 standard-cell area without fill, decap or taps (P5 on: the placed database,
 scan flops and placement buffers included; earlier rows give the
 synthesized area). A record of each run, with its report lines, is in this
@@ -26,4 +30,9 @@ folder under the run's name.
    P6     dd5741e   stopped     not run       not run     not run    15,239     not run   49.2%  993,816
    P7     d3e708c   failed      not run       not run     not run    not run    not run   45.0%  not run
    P7b    8897e34   failed      not run       not run     not run    not run    not run   45.0%  not run
+   P8a    06e5729   place       +0.394        0.000       +0.127     0          not run   47.8%  897,168
+   P8     18279b2   place       +0.306        0.000       +0.117     not run    not run   47.8%  896,101
+   P8     d6aaf5b   stopped     -7.140        -5,062.7    not run    not run    not run   --     --
+   P8     4ce7476   CTS         -0.287        -1.507      +0.113     not run    not run   48.8%  969,078
+   P8     ecd2427   GRT         -0.404        --          --         0          not run   --     --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========

@@ -12,52 +12,55 @@ byte-wide register ring on its own clock sets the beam rates, thresholds,
 code seed and window start. The block is one flat level in sky130hd at
 75 MHz (ss, 1.60 V, 100 C), with `LANES` = 10.
 
-The design is **not signed off**. The flow runs through scan stitching
-and the clock trees; global routing does not converge yet, so there is no
-detailed route, GDS or full sign-off run.
+The design is **not signed off**. The flow runs from synthesis through
+scan stitching, the clock trees, global and detailed routing; detailed
+routing ends without violations. The antenna round after detailed routing,
+the repair on the routed database, GDS and a full sign-off run have not yet
+completed, so `make signoff` has not run end to end.
 
 ![Layout after the clock tree](doc/img/brx_cts.png)
 
-*Database after the clock tree, run P6: banks 0 to 3 in the west column,
-4 to 7 in the east one, the corridor between them, the PLL keep-out at the
-south-west corner.*
+*Database after the clock tree, run P6 (the old 600 um corridor): banks 0
+to 3 in the west column, 4 to 7 in the east one, the corridor between them,
+the PLL keep-out at the south-west corner. Runs from P8 on have a 1,118 um
+corridor and the west column at x = 320 um; no routed picture exists yet.*
 
 ## Targets and results
 
-Placed figures come from run P5 (commit de0effc) and run P6 (placement at
-48d4841, clock trees at d45017b). Timing from the clock tree on is read by
-`flow/timing.tcl` with propagated clocks and placement parasitics, one
-corner a session; no extracted figure exists yet.
+Figures from the clock tree on are read by `flow/timing.tcl` and
+`make clock-report` with propagated clocks and placement parasitics, one
+corner a session; no extracted figure exists yet. Run P8 is the main run of
+the frozen RTL (tree stage at commit 4ce7476, route at ecd2427); run P9 is
+the same flow from a clean checkout of commit 5cb5782 (records in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Peak list latency after the last sample | at most 6,000 clk_core cycles | 2,813 (workload), 2,817 (dense) | bench, 1430643 |
-| Cells | about 39,000 (ceiling 78,000) | 55,638 in the synthesized netlist at `LANES` = 10 (60,098 at 16) | P6, 48d4841 |
-| clk_core setup, placed, ss 1.60 V 100 C | WNS no worse than -0.67 ns at placement | +0.138 ns (P5: +0.277 ns; P4 before the Doppler fix: -0.973 ns) | P6, 48d4841 |
-| clk_mem / clk_smp / clk_ring setup, placed | met | +4.85 / +7.50 / +7.82 ns | P6, 48d4841 |
-| Hold, placed, ff -40 C 1.95 V | met | +0.114 ns | P6, 48d4841 |
-| func setup after the clock tree, ss | met | **-0.023 ns** (1 endpoint) | P6, d45017b |
-| func hold after the clock tree, ff | met | +0.038 ns | P6, d45017b |
-| shift setup / hold after the clock tree | met | +10.76 ns / **-2.151 ns** (adc_clk, ss), -0.776 ns (ff) | P6, d45017b |
-| Insertion delay, slow corner | clk_core 3.5 ns, through a divider 4.0 ns | **7.51 ns**, **6.58 ns** (clk_mem), **6.60 ns** (clk_smp) | P6, d45017b |
-| Insertion delay, fast corner | as above | 2.95 ns, 2.56 ns, 2.51 ns | P6, d45017b |
-| Skew within a domain, slow / fast | at most 0.6 ns | clk_mem **0.82** / 0.32 ns, clk_smp 0.01 / 0.01 ns, clk_ring **0.76** / 0.34 ns; clk_core **6.8** / **2.7** ns with the root-clocked lockup latch counted | P6, d45017b |
-| Ratio-path skew, slow corner | at most 0.6 ns (aim 0.3 ns) | clk_core to clk_mem **-1.41 to -0.24 ns**, clk_mem to clk_core **+0.41 to +1.16 ns**, clk_smp crossings within 0.57 ns | P6, d45017b |
-| Ratio-path skew, fast corner | at most 0.6 ns | every crossing within 0.57 ns | P6, d45017b |
-| Outline | about 1.3:1, 45% starting utilization | 3,024.7 x 2,340.2 um die, 1.30:1, 45.0% (49.2% after the tree) | P6, d45017b |
-| PLL keep-out | 250 um square, nothing below met5 | no cell, pin or grid inside (after the tree) | P6, d45017b |
-| Scan | 8 chains, near-equal, lockups, shift simulation | 8 chains of 1,549 and 1,550 flops, 5 lockup latches; shift simulation passes | P6, 48d4841 |
-| Four-state reset simulation | no control output unknown after reset | passes on the stitched netlist (failed before the divider fix) | P6, 48d4841 |
-| Layers, routing | met1 to met5, no overflow | **15,239** overflow after two iterations; not converged | P6, dd5741e |
-| Static IR drop | at most 3% per rail | not measured (needs routing) | |
-| Power | each SRAM at 5 mW | not measured (needs routing) | |
+| Cells | about 39,000 (ceiling 78,000) | 55,638 in the frozen netlist at `LANES` = 10 | P8, 8a78cee |
+| Setup, placed, ss 1.60 V 100 C | met | clk_core +0.306, clk_mem +4.988, clk_smp +6.900, clk_ring +9.257 ns | P8, P9 (equal) |
+| Hold, placed, ff -40 C 1.95 V | met | +0.117 ns | P8, P9 |
+| func setup after the clock tree, ss | met | **-0.287 ns** (TNS -1.507 ns, 10 endpoints) | P8, 4ce7476 |
+| func hold after the clock tree, ff / ss | met | +0.113 / +0.416 ns (P9, repaired at the fast corner alone: +0.100 ns) | P8, P9 |
+| shift setup / hold after the clock tree | met | +10.351 / +0.294 ns (ss), +10.693 / +0.082 ns (ff) | P8, 4ce7476 |
+| Insertion delay, slow corner | clk_core 3.5 ns, through a divider 4.0 ns | **6.817 ns**, **6.792 ns** (clk_mem), **6.741 ns** (clk_smp) | P8, 4ce7476 |
+| Insertion delay, fast corner | as above | 2.720, 2.620, 2.562 ns | P8, 4ce7476 |
+| Skew within a domain, slow / fast | at most 0.6 ns | clk_core **0.918** / 0.393, clk_mem **0.970** / 0.379, clk_smp 0.008 / 0.004, clk_ring 0.296 / 0.209 ns | P8, 4ce7476 (report of 790ce23) |
+| Ratio-path skew, slow corner | at most 0.6 ns (aim 0.3 ns) | clk_core to clk_mem -0.830 to 0.541 ns (363 pairs over the aim), clk_mem to clk_core **-0.526 to 0.658 ns**, clk_smp crossings within 0.22 ns | P8, 4ce7476 |
+| Ratio-path skew, fast corner | at most 0.6 ns | every crossing within 0.37 ns | P8, 4ce7476 |
+| Outline | about 1.3:1, 45% starting utilization | core 2,984.5 x 2,295.7 um (1.30:1), die 3,024.7 x 2,337.4 um (7.07 mm2), 45% | P8, 8a78cee |
+| PLL keep-out | 250 um square, nothing below met5 | checked on the placed and stitched databases; not yet on a routed one | P8 |
+| Scan | 8 chains, near-equal, lockups, shift simulation | 8 chains of 1,549 and 1,550 flops; shift simulation passes | P6, 48d4841 |
+| Four-state reset simulation | no control output unknown after reset | passes on the stitched netlist | P6, 48d4841 |
+| Global routing, met1 to met5 | no overflow | 0 after 24 overflow iterations (P8), 0 (P9) | P8, ecd2427; P9 |
+| Detailed routing | no violation | 0 after 20 iterations (86 minutes on eight threads; P9: 0 as well) | P8, P9 |
+| Antennas | none | **294** nets after detailed routing (P9: 291); the repair round stopped | P8, P9 |
+| Static IR drop | at most 3% per rail | not measured (no final database) | |
+| Power | each SRAM at 5 mW | not measured | |
 
-Sign-off checks run on the database after the clock tree (run P6): size,
-structure, equivalence, the RTL comparison, gate-level simulation of both
-netlists (24 items), placement, macros and grid pass. Crossings fails on
-one item (the burst strobe's input flop is cleared by the raw reset pin).
-Timing, electrical, antenna, routing, power, IR drop, DRC and LVS need a
-routed database and did not run. `make signoff` has not yet run end to end.
+Sign-off checks ran last on run P6's tree database (see `runs/`); none has
+run on a routed database. The crossings check failed there on the burst
+strobe's input flop, which the RTL fix at 8a78cee addresses; it has not
+been run again since.
 
 ## Status
 
@@ -68,41 +71,54 @@ Closed:
 - The full RTL in `rtl/` and the self-checking testbench in `tb/`: all
   twelve runs pass, with 100% line and branch coverage (two exclusions, each
   with its reason, in `signoff/brx.toml`).
+- **RTL freeze at commit 8a78cee** (`doc/plan.rst`, section *RTL freeze*).
+  Its last change clears the burst strobe's input flop from the synchronized
+  reset, so a strobe is accepted from the third rising clk_core edge after
+  `rst_core_n` rises. The outline is derived from the frozen netlist.
 - Constraints for the `func` and `shift` modes, and the flow through
-  synthesis, floorplan, power grid, placement, scan stitching and clock
-  trees.
-- Placed timing within the specification's 5% of each period.
+  synthesis, floorplan, power grid, placement, scan stitching, clock trees,
+  global and detailed routing.
+- Routing congestion: with the corridor widened from 600 to 1,118 um, the
+  Doppler engines no longer spill west of the west column, and global
+  routing reaches no overflow (run P8a; P6 had 15,239).
+- Shift-mode hold at adc_clk (P6: -2.151 ns) is met by delay cells ahead of
+  the port.
 - Scan: eight chains with lockup latches, checked by the shift simulation
   (`scripts/scan_shift_sim.py`) and traced by the floorplan check.
 - Four-state reset simulation (`scripts/four_state_sim.py`).
 
 Open:
-- Global routing does not converge (run P6). The overflow sits over the
-  banks and comes from cells in the channels between banks, which carry
-  the banks' pins too. Two tries at keeping cells out of the channels failed
-  in placement (runs P7 and P7b, recorded in `runs/P6-first-full-pass.rst`),
-  and the floorplan is P6's again. No detailed route, antenna repair, fill,
-  GDS, hand-off views or full sign-off run exists.
-- Insertion delay is about twice the targets at the slow corner, and the
-  clk_core to clk_mem crossings miss the 0.6 ns skew target there. Every
-  gated and divided tree spreads over most of the die; the Doppler gate
-  alone drives 6,098 flops over 2.7 by 1.9 mm.
-- After the tree, one func setup endpoint misses by 0.023 ns, and adc_clk
-  misses shift-mode hold by 2.15 ns: in the shift mode it carries clk_scan
-  from its mux, ahead of the clk_smp tree, against a budget counted from
-  the tree's mean arrival.
-- Crossings: the burst strobe's input flop is cleared by the raw reset pin
-  rather than a synchronized reset, which the crossing check rejects.
+- Antennas after detailed routing (294 nets): the repair round that follows
+  stopped on a pin without access point (DRT-1231) in runs P8 and P9,
+  because the cells were legalized again after the diodes went in; the
+  route stage now reroutes straight after the repair, not yet run. Hence no
+  repair on the routed database (`flow/eco.tcl`, written, not yet run), no
+  GDS, hand-off views, routed picture, DRC, LVS, IR drop, power or full
+  sign-off run, and `make signoff` has not run end to end.
+- Insertion delay is about twice the targets at the slow corner (6.8 ns for
+  3.5 and 4.0 ns), slow-corner skew within clk_core and clk_mem is
+  0.92 and 0.97 ns, and clk_mem to clk_core ratio paths reach 0.658 ns. Two
+  attempts so far: the stock tree with balancing (P6, 7.51 ns) and the
+  restructured trees with repeaters into the moved tree drivers (P8,
+  6.82 ns). What limits it at the slow corner: about 1.8 ns of buffered wire
+  from the clock pin beside the PLL corner to the middle of the corridor,
+  and about 3.4 ns through the Doppler gate and its six-level tree of
+  6,100 flops.
+- Setup after the clock tree misses by 0.287 ns (10 endpoints); at
+  global-route parasitics one scan hop misses by 0.40 ns in the functional
+  mode: a lockup latch drives a 1.5 mm wire to bank 0's address register,
+  which leaves it half a clk_core cycle. Scan stitching puts the latch at
+  the launching end; at the capturing end the long wire would get a whole
+  cycle.
 - The mutant check catches 25 of 30 against 26 needed; the five survivors
-  change nothing visible at the ports (see `signoff/pending`).
+  change nothing visible at the ports (see `signoff/pending`). Not run again
+  since the RTL fix.
 - The cell count is 43% over the plan's 39,000 with `LANES` at its minimum
   of 10, because the Doppler engines and the peak search are larger than
   planned (`doc/plan.rst`, section *Cell budget*).
-- RTL freeze is not declared, and the outline has not been derived from a
-  frozen netlist.
 - `make ci` took 47 minutes on a clean checkout (commit 8dc8c06), over its
-  20-minute aim, because the timing-driven global placement takes half an
-  hour.
+  20-minute aim, because the timing-driven global placement takes over half
+  an hour.
 
 ## Building and testing
 
@@ -117,7 +133,8 @@ unconnected supply), the scan shift and four-state simulations on the
 stitched netlist with their self-tests, `signoff run signoff/brx.toml
 --early` on the stitched database, and the floorplan check with its
 self-test. Single stages are `make synth`, `floorplan`, `place`, `scan`,
-`cts`, `route`, `gds` and `handoff`; each stage reruns only when the
+`cts`, `route`, `eco` (repair on the routed database, one corner a
+session), `gds` and `handoff`; each stage reruns only when the
 content of its inputs or settings changes. `make clock-report` writes the
 insertion delay, skew and ratio-path skew report at both corners.
 `make signoff` rebuilds the level to GDS, runs `signoff run
