@@ -18,12 +18,12 @@ routing ends without violations. The antenna round after detailed routing,
 the repair on the routed database, GDS and a full sign-off run have not yet
 completed, so `make signoff` has not run end to end.
 
-![Layout after the clock tree](doc/img/brx_cts.png)
+![Placed layout](doc/img/brx_place.png)
 
-*Database after the clock tree, run P6 (the old 600 um corridor): banks 0
-to 3 in the west column, 4 to 7 in the east one, the corridor between them,
-the PLL keep-out at the south-west corner. Runs from P8 on have a 1,118 um
-corridor and the west column at x = 320 um; no routed picture exists yet.*
+*Placed database, run P8 (written by `flow/place.tcl`): banks 0 to 3 in the
+west column at x = 320 um, 4 to 7 in the east one, the 1,118 um corridor
+between them holding the Doppler engines and the peak search, the PLL
+keep-out at the south-west corner. No routed picture exists yet.*
 
 ## Targets and results
 
