@@ -97,9 +97,10 @@ for {set round 0} {$round < 3} {incr round} {
   if {$violations == 0} {
     break
   }
-  # repair_antennas places its diodes itself; legalizing again here moved
-  # routed cells and stopped the router on a pin without access (DRT-1231,
-  # run P8)
+  # Known miss: in runs P8 and P9 the reroute after this repair stopped on
+  # a pin without access point (DRT-1231), with and without legalizing the
+  # diodes again, so the stage does not yet complete. Removing the wires of
+  # the nets named and routing again is the next step, not yet written.
   repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   detailed_route \
     -output_drc $::env(BUILD)/route/drc.rpt \

@@ -144,8 +144,16 @@ stopped in the router's first iteration::
 
    [ERROR DRT-1231] Pin u_correlator.lane\[9\].lane.waiting_i\[24\]_reg/RESET_B does not have access point
 
-The legalization after the diodes moved routed cells. The route stage now
-reroutes straight after the antenna repair, as the diodes are placed by it.
+Run again by hand without the legalization (repair_antennas, then
+detailed_route), it stopped with the same message on the same pin, so the
+legalization is not the cause. The route stage now reroutes straight after
+the repair, and still stops there; removing the wires of the nets named and
+routing again is the next step.
+
+A ``make ci`` in P9's clone (commit 5cb5782, placement already built) passed:
+design and bench pass, mutants open at 25 of 30 (three others proved
+equivalent), the stitched database's early sign-off, both simulations with
+their self-tests and the floorplan check with its self-test pass.
 
 The lockup-latch hop that misses at global route, with placement
 parasitics, has +2.060 ns; at global-route parasitics -0.396 ns::
@@ -162,4 +170,5 @@ Decided
 
 The corridor and the restructured trees stay. Insertion and skew still
 miss; the tree stage's functional hold repair moves to a fast-corner
-session (commit 87e1453), and the antenna round drops its legalization.
+session (commit 87e1453). The antenna round after detailed routing is
+still open.

@@ -89,9 +89,10 @@ Closed:
 
 Open:
 - Antennas after detailed routing (294 nets): the repair round that follows
-  stopped on a pin without access point (DRT-1231) in runs P8 and P9,
-  because the cells were legalized again after the diodes went in; the
-  route stage now reroutes straight after the repair, not yet run. Hence no
+  stopped on a pin without access point (DRT-1231) in runs P8 and P9, and
+  did so again without legalizing the diodes (P8, by hand), so the route
+  stage does not yet complete. Removing the wires of the nets named and
+  routing again is the next step, not yet written. Hence no
   repair on the routed database (`flow/eco.tcl`, written, not yet run), no
   GDS, hand-off views, routed picture, DRC, LVS, IR drop, power or full
   sign-off run, and `make signoff` has not run end to end.
