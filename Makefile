@@ -28,9 +28,15 @@ SCAN_SETTINGS = THREADS SDC TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL PLACE_DON
 CTS_SETTINGS = THREADS SDC SDC_SHIFT SDC_SCAN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL DONT_USE TIE_CELL \
   CTS_TRUNK_CELL CTS_ROOT_CELL CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_REPEATER_DISTANCE CTS_BALANCE_TOLERANCE \
   CTS_BALANCE_SMALL CTS_BALANCE_LARGE CTS_BALANCE_LARGE_ABOVE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-ROUTE_SETTINGS = THREADS SDC SDC_SCAN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL DONT_USE TIE_CELL \
+ROUTE_GLOBAL_SETTINGS = THREADS SDC SDC_SCAN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL DONT_USE TIE_CELL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN \
-  HOLD_SLACK_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN ROUTE_END_ITERATION FILL_CELLS ROUTE_CONGESTION_ITERATIONS
+  DIODE_CELL ANTENNA_RATIO_MARGIN ROUTE_CONGESTION_ITERATIONS
+ROUTE_DETAIL_SETTINGS = THREADS TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLOCK_ROUTING_LAYER ROUTE_END_ITERATION
+ROUTE_FINISH_SETTINGS = THREADS TECH_LEF CELL_LEF LIB_SLOW LIB_FAST TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLOCK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION DIODE_CELL POST_ROUTE_ANTENNA_ROUNDS \
+  POST_ROUTE_ANTENNA_MARGIN ROUTE_ACCESS_RETRIES FILL_CELLS
+ROUTE_SETTINGS = $(sort $(ROUTE_GLOBAL_SETTINGS) $(ROUTE_DETAIL_SETTINGS) $(ROUTE_FINISH_SETTINGS))
 NETLIST_SETTINGS = TECH_LEF CELL_LEF
 ECO_SETTINGS = THREADS SDC SDC_SCAN SDC_SHIFT TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL RCX_RULES DONT_USE \
   TIE_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
@@ -58,7 +64,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth kit floorplan place scan scan-netlist cts route eco gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff picture check check-selftest early ci ci-tests ci-flow
+.PHONY: synth kit floorplan place scan scan-netlist cts route-global route-detail route eco gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff picture check check-selftest early ci ci-tests ci-flow
 
 # Synthesis
 SYNTH_INPUTS = flow/synth.tcl design.json $(wildcard rtl/*.sv)
@@ -113,11 +119,20 @@ CTS_STEPS = $(OPENROAD) -log $(LOGS)/5_1_cts_tree.log flow/cts.tcl > /dev/null \
 cts: scan
 	$(call stage,5_cts,$(CTS_INPUTS),$(BUILD)/5_cts.odb,CTS_STEPS,CTS_SETTINGS)
 
-# Routing
-ROUTE_INPUTS = $(BUILD)/5_cts.odb $(SDC) $(SDC_SCAN) flow/common.tcl flow/route.tcl
-ROUTE_STEPS = $(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl > /dev/null
-route: cts
-	$(call stage,6_route,$(ROUTE_INPUTS),$(BUILD)/6_final.odb,ROUTE_STEPS,ROUTE_SETTINGS)
+# Routing in three stages: global route with repair and antennas, detailed
+# route, then the antennas left and the filler cells
+ROUTE_GLOBAL_INPUTS = $(BUILD)/5_cts.odb $(SDC) $(SDC_SCAN) flow/common.tcl flow/route_global.tcl
+ROUTE_GLOBAL_STEPS = $(OPENROAD) -log $(LOGS)/6_1_route_global.log flow/route_global.tcl > /dev/null
+ROUTE_DETAIL_INPUTS = $(BUILD)/6_1_grt.odb flow/common.tcl flow/route_detail.tcl
+ROUTE_DETAIL_STEPS = $(OPENROAD) -log $(LOGS)/6_2_route_detail.log flow/route_detail.tcl > /dev/null
+ROUTE_FINISH_INPUTS = $(BUILD)/6_2_route.odb flow/common.tcl flow/route_finish.tcl
+ROUTE_FINISH_STEPS = $(OPENROAD) -log $(LOGS)/6_3_route_finish.log flow/route_finish.tcl > /dev/null
+route-global: cts
+	$(call stage,6_1_route_global,$(ROUTE_GLOBAL_INPUTS),$(BUILD)/6_1_grt.odb,ROUTE_GLOBAL_STEPS,ROUTE_GLOBAL_SETTINGS)
+route-detail: route-global
+	$(call stage,6_2_route_detail,$(ROUTE_DETAIL_INPUTS),$(BUILD)/6_2_route.odb,ROUTE_DETAIL_STEPS,ROUTE_DETAIL_SETTINGS)
+route: route-detail
+	$(call stage,6_3_route_finish,$(ROUTE_FINISH_INPUTS),$(BUILD)/6_final.odb,ROUTE_FINISH_STEPS,ROUTE_FINISH_SETTINGS)
 
 # Repair on the routed database with extracted parasitics, one corner a
 # session, then the final database, DEF and netlist

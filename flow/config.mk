@@ -93,6 +93,12 @@ ROUTE_CONGESTION_ITERATIONS := 30
 DIODE_CELL := sky130_fd_sc_hd__diode_2
 ANTENNA_RATIO_MARGIN := 30
 ROUTE_END_ITERATION := 64
+# Antennas left after detailed routing: rounds of diodes and rerouting, the
+# ratio margin of their repair, and the reroutes allowed after a pin without
+# access point
+POST_ROUTE_ANTENNA_ROUNDS := 3
+POST_ROUTE_ANTENNA_MARGIN := 10
+ROUTE_ACCESS_RETRIES := 3
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # Hand-off extraction

@@ -1,5 +1,6 @@
-# Routing: global route, repair at global-route parasitics, antennas,
-# detailed route on met1 to met5 and filler cells.
+# Routing, first part: global route, repair at global-route parasitics and
+# antenna repair on the global route. flow/route_detail.tcl routes it in
+# detail and flow/route_finish.tcl repairs the antennas left and fills.
 source flow/common.tcl
 
 read_design_db $::env(BUILD)/5_cts.odb
@@ -78,42 +79,3 @@ report_wns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_db $::env(BUILD)/6_1_grt.odb
-
-# Detailed route
-detailed_route \
-  -output_drc $::env(BUILD)/route/drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -verbose 1
-write_db $::env(BUILD)/6_2_route.odb
-
-# Antennas left after detailed routing: diodes and another detailed route,
-# up to three rounds
-for {set round 0} {$round < 3} {incr round} {
-  set violations [check_antennas -report_file $::env(BUILD)/route/antenna_$round.rpt]
-  if {![string is integer -strict $violations]} {
-    stage_fail "check_antennas gave no count ($violations)"
-  }
-  puts "ROUTE-ANTENNA round $round: $violations"
-  if {$violations == 0} {
-    break
-  }
-  # Known miss: in runs P8 and P9 the reroute after this repair stopped on
-  # a pin without access point (DRT-1231), with and without legalizing the
-  # diodes again, so the stage does not yet complete. Removing the wires of
-  # the nets named and routing again is the next step, not yet written.
-  repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  detailed_route \
-    -output_drc $::env(BUILD)/route/drc.rpt \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -verbose 1
-}
-
-# Filler cells
-filler_placement $::env(FILL_CELLS)
-global_connect
-if {[catch {check_placement -verbose} message]} {
-  stage_fail "check_placement after fill: $message"
-}
-
-# The repair after routing (flow/eco.tcl) writes the final database and views
-write_db $::env(BUILD)/6_final.odb
