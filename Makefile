@@ -40,7 +40,8 @@ ROUTE_SETTINGS = $(sort $(ROUTE_GLOBAL_SETTINGS) $(ROUTE_DETAIL_SETTINGS) $(ROUT
 NETLIST_SETTINGS = TECH_LEF CELL_LEF
 ECO_SETTINGS = THREADS SDC SDC_SCAN SDC_SHIFT TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL RCX_RULES DONT_USE \
   TIE_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-  ROUTE_LAYER_ADJUSTMENTS FILL_CELLS DIODE_CELL
+  ROUTE_LAYER_ADJUSTMENTS FILL_CELLS DIODE_CELL ROUTE_END_ITERATION POST_ROUTE_ANTENNA_ROUNDS \
+  POST_ROUTE_ANTENNA_MARGIN ROUTE_ACCESS_RETRIES
 GDS_SETTINGS = TECH_LEF CELL_LEF KLAYOUT_TECH CELL_GDS SRAM_GDS RCX_RULES
 FLOW_SETTINGS = $(sort BUILD SRAM_LEF SRAM_LIB_SLOW SRAM_LIB_FAST SCAN_CHAINS_REQUIRED $(SYNTH_SETTINGS) \
   $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(GDS_SETTINGS))
@@ -125,7 +126,7 @@ ROUTE_GLOBAL_INPUTS = $(BUILD)/5_cts.odb $(SDC) $(SDC_SCAN) flow/common.tcl flow
 ROUTE_GLOBAL_STEPS = $(OPENROAD) -log $(LOGS)/6_1_route_global.log flow/route_global.tcl > /dev/null
 ROUTE_DETAIL_INPUTS = $(BUILD)/6_1_grt.odb flow/common.tcl flow/route_detail.tcl
 ROUTE_DETAIL_STEPS = $(OPENROAD) -log $(LOGS)/6_2_route_detail.log flow/route_detail.tcl > /dev/null
-ROUTE_FINISH_INPUTS = $(BUILD)/6_2_route.odb flow/common.tcl flow/route_finish.tcl
+ROUTE_FINISH_INPUTS = $(BUILD)/6_2_route.odb flow/common.tcl flow/route_common.tcl flow/route_finish.tcl
 ROUTE_FINISH_STEPS = $(OPENROAD) -log $(LOGS)/6_3_route_finish.log flow/route_finish.tcl > /dev/null
 route-global: cts
 	$(call stage,6_1_route_global,$(ROUTE_GLOBAL_INPUTS),$(BUILD)/6_1_grt.odb,ROUTE_GLOBAL_STEPS,ROUTE_GLOBAL_SETTINGS)
@@ -136,11 +137,16 @@ route: route-detail
 
 # Repair on the routed database with extracted parasitics, one corner a
 # session, then the final database, DEF and netlist
-ECO_INPUTS = $(BUILD)/6_final.odb $(SDC) $(SDC_SCAN) $(SDC_SHIFT) flow/common.tcl flow/eco.tcl
-ECO_STEPS = ECO_CORNER=slow ECO_INPUT=$(BUILD)/6_final.odb ECO_OUTPUT=$(BUILD)/7_1_eco_slow.odb \
-    $(OPENROAD) -log $(LOGS)/7_1_eco_slow.log flow/eco.tcl > /dev/null \
-  && ECO_CORNER=fast ECO_INPUT=$(BUILD)/7_1_eco_slow.odb ECO_OUTPUT=$(BUILD)/final.odb \
-    $(OPENROAD) -log $(LOGS)/7_2_eco_fast.log flow/eco.tcl > /dev/null \
+ECO_INPUTS = $(BUILD)/6_final.odb $(SDC) $(SDC_SCAN) $(SDC_SHIFT) flow/common.tcl flow/route_common.tcl \
+  flow/extract.tcl flow/eco.tcl
+ECO_STEPS = EXTRACT_INPUT=$(BUILD)/6_final.odb EXTRACT_SPEF=$(BUILD)/7_0_route.spef \
+    $(OPENROAD) -log $(LOGS)/7_0_extract.log flow/extract.tcl > /dev/null \
+  && ECO_CORNER=slow ECO_INPUT=$(BUILD)/6_final.odb ECO_SPEF=$(BUILD)/7_0_route.spef \
+    ECO_OUTPUT=$(BUILD)/7_1_eco_slow.odb $(OPENROAD) -log $(LOGS)/7_1_eco_slow.log flow/eco.tcl > /dev/null \
+  && EXTRACT_INPUT=$(BUILD)/7_1_eco_slow.odb EXTRACT_SPEF=$(BUILD)/7_1_eco_slow.spef \
+    $(OPENROAD) -log $(LOGS)/7_1_extract.log flow/extract.tcl > /dev/null \
+  && ECO_CORNER=fast ECO_INPUT=$(BUILD)/7_1_eco_slow.odb ECO_SPEF=$(BUILD)/7_1_eco_slow.spef \
+    ECO_OUTPUT=$(BUILD)/final.odb $(OPENROAD) -log $(LOGS)/7_2_eco_fast.log flow/eco.tcl > /dev/null \
   && echo 'source flow/common.tcl; read_design_db $$::env(BUILD)/final.odb; write_def $$::env(BUILD)/final.def; write_verilog $$::env(BUILD)/final.v' > $(BUILD)/write_final.tcl \
   && $(OPENROAD) $(BUILD)/write_final.tcl > $(LOGS)/7_3_final_views.log 2>&1
 eco: route
@@ -263,7 +269,7 @@ check-final-selftest:
 # before it fails, and the target fails if any did.
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory four-state SIM_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory clock-report clock-report-selftest || status=1; \

@@ -1,19 +1,21 @@
 # Repair on the routed database, one corner a session
 #
-#   ECO_CORNER=slow ECO_INPUT=... ECO_OUTPUT=... openroad -exit flow/eco.tcl
+#   ECO_CORNER=slow ECO_INPUT=... ECO_SPEF=... ECO_OUTPUT=... openroad -exit flow/eco.tcl
 #
 # The slow session repairs functional setup, the fast one functional hold,
-# each with parasitics extracted from the routed wires and that corner's
-# Liberty alone: with both corners loaded, a divided clock's latency mixes
-# them, and the repair would chase misses that sign-off, one corner at a
-# time, does not see. A session with nothing to repair writes its input
+# each with the parasitics extracted from the input's routed wires (ECO_SPEF,
+# written by flow/extract.tcl in a session of its own, since extraction drops
+# the router's patches) and that corner's Liberty alone: with both corners
+# loaded, a divided clock's latency mixes them, and the repair would chase
+# misses that sign-off, one corner at a time, does not see. A session with nothing to repair writes its input
 # unchanged. Otherwise, after the repair only new and resized cells are
 # legalized, the wires of every net whose pins moved are removed, and the
 # global and detailed routers reroute them; antennas are checked again and
 # the filler cells put back.
 source flow/common.tcl
+source flow/route_common.tcl
 
-foreach name {ECO_CORNER ECO_INPUT ECO_OUTPUT} {
+foreach name {ECO_CORNER ECO_INPUT ECO_SPEF ECO_OUTPUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stage_fail "eco.tcl: $name is not set"
   }
@@ -42,10 +44,9 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-}
-extract
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+file mkdir $::env(BUILD)/route
+read_spef $::env(ECO_SPEF)
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "ECO-BEFORE %s setup WNS %.3f ns, hold WNS %.3f ns" $corner [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
@@ -92,7 +93,6 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -132,35 +132,18 @@ dict for {name net} $nets {
 puts "ECO-CHANGE $corner: [llength $changed] new or resized cells, $rerouted nets to reroute"
 global_connect
 global_route -end_incremental -congestion_report_file $::env(BUILD)/route/congestion_eco_$corner.rpt
-detailed_route \
-  -output_drc $::env(BUILD)/route/drc_eco_$corner.rpt \
-  -verbose 1
+route_again eco_$corner
 
 # Antennas of the rerouted nets
-for {set round 0} {$round < 3} {incr round} {
-  set violations [check_antennas -report_file $::env(BUILD)/route/antenna_eco_${corner}_$round.rpt]
-  if {![string is integer -strict $violations]} {
-    stage_fail "check_antennas gave no count ($violations)"
-  }
-  puts "ECO-ANTENNA $corner round $round: $violations"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas $::env(DIODE_CELL) -iterations 5
-  detailed_placement
-  global_route -start_incremental
-  global_route -end_incremental
-  detailed_route \
-    -output_drc $::env(BUILD)/route/drc_eco_$corner.rpt \
-    -verbose 1
-}
+set left [antenna_rounds eco_$corner $::env(POST_ROUTE_ANTENNA_ROUNDS) $::env(POST_ROUTE_ANTENNA_MARGIN)]
+puts "ECO-ANTENNA-LEFT $corner: $left"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 if {[catch {check_placement -verbose} message]} {
   stage_fail "check_placement after fill: $message"
 }
-extract
-puts [format "ECO-AFTER %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
-  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 write_db $::env(ECO_OUTPUT)
+# Slack as the repair leaves it, before the new wires are extracted
+puts [format "ECO-AFTER %s setup WNS %.3f ns, hold WNS %.3f ns (before extraction)" $corner \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]

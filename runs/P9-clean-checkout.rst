@@ -20,6 +20,10 @@ folder.
   lockup-latch hop as P8 (``u_cube.g_bank[0].u_bank.rd_addr_q[3]_reg/SCD``).
   Antenna repair put in 3,674 diodes.
 - Detailed route: no violations.
-- The antenna round after it (291 nets) stopped as P8's did (DRT-1231 in
-  the router after the diodes were legalized again), and with it the run:
-  no eco, GDS or sign-off step ran.
+- The antenna round after it (291 nets) stopped, and with it the run: the
+  repair found 479 violations at its 30% margin, put in 1,708 diodes, and
+  the global router's reroute of those nets stopped with a heap underflow
+  in its maze search (GRT-0183, net ``net11625``), right after it dropped
+  the non-default rule of ``clknet_1_0_0_clk_mem_regs``. The trial by hand
+  on P8's route stopped in the detailed router instead (DRT-1231). No eco,
+  GDS or sign-off step ran.
