@@ -59,6 +59,11 @@ if {!$needed} {
   exit 0
 }
 
+# Antennas that the input already breaks: the routing stage could not mend
+# them (their nets hold diodes), so only a count above this calls for rounds
+# of repair after the reroute
+set antennas_before [antenna_count eco_${corner}_input]
+
 # Cells before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -135,8 +140,11 @@ global_route -end_incremental -congestion_report_file $::env(BUILD)/route/conges
 route_again eco_$corner
 
 # Antennas of the rerouted nets
-set left [antenna_rounds eco_$corner $::env(POST_ROUTE_ANTENNA_ROUNDS) $::env(POST_ROUTE_ANTENNA_MARGIN)]
-puts "ECO-ANTENNA-LEFT $corner: $left"
+set antennas_after [antenna_count eco_${corner}_rerouted]
+if {$antennas_after > $antennas_before} {
+  set antennas_after [antenna_rounds eco_$corner $::env(POST_ROUTE_ANTENNA_ROUNDS) $::env(POST_ROUTE_ANTENNA_MARGIN)]
+}
+puts "ECO-ANTENNA-LEFT $corner: $antennas_after (input: $antennas_before)"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
