@@ -9,7 +9,10 @@ is that of a two-iteration global route of its tree database; P8a's is that
 of a global route of its placed database. The stopped P8 row is the
 two-corner session's own report, and the GRT row is the route stage's own
 two-corner report at global-route parasitics; -- marks a figure not read.
-P8a is commit 06e5729 with the corridor of 18279b2. Area is the
+P8a is commit 06e5729 with the corridor of 18279b2. The sign-off rows are
+``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
+func setup at ss, hold the worst of both modes and all three corners (P11:
+shift hold at tt), DRC the kit deck's markers. Area is the
 standard-cell area without fill, decap or taps (P5 on: the placed database,
 scan flops and placement buffers included; earlier rows give the
 synthesized area). A record of each run, with its report lines, is in this
@@ -35,4 +38,5 @@ folder under the run's name.
    P8     d6aaf5b   stopped     -7.140        -5,062.7    not run    not run    not run   --     --
    P8     4ce7476   CTS         -0.287        -1.507      +0.113     not run    not run   48.8%  969,078
    P8     ecd2427   GRT         -0.404        --          --         0          not run   --     --
+   P11    5d68ea3   sign-off    -0.229        -0.623      -0.115     0          1         48.3%  956,963
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========

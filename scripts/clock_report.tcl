@@ -324,6 +324,9 @@ if {[catch {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal]} { lappend nets [$output getNet] }
                     }
+                } elseif {[regexp {^sky130_fd_sc_hd__diode_\d+$} [[$inst getMaster] getName]]} {
+                    # An antenna diode on a tree net is a load with no output
+                    continue
                 } else {
                     error "the $branch branch reaches [plain [$inst getName]] ([[$inst getMaster] getName]), which is neither a buffer nor a register"
                 }
