@@ -272,8 +272,10 @@ signoff: gds
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory four-state SIM_NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory clock-report clock-report-selftest || status=1; \
-	$(MAKE) --no-print-directory check-final check-final-selftest || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-report-selftest || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-final-selftest || status=1; \
 	exit $$status
 
 # CI: the tests and the flow through placement run side by side

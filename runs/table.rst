@@ -39,4 +39,5 @@ folder under the run's name.
    P8     4ce7476   CTS         -0.287        -1.507      +0.113     not run    not run   48.8%  969,078
    P8     ecd2427   GRT         -0.404        --          --         0          not run   --     --
    P11    5d68ea3   sign-off    -0.229        -0.623      -0.115     0          1         48.3%  956,963
+   P10    4728cfc   sign-off    -0.114        -0.126      -0.114     0          0         48.3%  956,995
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========

@@ -12,22 +12,22 @@ byte-wide register ring on its own clock sets the beam rates, thresholds,
 code seed and window start. The block is one flat level in sky130hd at
 75 MHz (ss, 1.60 V, 100 C), with `LANES` = 10.
 
-The design is **not signed off**. The flow now runs from synthesis to GDS:
-scan stitching, the clock trees, global and detailed routing, the antenna
-rounds after routing, the repair on the routed database, and the final
-views. The first full sign-off run on a routed database (run P11, on run
-P9's route) ended **SIGNOFF FAIL**: antenna (2 nets), electrical (slew and
-capacitance), slack (functional setup -0.229 ns, shift hold at `scan_in[1]`),
-clock slew (513 ps at tt against 150 ps), one met5 spacing marker (DRC and
-the router check) and the missing figure record fail;
-LVS, IR drop, power, crossings, equivalence and the benches pass. See
-*Targets and results* and *Status*. `make signoff` from a clean checkout
-(run P10) had reached the stage named in *Status* when these figures were
-written.
+The design is **not signed off**. `make signoff` has run end to end from a
+clean checkout (run P10, sign-off at commit 4728cfc): synthesis to GDS, then
+`signoff run signoff/brx.toml` in both modes at ss, tt and ff, whose verdict
+is **SIGNOFF OPEN**: 24 checks pass, and four are open with a row each in
+`signoff/pending`: slack (functional setup -0.114 ns at ss, shift hold
+-0.114 ns at tt), clock slew (513 ps at tt against 150 ps), electrical (slew
+and capacitance limits) and mutants (25 of 30). DRC, LVS, antennas, routing,
+IR drop, power, crossings and equivalence pass. The project's own checks on
+the final database follow: the scan shift and four-state simulations and the
+routed floorplan check pass with their self-tests, and the clock report
+fails on insertion delay, skew and ratio-path skew at the slow corner, so
+`make signoff` ends with status 1.
 
 ![Routed layout](doc/img/brx_route.png)
 
-*Routed database of run P11 (written by `flow/picture.tcl`, supply nets and
+*Final database of run P10 (written by `flow/picture.tcl`, supply nets and
 filler cells hidden): banks 0 to 3 in the west column, 4 to 7 in the east
 one, the Doppler engines and the peak search in the 1,118 um corridor, the
 PLL keep-out at the south-west corner. The placed picture of run P8 is
@@ -35,44 +35,42 @@ PLL keep-out at the south-west corner. The placed picture of run P8 is
 
 ## Targets and results
 
-Sign-off figures are those of `signoff run signoff/brx.toml` (extracted
-parasitics, corners ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C,
-one corner a session). Tree-stage figures are read by `flow/timing.tcl` and
-`make clock-report` with propagated clocks and placement parasitics. Run
-P11 is run P9's route (clean checkout of commit 5cb5782) through the
-antenna stage of commit adc5890 and sign-off at commit 5d68ea3, without the
-routed repair; run P8 is the main run of the frozen RTL (records in
-`runs/`).
+Sign-off figures are those of `signoff run signoff/brx.toml` in run P10
+(extracted parasitics; corners ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V
+-40 C, one corner a session). Insertion delay and skew are those of
+`make clock-report` on the final database (parasitics estimated from
+placement), beside sign-off's mean clock arrivals. Records are in `runs/`:
+P10 (clean checkout), P11 (the first sign-off run on a routed database).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Peak list latency after the last sample | at most 6,000 clk_core cycles | 2,813 (workload), 2,817 (dense) | bench, 1430643 |
-| Cells | about 39,000 (ceiling 78,000) | 55,638 in the frozen netlist at `LANES` = 10 | P8, 8a78cee |
-| func setup, ss | met | **-0.229 ns**, 5 endpoints, -0.623 ns in all (`u_clocks.phase[0]_reg` to `u_capture.elements[3]_reg`); clk_mem +1.575, clk_smp +8.650, clk_ring +45.679 ns | P11 sign-off |
-| func setup, tt / ff | met | +2.657 / +3.442 ns | P11 sign-off |
-| func hold, ss / tt / ff | met | +0.189 / +0.076 / +0.045 ns | P11 sign-off |
-| shift setup, ss / tt / ff | met | +9.552 / +10.025 / +10.269 ns | P11 sign-off |
-| shift hold, ss / tt / ff | met | **-0.047 / -0.115 / -0.070 ns** (`scan_in[1]` to `u_correlator.lane[7].lane.waiting_i[6]_reg/SCD`) | P11 sign-off |
-| Slew and capacitance limits | met | **922** pins over the slew limit at ss (worst 6.277 ns against 1.486 ns), 403 at tt, 301 at ff; **47** over the capacitance limit at ss, 3 at tt, 1 at ff | P11 sign-off |
-| Clock slew | at most 150 ps (sign-off, tt) | **512.7 ps**, 9,414 of 12,403 clock pins over | P11 sign-off |
-| Insertion delay, slow corner | clk_core 3.5 ns, through a divider 4.0 ns | **6.817 ns**, **6.792 ns** (clk_mem), **6.741 ns** (clk_smp) | P8, 4ce7476 |
-| Insertion delay, fast corner | as above | 2.720, 2.620, 2.562 ns | P8, 4ce7476 |
-| Skew within a domain, slow / fast | at most 0.6 ns | clk_core **0.918** / 0.393, clk_mem **0.970** / 0.379, clk_smp 0.008 / 0.004, clk_ring 0.296 / 0.209 ns | P8, 4ce7476 (report of 790ce23) |
-| Ratio-path skew, slow corner | at most 0.6 ns (aim 0.3 ns) | clk_core to clk_mem -0.830 to 0.541 ns, clk_mem to clk_core **-0.526 to 0.658 ns**, clk_smp crossings within 0.22 ns | P8, 4ce7476 |
-| Ratio-path skew, fast corner | at most 0.6 ns | every crossing within 0.37 ns | P8, 4ce7476 |
-| Outline | about 1.3:1, 45% starting utilization | core 2,984.5 x 2,295.7 um (1.30:1), die 3,024.7 x 2,337.4 um (7.07 mm2), 45% | P8, 8a78cee |
-| Global routing, met1 to met5 | no overflow | 0 | P9, P10 |
-| Detailed routing | no violation | router: 0 (P9, P10; about 90 minutes on six threads); sign-off's checker: **1** met5 spacing marker | P11 sign-off |
-| Antennas | none | **2** nets after three rounds of repair (291, 11, 1) | P11 sign-off |
-| Static IR drop | at most 3% per rail | VPWR 0.26% (4.72 mV), VGND 0.24% (4.40 mV), fed at the met5 strap ends on the east and west edges | P11 sign-off |
-| Power | each SRAM at 5 mW | 98.14 mW on the workload (macros 56.73, clock 12.17, leakage 0.14 mW) | P11 sign-off |
-| LVS | clean | passes | P11 sign-off |
-| DRC | clean | **1** marker, m5.2 (met5 spacing) at (925.80, 1,199.55) um, where the router check finds its one | P11 sign-off |
-| Scan | 8 chains, near-equal, lockups, shift simulation | 8 chains of 1,549 and 1,550 flops; shift simulation passes on the stitched netlist | P6, 48d4841 |
-| Four-state reset simulation | no control output unknown after reset | passes on the stitched netlist | P6, 48d4841 |
+| Peak list latency after the last sample | at most 6,000 clk_core cycles | 2,813 (workload), 2,817 (dense) | P10 bench, 4728cfc |
+| Cells | about 39,000 (ceiling 78,000) | 55,638 in the frozen netlist at `LANES` = 10; 73,003 placed cells with buffers, scan and tree | P10, 4728cfc |
+| func setup, ss | met | **-0.114 ns**, 2 endpoints, TNS -0.126 ns (`u_clocks.phase[0]_reg` to `u_capture.elements[3]_reg`); clk_mem +1.579, clk_smp +8.637, clk_ring +45.678 ns | P10, 4728cfc |
+| func setup, tt / ff | met | +2.669 / +3.453 ns | P10, 4728cfc |
+| func hold, ss / tt / ff | met | +0.238 / +0.104 / +0.065 ns | P10, 4728cfc |
+| shift setup, ss / tt / ff | met | +9.554 / +10.026 / +10.270 ns | P10, 4728cfc |
+| shift hold, ss / tt / ff | met | **-0.045 / -0.114 / -0.069 ns** (TNS -0.045 / -0.156 / -0.093 ns; `scan_in[1]` to `u_correlator.lane[7].lane.waiting_i[6]_reg/SCD`) | P10, 4728cfc |
+| Slew and capacitance limits | met | **935** pins over the slew limit at ss (worst 6.277 ns against 1.486 ns), 403 at tt, 301 at ff; **48** over the capacitance limit at ss, 3 at tt, 1 at ff | P10, 4728cfc |
+| Clock slew | at most 150 ps (sign-off, tt) | **512.7 ps**, 9,416 of 12,403 clock pins over | P10, 4728cfc |
+| Insertion delay, slow corner | clk_core 3.5 ns, through a divider 4.0 ns | **6.882 ns**, **6.878 ns** (clk_mem), **6.826 ns** (clk_smp); sign-off's mean arrival 6.262, 6.250, 6.508 ns, clk_ring 6.589 ns | P10 report and sign-off |
+| Insertion delay, fast corner | as above | 2.744, 2.653, 2.595 ns | P10 report |
+| Skew within a domain, slow / fast | at most 0.6 ns | clk_core **0.911** / 0.390, clk_mem **0.975** / 0.381, clk_smp 0.011 / 0.005, clk_ring 0.118 / 0.067 ns | P10 report |
+| Ratio-path skew, slow corner | at most 0.6 ns (aim 0.3 ns) | clk_core to clk_mem -0.829 to 0.547 ns, clk_mem to clk_core **-0.522 to 0.667 ns**, clk_smp crossings within 0.233 ns | P10 report |
+| Ratio-path skew, fast corner | at most 0.6 ns | every crossing within 0.365 ns | P10 report |
+| Outline | about 1.3:1, 45% starting utilization | core 2,984.5 x 2,295.7 um (1.30:1), die 3,024.7 x 2,337.4 um (7.07 mm2), 45%; 48.3% in the final database | P10, 4728cfc |
+| Global routing, met1 to met5 | no overflow | 0 | P10, adc5890 |
+| Detailed routing | no violation | 0 (router and sign-off's check); 3.77 m of wire, 602,304 vias | P10, 4728cfc |
+| Antennas | none | 0 after three rounds of repair (291, 13, 4 nets) | P10, 4728cfc |
+| DRC, LVS | clean | both pass | P10, 4728cfc |
+| Static IR drop | at most 3% per rail | VPWR 0.26% (4.72 mV), VGND 0.24% (4.40 mV), fed at the met5 strap ends on the east and west edges | P10, 4728cfc |
+| Power | each SRAM at 5 mW | 98.14 mW on the workload (macros 56.73, clock 12.17, leakage 0.14 mW) | P10, 4728cfc |
+| Scan | 8 chains, near-equal, lockups, shift simulation | 8 chains of 1,549 and 1,550 flops; shift simulation passes on the final netlist, every chain at its length | P10, 4728cfc |
+| Four-state reset simulation | no control output unknown after reset | passes on the final netlist: no control output unknown after reset, no flop or latch unknown at the end | P10, 4728cfc |
 
 The worst path of each path group at every mode and corner is in
-`runs/P11-worst-paths.txt` (written by `scripts/worst_paths.py`).
+`runs/P10-worst-paths.txt` (written by `scripts/worst_paths.py`); sign-off's
+figures are recorded in `runs/signoff.csv`.
 
 ## Status
 
@@ -86,8 +84,8 @@ Closed:
 - **RTL freeze at commit 8a78cee** (`doc/plan.rst`, section *RTL freeze*).
   Its last change clears the burst strobe's input flop from the synchronized
   reset, so a strobe is accepted from the third rising clk_core edge after
-  `rst_core_n` rises; the crossings check passes since (P11). The outline is
-  derived from the frozen netlist.
+  `rst_core_n` rises; the crossings check passes since (P10, P11). The
+  outline is derived from the frozen netlist.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis
   to GDS. Routing runs in three stages with their own stamps (global route
   with repair and antennas, detailed route, antenna rounds and fill); the
@@ -96,54 +94,54 @@ Closed:
   (DRT-1231) by removing the named nets' wires and routing again. The routed
   repair extracts in a session of its own (`flow/extract.tcl`), since
   extraction drops the router's patches.
-- Routing congestion: no overflow with the 1,118 um corridor.
-- Sign-off checks that pass on the routed database (P11): design, size,
-  structure, equivalence, bench, crossings, coverage, placement, grid,
-  macros, gate simulation, parasitics, corners, power, constrained,
-  exceptions, sdc, IR drop, LVS, rtl.
+- `make signoff` end to end from a clean checkout (P10): SIGNOFF OPEN, with
+  DRC, LVS, antennas, routing, IR drop, power, crossings, equivalence,
+  gate simulation and the benches passing; on the final netlist and
+  database, the scan shift simulation (eight chains at their lengths), the
+  four-state reset simulation and the routed floorplan check (keep-out clear
+  below met5, met1 to met5 only, nothing unrouted) pass, each with its
+  self-test failing on a broken copy as it must.
 
 Open:
-- **`make signoff` from a clean checkout has not yet run to its end.**
-  Run P10 (`make signoff THREADS=6` in a clean clone) had STATUS_P10.
-- Electrical: 922 pins over the slew limit and 47 over the capacitance
+- Functional setup at ss -0.114 ns (2 endpoints) on `u_clocks.phase[0]_reg`
+  to `u_capture.elements[3]_reg`: the divider phase fans out to 69 loads
+  through placement buffers, and two hold-repair delay cells on the path
+  (`hold14143`, `hold14144`, 1.31 and 2.41 ns) drive up to 99 fF. The
+  routed repair's own slow session read +0.122 ns there, so its view and
+  sign-off's differ by about 0.24 ns.
+- Shift hold at `scan_in[1]`: -0.114 ns at tt. The repair covers the
+  functional mode only, and the flow has no tt view.
+- Electrical: 935 pins over the slew limit and 48 over the capacitance
   limit at ss. The worst, `_48334_/Y` (6.277 ns), is a `nor2b_1` with one
   input tied low, so its output is constant and drives 32 loads; the flow's
   timing propagates the tie's constant and so never checks that net. The
   SRAM read-data pins exceed their Liberty load at tt and ff. The routed
   repair runs no `repair_design` yet.
-- Clock slew: 512.7 ps at tt against sign-off's 150 ps, on 9,414 of 12,403
+- Clock slew: 512.7 ps at tt against sign-off's 150 ps, on 9,416 of 12,403
   clock pins. The trees' leaf clusters of 50 sinks and 125 um are too large
   for that limit.
-- func setup at ss -0.229 ns on `u_clocks.phase[0]_reg` to
-  `u_capture.elements[3]_reg`: the divider phase fans out to 69 loads
-  through placement buffers, and two hold-repair delay cells on the path
-  (`hold14143`, `hold14144`, 1.31 and 2.40 ns) drive up to 98 fF. The
-  routed repair's own slow session read -0.015 ns on that database and
-  +0.121 ns after its repair, so its view and sign-off's differ here.
-- Shift hold at `scan_in[1]`: -0.115 ns at tt. The repair covers the
-  functional mode only, at the fast corner.
-- Antennas: 2 nets left, both already holding diodes, which the repair does
-  not add to.
-- One met5 spacing marker on `net9926` at (925.8, 1,199.6) um, found by
-  both DRC (m5.2) and sign-off's router check, not by the router itself.
-- `runs/signoff.csv` has no recorded row yet; `make signoff` records one.
-- Insertion delay is about twice the targets at the slow corner (6.8 ns for
+- Insertion delay is about twice the targets at the slow corner (6.9 ns for
   3.5 and 4.0 ns), slow-corner skew within clk_core and clk_mem is
-  0.92 and 0.97 ns, and clk_mem to clk_core ratio paths reach 0.658 ns. Two
+  0.91 and 0.98 ns, and clk_mem to clk_core ratio paths reach 0.667 ns. Two
   attempts so far: the stock tree with balancing (P6, 7.51 ns) and the
   restructured trees with repeaters into the moved tree drivers (P8,
   6.82 ns). What limits it at the slow corner: about 1.8 ns of buffered wire
   from the clock pin beside the PLL corner to the middle of the corridor,
   and about 3.4 ns through the Doppler gate and its six-level tree of
-  6,100 flops.
+  6,100 flops. The clock report reads placement-estimated parasitics, not
+  the extracted ones. In P10 the report's self-test did not run (the
+  sign-off target stopped at the report's failure; it now calls each check
+  on its own).
 - The mutant check catches 25 of 30 against 26 needed; the five survivors
   change nothing visible at the ports (see `signoff/pending`).
 - The cell count is 43% over the plan's 39,000 with `LANES` at its minimum
   of 10, because the Doppler engines and the peak search are larger than
   planned (`doc/plan.rst`, section *Cell budget*).
-- `make ci` took 47 minutes on a clean checkout (commit 8dc8c06), over its
+- `make ci` took 44 minutes on a clean checkout (commit 8d2b718), over its
   20-minute aim, because the timing-driven global placement takes over half
   an hour.
+- The full flow takes about five hours on six threads: detailed routing 92
+  minutes, the three antenna rounds after it 77 minutes, sign-off 49.
 - Hand-off views (`make handoff`) have not been written.
 
 ## Building and testing
