@@ -90,9 +90,13 @@ Own checks
   crossings within 0.233 ns. Fast corner: insertion 2.744, 2.653, 2.595 ns;
   skew 0.390, 0.381, 0.005, 0.067 ns; every crossing within 0.365 ns; all
   pass. The same figures as run P11's report (``runs/P11-clock-report.txt``).
-- The clock report's self-test did not run: the sign-off target called it in
-  the same make command as the report, which stopped at the report's
-  failure. The target now calls each check on its own.
+- The clock report's self-test did not run within ``make signoff``: the
+  target called it in the same make command as the report, which stopped at
+  the report's failure; the target now calls each check on its own. It was
+  run afterwards in the same clone (``make clock-report-selftest``, commit
+  4728cfc) on P10's final database: with three delay cells ahead of
+  ``u_beamspace.in_data[129]_reg/CLK`` the report failed clk_mem skew at the
+  slow corner (3.132 ns) and named that pin, as it must.
 - Routed floorplan check (``make check-final``): 11 passed, 0 failed:
   keep-out clear below met5 in the routed database, routes only on met1 to
   met5, no unrouted net, eight chains of 1,549 and 1,550 flops traced in the

@@ -129,9 +129,10 @@ Open:
   from the clock pin beside the PLL corner to the middle of the corridor,
   and about 3.4 ns through the Doppler gate and its six-level tree of
   6,100 flops. The clock report reads placement-estimated parasitics, not
-  the extracted ones. In P10 the report's self-test did not run (the
-  sign-off target stopped at the report's failure; it now calls each check
-  on its own).
+  the extracted ones. In P10 the report's self-test did not run within
+  `make signoff` (the target stopped at the report's failure; it now calls
+  each check on its own); run afterwards on P10's final database, it failed
+  on the delayed register, as it must.
 - The mutant check catches 25 of 30 against 26 needed; the five survivors
   change nothing visible at the ports (see `signoff/pending`).
 - The cell count is 43% over the plan's 39,000 with `LANES` at its minimum
