@@ -44,3 +44,16 @@ proc check_constraints {} {
 proc load_parasitics {} {
   source $::env(RC_TCL)
 }
+
+# Electrical repair in the functional mode. The mode holds scan_mode and
+# scan_en constant, and repair_design leaves a constant net alone: in run
+# P12's sign-off the scan_mode net (clock mux selects, clock gate test
+# enables, reset bypass muxes and antenna diodes) had slews of 4 to 6 ns at
+# ss, over the 1.5 ns limit. Both ports switch in the shift mode, so the case
+# analysis is lifted while the repair runs and put back after it.
+proc repair_design_functional {} {
+  set ports [get_ports {scan_mode scan_en}]
+  unset_case_analysis $ports
+  repair_design
+  set_case_analysis 0 $ports
+}

@@ -54,7 +54,7 @@ puts "CTS-SRAM-BUFFERS $sram_buffers"
 # and in run P8 hold repair here chased 2,595 misses down to -2.43 ns that
 # one-corner timing did not show. Functional hold is repaired in a
 # fast-corner session of its own (flow/cts_hold.tcl).
-repair_design
+repair_design_functional
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 detailed_placement
 optimize_mirroring

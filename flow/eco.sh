@@ -11,6 +11,9 @@
 #   shift  ss, tt and ff together, shift mode: hold (one clock, so the
 #          corners do not mix a divided clock's latency)
 #   check  ss alone, functional: setup again, after the hold repairs
+# The slow, fast and typ sessions leave the nets that they change unrouted
+# (with new guides); the shift session routes them all in detail, and the
+# check session routes again only what it changes.
 # Each session reads the parasitics extracted from its input with sign-off's
 # rule set for each corner it loads (slow: max RC, fast: min RC, typ:
 # nominal). A session with nothing to repair copies its input, and an
@@ -57,6 +60,10 @@ for session in slow fast typ shift check; do
     check) corners="slow" ;;
     *) corners=$session ;;
   esac
+  case $session in
+    shift|check) route=1 ;;
+    *) route=0 ;;
+  esac
   spef_env=""
   for corner in $corners; do
     upper=$(echo "$corner" | tr a-z A-Z)
@@ -64,10 +71,10 @@ for session in slow fast typ shift check; do
   done
   output=$BUILD/7_${step}_eco_$session.odb
   (
-    export $spef_env ECO_SESSION=$session ECO_INPUT=$input ECO_OUTPUT=$output
+    export $spef_env ECO_SESSION=$session ECO_ROUTE=$route ECO_INPUT=$input ECO_OUTPUT=$output
     openroad_run "$logs/7_${step}_eco_$session.log" flow/eco.tcl
   )
-  grep -E '^ECO-(BEFORE|NONE|CHANGE|AFTER|ANTENNA)' "$logs/7_${step}_eco_$session.log" || true
+  grep -E '^ECO-(BEFORE|UNROUTED|NONE|CHANGE|AFTER|ANTENNA)' "$logs/7_${step}_eco_$session.log" || true
   input=$output
   step=$((step + 1))
 done

@@ -13,18 +13,30 @@
 # sign-off, one corner at a time, does not see. The shift mode has one clock.
 # A session with nothing to repair copies its input. Otherwise, after the
 # repair only new and resized cells are legalized, the wires of every net
-# whose pins moved are removed, and the global and detailed routers reroute
-# them; antennas are checked again and the filler cells put back.
+# whose pins moved are removed and the global router gives them new guides.
+# A session with ECO_ROUTE=1 then routes them in detail (with the nets that
+# earlier sessions left unrouted), checks antennas again and puts the filler
+# cells back; one with ECO_ROUTE=0 writes the database with those nets
+# unrouted, for the next session. Each detailed route of the block costs its
+# first passes and a tail of stubborn tiles (run P12: 40 minutes and 4
+# violations left in the slow session's reroute), so flow/eco.sh routes once
+# after the hold sessions. A session after an unrouted one reads no
+# parasitics for the unrouted nets (pin loads only): the setup check after
+# the reroute reads them all again.
 source flow/common.tcl
 source flow/corners.tcl
 source flow/route_common.tcl
 
-foreach name {ECO_SESSION ECO_INPUT ECO_OUTPUT} {
+foreach name {ECO_SESSION ECO_INPUT ECO_OUTPUT ECO_ROUTE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stage_fail "eco.tcl: $name is not set"
   }
 }
 set session $::env(ECO_SESSION)
+set route $::env(ECO_ROUTE)
+if {$route ne "0" && $route ne "1"} {
+  stage_fail "eco.tcl: ECO_ROUTE is '$route', not 0 or 1"
+}
 switch -- $session {
   slow - check { set corners {slow}; set mode func; set repair setup }
   fast { set corners {fast}; set mode func; set repair hold }
@@ -100,10 +112,22 @@ if {$repair eq "setup"} {
 } else {
   set needed [expr {$hold < 0.0 || [dict size $clock_pins] > 0}]
 }
-if {!$needed} {
+# Signal nets that an earlier session left without wires
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "ECO-UNROUTED $session: $unrouted signal nets without wires in the input"
+if {!$needed && !($route && $unrouted > 0)} {
   puts "ECO-NONE $session: nothing to repair"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   exit 0
+}
+if {!$needed} {
+  puts "ECO-NONE $session: nothing to repair; the unrouted nets are routed"
 }
 
 # Antennas that the input already breaks: the routing stage could not mend
@@ -124,9 +148,11 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
-if {$repair eq "setup"} {
+if {!$needed} {
+  # nothing to repair: only the route below
+} elseif {$repair eq "setup"} {
   if {$session eq "slow"} {
-    repair_design
+    repair_design_functional
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 } else {
@@ -229,6 +255,13 @@ dict for {name net} $nets {
 puts "ECO-CHANGE $session: [llength $changed] new or resized cells, $rerouted nets to reroute"
 global_connect
 global_route -end_incremental -congestion_report_file $::env(BUILD)/route/congestion_eco_$session.rpt
+if {!$route} {
+  write_db $::env(ECO_OUTPUT)
+  puts [format "ECO-AFTER %s setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance violations (not rerouted; new nets without parasitics)" \
+    $session [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  exit 0
+}
 route_again eco_$session
 
 # Antennas of the rerouted nets

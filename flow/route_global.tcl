@@ -56,7 +56,7 @@ report_worst_slack -min -digits 3
 # latency mixes them, and run P8's tree stage saw 2,595 hold misses down to
 # -2.43 ns that one-corner timing of the same database did not (fast-corner
 # hold +0.113 ns). The eco stage repairs hold in a fast-corner session.
-repair_design
+repair_design_functional
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

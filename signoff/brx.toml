@@ -55,6 +55,15 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 8.0]
 
+# The kit's SRAM Liberty caps the address and write-mask inputs' slew at
+# 0.04 ns, which no driver in the kit meets at any corner (run P12's
+# sign-off read 0.23 to 1.5 ns on them). The flow's run-time view drops that
+# cap, and these pins are held to the SDC's 1.5 ns, as every other pin is.
+[[timing.macro_pin]]
+name = ["u_cube.g_bank*.u_bank.u_sram.u_macro/addr0*", "u_cube.g_bank*.u_bank.u_sram.u_macro/addr1*",
+        "u_cube.g_bank*.u_bank.u_sram.u_macro/wmask0*"]
+reason = "the kit's SRAM view caps input slew at 0.04 ns on the address and write-mask pins, a limit that no cell of the kit meets"
+
 # Coverage points that no input reaches
 [[coverage.exclude]]
 module = "brx_sequencer"
