@@ -152,20 +152,19 @@ if {!$needed} {
   # nothing to repair: only the route below
 } elseif {$repair eq "setup"} {
   if {$session eq "slow"} {
-    # repair_design reads no parasitics from a SPEF (EST-0027) and then
-    # counts no wire at all: in run P12e's first slow session it repaired
-    # 74 nets and 79 slew pins were still over on the SPEF. It runs on
-    # placement estimates here, and the SPEF is read again after it for
-    # every net that it left in place. The scan clock port is held low in
-    # this mode and loads 430 fF in the shift mode (P12's sign-off, against
-    # 353 fF), so its case analysis is lifted too.
-    estimate_parasitics -placement
+    # repair_design finds the violations on the SPEF's slews and sizes its
+    # buffers without wire (EST-0027). On placement estimates it saw 10
+    # nets, and 344 of 448 slew pins were left over on the SPEF; on the
+    # SPEF alone it repaired 74 nets and left 79 (run P12e's trials). The
+    # scan clock port is held low in this mode and loads 430 fF in the shift
+    # mode (P12's sign-off, against 353 fF), so its case analysis is lifted
+    # too.
     unset_case_analysis [get_ports clk_scan]
     repair_design_functional
     set_case_analysis 0 [get_ports clk_scan]
-    read_spef $::env(ECO_SPEF_SLOW)
     puts [format "ECO-ELECTRICAL slow: %d slew and %d capacitance violations after repair_design (new nets without parasitics)" \
       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    report_check_types -max_slew -max_capacitance -violators -digits 3
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 } else {
