@@ -10,7 +10,8 @@
 #   typ    tt alone, functional: hold
 #   shift  ss, tt and ff together, shift mode: hold (one clock, so the
 #          corners do not mix a divided clock's latency)
-#   check  ss alone, functional: setup again, after the hold repairs
+#   check  ss alone, functional: electrical and setup again, on the
+#          rerouted wires, after the hold repairs
 # The slow, fast and typ sessions leave the nets that they change unrouted
 # (with new guides); the shift session routes them all in detail, and the
 # check session routes again only what it changes.

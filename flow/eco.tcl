@@ -4,7 +4,8 @@
 #
 # Sessions: slow (ss, functional: electrical repair, then setup), fast and
 # typ (ff or tt, functional: hold), shift (ss, tt and ff, shift mode: hold)
-# and check (ss, functional: setup after the hold repairs). Each reads the
+# and check (ss, functional: electrical and setup after the hold repairs,
+# on the rerouted wires). Each reads the
 # parasitics that flow/extract.tcl extracted from the input's routed wires
 # with sign-off's rule set for the corner (ECO_SPEF_SLOW, _TYP, _FAST), in a
 # session of its own since extraction drops the router's patches. The
@@ -108,7 +109,7 @@ if {$session eq "typ"} {
   puts "ECO-CLOCK-SLEW typ: [llength [concat {*}[dict values $clock_pins]]] clock pins over 140 ps on [dict size $clock_pins] nets"
 }
 if {$repair eq "setup"} {
-  set needed [expr {$setup < 0.0 || ($session eq "slow" && $electrical > 0)}]
+  set needed [expr {$setup < 0.0 || ($session in {slow check} && $electrical > 0)}]
 } else {
   set needed [expr {$hold < 0.0 || [dict size $clock_pins] > 0}]
 }
@@ -151,7 +152,7 @@ global_route -start_incremental
 if {!$needed} {
   # nothing to repair: only the route below
 } elseif {$repair eq "setup"} {
-  if {$session eq "slow"} {
+  if {$session eq "slow" || ($session eq "check" && $electrical > 0)} {
     # repair_design finds the violations on the SPEF's slews and sizes its
     # buffers without wire (EST-0027). On placement estimates it saw 10
     # nets, and 344 of 448 slew pins were left over on the SPEF; on the
