@@ -210,7 +210,7 @@ if {!$needed} {
       incr count
     }
   }
-  puts "ECO-CLOCK-BUFFERS typ: $count leaf buffers"
+  puts "ECO-CLOCK-BUFFERS $session: $count leaf buffers"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 
