@@ -16,6 +16,7 @@ proc route_again {label} {
     set ::route_log ""
     if {![catch {tee -variable ::route_log [list detailed_route \
         -output_drc $report \
+        -drc_report_iter_step 4 \
         -droute_end_iter $::env(ROUTE_END_ITERATION) \
         -verbose 1]} message]} {
       if {![file exists $report]} {

@@ -9,8 +9,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 file mkdir $::env(BUILD)/route
 file delete -force $::env(BUILD)/route/drc.rpt
+# The violation report is also written every 4 iterations, so that the
+# places of a slow tail of violations can be read while the router runs.
 detailed_route \
   -output_drc $::env(BUILD)/route/drc.rpt \
+  -drc_report_iter_step 4 \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
 if {![file exists $::env(BUILD)/route/drc.rpt]} {
