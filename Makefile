@@ -22,7 +22,7 @@ FLOORPLAN_SETTINGS = DESIGN THREADS NETLIST SDC TECH_LEF CELL_LEF LIB_SLOW LIB_F
   CHANNEL_MOUTH_DEPTH BANK_PATTERN PIN_PITCH_TRACKS PIN_LENGTH TAP_CELL TAP_DISTANCE \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PLACE_SETTINGS = THREADS SDC TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL PLACE_DONT_USE PLACE_DENSITY \
-  PLACE_TIMING_DRIVEN PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_OVERFLOW PLACE_REPAIR_TIMING TIE_CELL PORT_BUFFER SETUP_SLACK_MARGIN KEEPOUT_SIZE
+  PLACE_TIMING_DRIVEN PLACE_TIMING_OVERFLOW PLACE_REPAIR_TIMING TIE_CELL PORT_BUFFER SETUP_SLACK_MARGIN KEEPOUT_SIZE
 TIMING_SETTINGS = SDC
 SCAN_SETTINGS = THREADS SDC TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_TCL PLACE_DONT_USE TIE_CELL PORT_BUFFER \
   SCAN_CHAINS SCAN_LOCKUP_CELL
@@ -333,11 +333,11 @@ ci:
 ci-tests:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-tests
 
-# The flow's part places without timing and without the routability
-# iterations: the checks read the chains, the floorplan and the netlist's
-# function, not timing or routing.
+# The flow's part places without timing (about 20 of the 25 minutes of a
+# timing-driven placement on eight threads): the checks read the chains, the
+# floorplan and the netlist's function, not timing.
 ci-flow:
-	$(MAKE) --no-print-directory scan-netlist PLACE_TIMING_DRIVEN=0 PLACE_ROUTABILITY_DRIVEN=0
+	$(MAKE) --no-print-directory scan-netlist PLACE_TIMING_DRIVEN=0
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/4_scan.v
 	$(MAKE) --no-print-directory four-state SIM_NETLIST=$(BUILD)/4_scan.v
 	$(MAKE) --no-print-directory early

@@ -58,15 +58,6 @@ MAX_ROUTING_LAYER := met5
 PLACE_DENSITY := 0.55
 PLACE_TIMING_OVERFLOW := 30
 PLACE_TIMING_DRIVEN := 1
-# Routability-driven global placement (cells inflated where the router's
-# estimate is congested). In run P15 every detailed-route violation left
-# after iteration 12 lay in one 25 x 40 um window of the Doppler 1 dechirp
-# (x 1,800 to 1,825 um, y 1,400 to 1,441 um), whose placement had 246 and
-# 237 pins in 25 um squares against a 99.9th percentile of 237 and a median
-# of 81; that window held the router for about two hours, and the routed
-# repair's reroutes for most of theirs. With this setting the peak was 181
-# pins (99.9th percentile 174) at the same placement slack (probe P16p).
-PLACE_ROUTABILITY_DRIVEN := 1
 PLACE_REPAIR_TIMING := 0
 TIE_CELL := sky130_fd_sc_hd__conb_1
 PORT_BUFFER := sky130_fd_sc_hd__buf_4

@@ -33,18 +33,12 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 # this block, so the nets are weighted at only a few overflow points.
 # CI places without timing (PLACE_TIMING_DRIVEN = 0): its checks read the
 # chains, the floorplan and the netlist's function, not timing
-# With PLACE_ROUTABILITY_DRIVEN the placer also inflates cells where its
-# congestion estimate is high, so that no small window holds more pins than
-# the detailed router can reach (flow/config.mk).
-set placement_options [list -density $::env(PLACE_DENSITY)]
 if {$::env(PLACE_TIMING_DRIVEN)} {
-  lappend placement_options -timing_driven \
+  global_placement -timing_driven -density $::env(PLACE_DENSITY) \
     -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW)
+} else {
+  global_placement -density $::env(PLACE_DENSITY)
 }
-if {$::env(PLACE_ROUTABILITY_DRIVEN)} {
-  lappend placement_options -routability_driven
-}
-global_placement {*}$placement_options
 
 # Scan pins until the chains are stitched
 # Each scan flop holds its own value in shift (scan input from its own Q) and
