@@ -245,6 +245,20 @@ if {$view eq "liberty"} {
     dict unset clock_sources $name
   }
 
+  # The converter budget's offset (integration notes, forwarded converter
+  # clock): the time by which the adc_clk rise at its pin follows the mean
+  # clk_smp arrival at the block's registers, from which the adc_data budget
+  # counts. Delays as write_timing_model gives them, without derate.
+  set smp_mean [mean_clock_arrival clk_smp]
+  set adc_vertex [lindex [[sta::get_port_pin [get_ports adc_clk]] vertices] 0]
+  set adc_rise [::clock_arrival::at_vertex $adc_vertex rise 1]
+  if {![dict exists $adc_rise clk_smp]} {
+    stage_fail "handoff.tcl: clk_smp does not reach the adc_clk pin rising"
+  }
+  set adc_pin [sta::time_sta_ui [lindex [dict values [dict get $adc_rise clk_smp]] 0]]
+  puts [format "HANDOFF-ADC-OFFSET %s: adc_clk rises at its pin %.3f ns after the clk_core edge, the clk_smp registers' mean arrival is %.3f ns, offset %.3f ns" \
+    $label $adc_pin $smp_mean [expr {$adc_pin - $smp_mean}]]
+
   # Clocked outputs, over the loads of the model's own tables
   set load_text [regexp -inline {index_1\("[^"]*"\)} [string range $lib_text [string first "pin(" $lib_text] end]]
   if {![regexp {cell_rise\((\w+)\)} $lib_text -> template] || ![regexp {index_1\("([^"]*)"\)} $load_text -> loads]} {
