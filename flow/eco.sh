@@ -11,7 +11,9 @@
 #   shift  ss, tt and ff together, shift mode: hold (one clock, so the
 #          corners do not mix a divided clock's latency)
 #   check  ss alone, functional: electrical and setup again, on the
-#          rerouted wires, after the hold repairs
+#          rerouted wires, after the hold repairs; twice, since the first
+#          one's new nets had no parasitics when it judged them (run P12e:
+#          its input had 214 slew pins over and -0.955 ns of setup)
 # The slow, fast and typ sessions leave the nets that they change unrouted
 # (with new guides); the shift session routes them all in detail, and the
 # check session routes again only what it changes.
@@ -55,7 +57,7 @@ extract() {
 
 input=$BUILD/6_final.odb
 step=1
-for session in slow fast typ shift check; do
+for session in slow fast typ shift check check; do
   case $session in
     shift) corners="slow typ fast" ;;
     check) corners="slow" ;;

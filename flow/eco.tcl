@@ -159,12 +159,18 @@ if {!$needed} {
     # SPEF alone it repaired 74 nets and left 79 (run P12e's trials). The
     # scan clock port is held low in this mode and loads 430 fF in the shift
     # mode (P12's sign-off, against 353 fF), so its case analysis is lifted
-    # too.
-    unset_case_analysis [get_ports clk_scan]
-    repair_design_functional
-    set_case_analysis 0 [get_ports clk_scan]
-    puts [format "ECO-ELECTRICAL slow: %d slew and %d capacitance violations after repair_design (new nets without parasitics)" \
-      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    # too, beside scan_mode's and scan_en's (as repair_design_functional in
+    # flow/common.tcl does for those two).
+    # The nets that the repair creates have no parasitics until they are
+    # routed and extracted, so it repairs to a margin of 20% under the slew
+    # and capacitance limits: in run P12e the rerouted database still had
+    # 214 slew and 20 capacitance pins over at the check session.
+    set held [get_ports {scan_mode scan_en clk_scan}]
+    unset_case_analysis $held
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 $held
+    puts [format "ECO-ELECTRICAL %s: %d slew and %d capacitance violations after repair_design (new nets without parasitics)" \
+      $session [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     report_check_types -max_slew -max_capacitance -violators -digits 3
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
