@@ -157,15 +157,18 @@ if {!$needed} {
     # buffers without wire (EST-0027). On placement estimates it saw 10
     # nets, and 344 of 448 slew pins were left over on the SPEF; on the
     # SPEF alone it repaired 74 nets and left 79 (run P12e's trials). The
-    # scan clock port is held low in this mode and loads 430 fF in the shift
-    # mode (P12's sign-off, against 353 fF), so its case analysis is lifted
-    # too, beside scan_mode's and scan_en's (as repair_design_functional in
-    # flow/common.tcl does for those two).
-    # The nets that the repair creates have no parasitics until they are
-    # routed and extracted, so it repairs to a margin of 20% under the slew
-    # and capacitance limits: in run P12e the rerouted database still had
-    # 214 slew and 20 capacitance pins over at the check session.
-    set held [get_ports {scan_mode scan_en clk_scan}]
+    # nets that the repair creates have no parasitics until they are routed
+    # and extracted, so it repairs to a margin of 20% under the slew and
+    # capacitance limits: in run P12e the rerouted database still had 214
+    # slew and 20 capacitance pins over at the check session.
+    # The functional mode holds scan_mode and scan_en constant, which hides
+    # their nets from the repair, so that case analysis is lifted for it
+    # (as repair_design_functional in flow/common.tcl does). The scan clock
+    # is not lifted: run P12e did, and the repair put a chain of six wire
+    # buffers on the clk_core branch of clk_scan only, which undid the
+    # shift-mode branch matching (shift hold -3.17 ns at ss on 688
+    # endpoints, clk_scan port skew 3.86 ns).
+    set held [get_ports {scan_mode scan_en}]
     unset_case_analysis $held
     repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 $held
