@@ -1,5 +1,5 @@
 P16p: where the detailed router's tail sits, and a routability-driven placement
-==============================================================================
+===============================================================================
 
 Run P12's detailed route took 2 h 55 min, of which about two hours went to
 the last hundred violations, and each reroute of the routed repair on P12's

@@ -9,7 +9,11 @@ is that of a two-iteration global route of its tree database; P8a's is that
 of a global route of its placed database. The stopped P8 row is the
 two-corner session's own report, and the GRT row is the route stage's own
 two-corner report at global-route parasitics; -- marks a figure not read.
-P8a is commit 06e5729 with the corridor of 18279b2. P12a and P12 place
+P8a is commit 06e5729 with the corridor of 18279b2. P12r signs off P12's
+detailed route before antenna rounds, fill and routed repair (its DRC failed
+for want of filler cells); P12e signs off P12's database after the routed
+repair (hold: shift mode at ss); P16p places P15's floorplan with
+routability-driven placement and was judged by pin density only. P12a and P12 place
 the flat netlist; P13 (branch ``clocks-gated``) and P14 (branch
 ``cts-clones``) are clock tree probes, P14 on P12's stitched database; their
 CTS rows are the tree stage's own two-corner setup after repair and the
@@ -51,4 +55,9 @@ folder under the run's name.
    P12    80d1c3a   GRT         -0.376        -0.393      --         0          not run   --     --
    P13    220848c   CTS         -2.176        -2.176      +0.100     not run    not run   --     --
    P14    7810422   CTS         -0.017        -0.017      +0.100     not run    not run   --     --
+   P12r   ce836f6   sign-off    -0.690        -18.550     -0.407     0          --        48.3%  884,969
+   P12e   bc27b2d   sign-off    +0.006        0.000       -3.170     0          0         48.5%  899,201
+   P15    e086d62   CTS         -0.482        -0.482      --         not run    not run   --     --
+   P15    edad2cd   GRT         -0.312        -0.312      --         0          not run   --     --
+   P16p   ff519e2   place       --            --          --         not run    not run   47.5%  --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
