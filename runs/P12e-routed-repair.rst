@@ -142,3 +142,25 @@ no tracked file differed). The LEF and Liberty checks failed on the stock views,
 must. Each corner's timing session printed the converter offset: the
 ``adc_clk`` rise at its pin follows the clk_smp registers' mean arrival by
 1.505 ns at ss, 0.892 ns at tt and 0.598 ns at ff.
+
+Closure by class, before and after
+----------------------------------
+
+=============================  ==================  ==================  ==================
+Class (sign-off, ss unless     P10 (4728cfc)       P12r (P12's route,  P12e (after the
+named)                                             no repair)          routed repair)
+=============================  ==================  ==================  ==================
+Slew pins over, ss / tt / ff   935 / 403 / 301     561 / 165 / 159     59 / 0 / 0
+Capacitance pins over          48                  38                  2
+Clock slew at tt               512.7 ps            721.4 ps            140.0 ps (met)
+func setup WNS                 -0.114 ns           -0.690 ns           +0.006 ns (met)
+func hold WNS, ff              +0.065 ns           -0.001 ns           +0.051 ns (met)
+shift hold WNS, ss             -0.045 ns           -0.407 ns           -3.170 ns
+Insertion at ss, clk_core      6.882 ns            6.726 ns            6.730 ns
+Skew at ss, clk_core           0.911 ns            0.705 ns            0.720 ns
+Worst ratio-path skew at ss    0.667 ns            0.913 ns            0.582 ns (met)
+=============================  ==================  ==================  ==================
+
+P10's insertion and skew were read on placement estimates, the later ones
+on extracted parasitics. The shift-hold figure of P12e is the one fault
+described above; P15's shift session read -0.132 ns before its repair.
