@@ -158,7 +158,9 @@ writes during a burst reach only the next one.
      - clock report at ss and ff on the tree database. Branch
        ``clocks-gated`` (run P13): clk_core 7.836 ns and clk_mem 7.818 ns
        at ss, later than main's tree. Gate clones on main's structure (run
-       P14): 7.059 ns, against 7.086 ns without. Open.
+       P14): 7.059 ns, against 7.086 ns without. On the final database
+       of run P12e (extracted): clk_core 6.730 ns, clk_mem 6.864 ns at ss,
+       every fast-corner figure met. Open.
    * - C2
      - A reset that fell inside the divider flops' setup window could leave
        one metastable and send a runt edge to the SRAM clocks or, through
@@ -185,5 +187,8 @@ writes during a burst reach only the next one.
        flops (branch ``clocks-gated``).
      - shift hold at ss, tt and ff in sign-off, and the scan shift
        simulation on the final netlist. On P12a's tree the worst shift hold
-       before repair went from -5.762 to -1.395 ns. Open: no sign-off run
-       since.
+       before repair went from -5.762 to -1.395 ns. Run P12e's sign-off:
+       shift hold -3.170 ns at ss, because its routed repair buffered
+       ``clk_scan`` on the clk_core branch alone (mended in commit e79e999,
+       after which P15's shift session read -0.132 ns before repair); the
+       scan shift simulation of its final netlist passes. Open.
