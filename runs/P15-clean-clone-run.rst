@@ -63,6 +63,7 @@ Its sessions' own figures, each on sign-off's extraction of its input:
 * shift: read hold -0.132 ns (P12e: -0.867 ns, with the scan clock's
   branch upset by that run's electrical repair); 180 hold cells.
 
-The session ended during the shift session's reroute. The routed repair,
-GDS, sign-off and the own checks of P15 have not run; its stamps are kept
-in its build folder.
+When this record was written (09:28), the shift session's reroute had 80
+violations left after 75 minutes. The routed repair was not finished, and
+GDS, sign-off and the own checks of P15 have not run; the stamps of its
+finished stages are kept in its build folder.

@@ -143,8 +143,12 @@ Open:
   without access point (DRT-1231) loses every wire and routes the whole
   block again (P15's antenna stage: 108 minutes); the routed repair's
   reroutes take 15 to 70 minutes each.
-- **CI time**: `.ci/run` passed in 56 minutes at the last landing, over the
-  20-minute aim; placement is most of it.
+- **CI time**: `.ci/run` passed in 49 minutes at commit 98ade2d (a clean
+  clone, while run P15 used eight of the fifteen cores), over the
+  20-minute aim. Placement took 2,436 s of it: global placement ends in
+  about two minutes, and the rest of the stage (the scan pins' connection
+  and the electrical repair of the 12,000-pin scan enable net) takes the
+  remaining 38 minutes and has not been shortened.
 
 ## Building and testing
 
