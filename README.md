@@ -146,9 +146,10 @@ Open:
 - **CI time**: `.ci/run` passed in 49 minutes at commit 98ade2d (a clean
   clone, while run P15 used eight of the fifteen cores), over the
   20-minute aim. Placement took 2,436 s of it: global placement ends in
-  about two minutes, and the rest of the stage (the scan pins' connection
-  and the electrical repair of the 12,000-pin scan enable net) takes the
-  remaining 38 minutes and has not been shortened.
+  about two minutes, and the steps after it (among them the scan pins'
+  connection and the electrical repair with the 12,000-pin scan enable
+  net) take the remaining 38 minutes; which of them costs the time was not
+  measured, and the stage has not been shortened.
 
 ## Building and testing
 
