@@ -333,11 +333,11 @@ ci:
 ci-tests:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-tests
 
-# The flow's part places without timing (about 20 of the 25 minutes of a
-# timing-driven placement on eight threads): the checks read the chains, the
-# floorplan and the netlist's function, not timing.
+# The flow's part places with the flow's own settings. Without timing it was
+# slower, not faster: the electrical repair then ran after the scan enable net
+# was joined and took 37 minutes, against 15 for the whole timing-driven stage.
 ci-flow:
-	$(MAKE) --no-print-directory scan-netlist PLACE_TIMING_DRIVEN=0
+	$(MAKE) --no-print-directory scan-netlist
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/4_scan.v
 	$(MAKE) --no-print-directory four-state SIM_NETLIST=$(BUILD)/4_scan.v
 	$(MAKE) --no-print-directory early

@@ -13,7 +13,8 @@ P8a is commit 06e5729 with the corridor of 18279b2. P12r signs off P12's
 detailed route before antenna rounds, fill and routed repair (its DRC failed
 for want of filler cells); P12e signs off P12's database after the routed
 repair (hold: shift mode at ss); P16p places P15's floorplan with
-routability-driven placement and was judged by pin density only. P12a and P12 place
+routability-driven placement and was judged by pin density only; P17p times
+the placement stage step by step on P15's floorplan. P12a and P12 place
 the flat netlist; P13 (branch ``clocks-gated``) and P14 (branch
 ``cts-clones``) are clock tree probes, P14 on P12's stitched database; their
 CTS rows are the tree stage's own two-corner setup after repair and the
@@ -60,4 +61,5 @@ folder under the run's name.
    P15    e086d62   CTS         -0.482        -0.482      --         not run    not run   --     --
    P15    edad2cd   GRT         -0.312        -0.312      --         0          not run   --     --
    P16p   ff519e2   place       --            --          --         not run    not run   47.5%  --
+   P17p   b552aa7   place       -4.845        -47.874     --         not run    not run   47.5%  --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========

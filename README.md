@@ -143,13 +143,11 @@ Open:
   without access point (DRT-1231) loses every wire and routes the whole
   block again (P15's antenna stage: 108 minutes); the routed repair's
   reroutes take 15 to 70 minutes each.
-- **CI time**: `.ci/run` passed in 49 minutes at commit 98ade2d (a clean
-  clone, while run P15 used eight of the fifteen cores), over the
-  20-minute aim. Placement took 2,436 s of it: global placement ends in
-  about two minutes, and the steps after it (among them the scan pins'
-  connection and the electrical repair with the 12,000-pin scan enable
-  net) take the remaining 38 minutes; which of them costs the time was not
-  measured, and the stage has not been shortened.
+- **CI time**: `.ci/run` passed in 49 minutes at commit 98ade2d, 2,436 s
+  of them in a placement without timing, whose electrical repair alone took
+  37 minutes (`runs/P17p-ci-placement-probe.rst`). CI now places with the
+  flow's timing-driven settings, which took 15 minutes for the stage. The
+  20-minute aim is not yet measured as met.
 
 ## Building and testing
 
@@ -163,9 +161,10 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the scan shift and four-state simulations on the
 stitched netlist with their self-tests, `signoff run signoff/brx.toml
 --early` on the stitched database, and the floorplan check with its
-self-test. CI differs from the flow in one setting: it places without timing
-(`PLACE_TIMING_DRIVEN=0`), since none of its checks reads timing and the
-timing-driven placement was most of its run time.
+self-test. CI places with the flow's own settings: placing without timing
+was slower, since its electrical repair then met every violation with the
+scan enable net joined (37 minutes, against 15 for the whole timing-driven
+stage, `runs/P17p-ci-placement-probe.rst`).
 
 Single stages are `make synth`, `floorplan`, `place`, `scan`, `cts`,
 `route-global`, `route-detail`, `route` (antenna rounds and fill), `eco`
