@@ -143,11 +143,12 @@ Open:
   without access point (DRT-1231) loses every wire and routes the whole
   block again (P15's antenna stage: 108 minutes); the routed repair's
   reroutes take 15 to 70 minutes each.
-- **CI time**: `.ci/run` passed in 49 minutes at commit 98ade2d, 2,436 s
-  of them in a placement without timing, whose electrical repair alone took
-  37 minutes (`runs/P17p-ci-placement-probe.rst`). CI now places with the
-  flow's timing-driven settings, which took 15 minutes for the stage. The
-  20-minute aim is not yet measured as met.
+- **CI time**: `.ci/run` passed in 21 minutes 22 s at commit 4e7812d
+  (a clean clone, while run P15's detailed route used eight of the fifteen
+  cores), against the 20-minute aim; placement took 896 s of it. At commit
+  98ade2d it took 49 minutes, with a placement without timing whose
+  electrical repair alone took 37 minutes
+  (`runs/P17p-ci-placement-probe.rst`).
 
 ## Building and testing
 
