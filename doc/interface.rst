@@ -181,9 +181,13 @@ dropped write    a write arrives while the configuration is in reset   ring rese
 ===============  ====================================================  ==========================
 
 The status value crosses from the core through synchronizers, so a read
-can show an event up to four clk_ring cycles late. The burst count crosses
-in Gray code, so a read that meets the acceptance of a burst returns either
-the old or the new count.
+can show an event up to four clk_ring cycles late. The synchronizers take
+the value at about the clk_ring edge that samples beat 0, and a read meets
+the acceptance of a burst when the burst is accepted near that edge. It
+then returns either the old or the new count, and which of the two is free.
+Because the count crosses in Gray code, only one of its bits changes at a
+time, and both bytes are taken at one edge, so a read never mixes the two
+counts.
 
 A ring read returns the last value written over the ring (or the reset
 value), whether or not a burst has used it yet. A burst uses the settings
@@ -217,7 +221,9 @@ a flag. The block is idle again from the edge at which it hands the
 finished list to the report, which is the clk_core edge before ``rpt_valid``
 rises with the first word of that list. A strobe sampled at that edge or
 later starts the next burst while the list goes out, and one sampled at an
-earlier edge is ignored and flagged.
+earlier edge is ignored and flagged. This holds with the port free too, so
+a strobe sampled at the edge just before the hand-over is ignored and sets
+the early-strobe flag, and the list goes out at its usual time.
 
 **Report backpressure while the next list is ready.** The list on the port
 leaves completely first. The next list waits, unchanged, and the overrun
@@ -227,6 +233,14 @@ with the waiting list's first word at the second clk_core edge after the
 edge that takes the last word of the list before it, and the block is idle
 from the edge between the two.
 
+A list also waits when it is finished at the very edge that takes the last
+word of the list before it. Here a list is finished at edge ``F`` when, on
+a free port, it would be handed over at ``F`` and ``rpt_valid`` would rise
+at ``F+1``. If the last word before it is taken at ``F``, the list waits one
+cycle, so the overrun flag is set and ``rpt_valid`` rises at ``F+2``. If
+that word is taken at ``F-1`` or earlier, the port is free at ``F``, no flag
+is set and ``rpt_valid`` rises at ``F+1``.
+
 **Flags clear and a new flag event.** A write of 1 to control bit 1 clears
 the flags at once, during a burst too, rather than waiting for the block to
 be idle like the settings. The early-strobe and overrun flags are kept in
@@ -235,7 +249,10 @@ or a finished list that must wait). An event at a clk_core edge before the
 clk_ring edge that samples beat 3 of the clearing write is cleared, and an
 event five or more clk_core cycles after that clk_ring edge is kept. In
 between the order is free. The zero-seed and dropped-write flags change only
-on ring frames, which never overlap.
+on ring frames, which never overlap. A flags-clearing write that arrives
+while the configuration is in reset is dropped like any other write. It
+clears nothing and sets the dropped-write flag, and control bit 0 keeps its
+reset value.
 
 **Port 0 and port 1 of one bank.** Port 0 only writes and port 1 only
 reads, with separate address paths. They never address one word in the
@@ -248,16 +265,17 @@ The search starts only after the last Doppler write has been taken by the
 banks, and pass 2 only after the last pass 1 write, so their write-backs
 never meet.
 
-**Not checked by the testbench.** Which count a status read returns when it
-meets the acceptance of a burst, and whether its two bytes can tear (the
-crossings check covers the structure); the free windows above (a write 0 to
-10 cycles before the strobe edge, a flag event 0 to 5 cycles after a clear),
-which have no single outcome; a list that finishes in the same cycle in
-which the previous list's last word is taken (the RTL then sets the overrun
-flag and delays the list by one cycle, which this section does not yet
-state); a strobe one edge before the hand-over with no list waiting; an
-access in the first cycle after both resets are released together; and a
-flags-clearing write that is itself dropped during a configuration reset.
+**Not checked by the testbench.** The testbench simulates the RTL without
+delays, where a synchronizer always resolves the same way for a given
+alignment of the clocks. It meets each free case of this document at one
+or two alignments and accepts either outcome there. These are a status read
+with the burst accepted within a cycle before and after the edge that
+samples beat 0, a write that disables bursts sampled 1 to 2 and 8 to 9
+cycles before the strobe edge, and a strobe 2 to 3 cycles after a flags
+clear. The other outcome at those alignments and the rest of each window
+are not simulated. Nor is a synchronizer that resolves late, so the rule
+that a status read never mixes two counts rests on the Gray code and on the
+crossings check.
 
 
 Resets
@@ -302,6 +320,15 @@ copies return to their defaults at once. A burst in progress continues and
 its list is delivered complete and well formed, but its contents are free,
 because the steps after the reset use the default settings. The next burst
 uses the defaults unless it is written again.
+
+**Both resets together.** When ``rst_core_n`` and ``rst_ring_n`` rise at
+the same time, each side leaves reset as it does alone. A strobe sampled at
+the third rising clk_core edge after the release is accepted. A frame whose
+beat 0 is sampled at the third clk_ring edge is taken, because the ring side
+of the configuration leaves reset at the second clk_ring edge, together with
+the node. A read in that frame is answered and a write in it is applied. If
+a burst has been accepted by then, the write reaches the core during that
+burst and applies to the next one.
 
 **Configuration reset.** Either reset clears the whole configuration
 crossing on both sides: the ring copy, the held address and data, the

@@ -239,6 +239,7 @@ module brx_tb;
   // adc_clk is high in phases 0 and 1, so a rise seen at a falling clk_core
   // edge marks the rising edge before it as the one that entered phase 0.
   int tb_phase = 0;
+  int phase_edge = 0;
   bit phase_known = 0;
   bit adc_last = 0;
   int adc_low_count = 0;
@@ -251,6 +252,7 @@ module brx_tb;
     end else begin
       tb_phase = (tb_phase + 1) % 4;
     end
+    phase_edge = cycle;
     adc_low_count = adc_clk ? 0 : adc_low_count + 1;
     if (adc_low_count > 2)
       phase_known = 0;
@@ -335,6 +337,7 @@ module brx_tb;
   int rec_strobe [MAX_RECORDS];
   int rec_phase [MAX_RECORDS];
   int rec_launch [MAX_RECORDS];
+  int rec_first [MAX_RECORDS];
   int rec_done [MAX_RECORDS];
   int rec_words [MAX_RECORDS];
   int rec_errors [MAX_RECORDS];
@@ -410,6 +413,8 @@ module brx_tb;
     end
     e = expect_q[0];
     tag = e.tag;
+    if (rec_words[tag] == 0)
+      rec_first[tag] = cycle;
     if (e.wild) begin
       if (word[15:8] != e.word[15:8] || word[19:17] != 3'(wild_words) || word[5:0] != 0) begin
         rec_errors[tag]++;
@@ -511,7 +516,10 @@ module brx_tb;
       errors++;
   endfunction
 
+  realtime ring_rise_time = 0.0;
+
   always @(posedge clk_ring) begin
+    ring_rise_time = $realtime;
     if (monitor_on) begin
       if (!rst_ring_n) begin
         if (ring_frame_out || ring_data_out != 0)
@@ -789,6 +797,7 @@ module brx_tb;
     rec_number[tag] = core_bursts % 256;
     rec_strobe[tag] = edge_cycle;
     rec_launch[tag] = -1;
+    rec_first[tag] = -1;
     rec_done[tag] = -1;
     rec_words[tag] = 0;
     rec_errors[tag] = 0;
@@ -883,15 +892,16 @@ module brx_tb;
                       slot_name[slot], burst + 1));
   endtask
 
-  // A flags clear whose beat 3 is sampled at least one clk_core cycle after
-  // a strobe (late = 0) or more than five cycles before it (late = 1), while
-  // the block is busy
-  task automatic clear_near_strobe(input bit late);
+  // A strobe while the block is busy, sampled at least one clk_core cycle
+  // before beat 3 of a flags clear (place 0), more than five cycles after it
+  // (place 1), or two to three cycles after it (place 2), where the order is free
+  task automatic clear_near_strobe(input int place);
     realtime beat3;
     int edge_cycle;
     realtime strobe_time;
     real lead;
-    plan_beat3(late ? 5.0 * core_period_seen : -core_period_seen, late, beat3, edge_cycle);
+    real offset [3] = '{-1.0, 5.0, 2.0};
+    plan_beat3(offset[place] * core_period_seen, place != 0, beat3, edge_cycle);
     fork
       ring_write(ADDR_CONTROL, 16'h0003);
       begin
@@ -901,8 +911,95 @@ module brx_tb;
       end
     join
     lead = strobe_time - beat3;
-    check(late ? lead > 5.0 * core_period_seen : lead <= -core_period_seen,
+    check(place == 0 ? lead <= -core_period_seen
+          : lead > offset[place] * core_period_seen && lead < (offset[place] + 1.0) * core_period_seen,
           $sformatf("strobe sampled %0.3f ns from beat 3 of a flags clear", lead));
+  endtask
+
+  // Phase that the block enters at rising clk_core edge edge_cycle
+  function automatic int phase_at(int edge_cycle);
+    return ((tb_phase + edge_cycle - phase_edge) % 4 + 4) % 4;
+  endfunction
+
+  // A status read whose beat 0 is sampled within one clk_core cycle of the
+  // edge that accepts a burst strobed in phase q, after that edge (early = 1)
+  // or before it. The status synchronizers take the burst count at the edge
+  // that samples beat 0, so the read meets the acceptance and may return
+  // either count.
+  task automatic status_at_acceptance(input int slot, input int burst, input int q, input bit early,
+                                      output int tag);
+    realtime beat0;
+    realtime accept_time;
+    int accept_cycle;
+    logic [15:0] value;
+    logic [15:0] expected;
+    real lead;
+    accept_cycle = -1;
+    while (accept_cycle < 0) begin
+      @(negedge clk_ring);
+      beat0 = $realtime + 150.0;
+      accept_cycle = core_edge_near(beat0, !early);
+      if (accept_cycle >= 0 && phase_at(accept_cycle - 1) != q)
+        accept_cycle = -1;
+    end
+    fork
+      ring_read(ADDR_STATUS, value);
+      begin
+        start_burst(slot, burst, accept_cycle - 1, 0, tag);
+        accept_time = core_rise_time + core_period_seen;
+      end
+    join
+    lead = accept_time - beat0;
+    expected = model_status();
+    check(early ? lead < 0.0 && lead > -core_period_seen : lead > 0.0 && lead < core_period_seen,
+          $sformatf("burst accepted %0.3f ns from the clk_ring edge that samples beat 0 of a status read", lead));
+    check(value[15:8] == expected[15:8] && (value[7:0] == 8'(core_bursts) || value[7:0] == 8'(core_bursts - 1)),
+          $sformatf("status read that meets the acceptance of burst %0d gives %h, count %0d or %0d allowed",
+                    core_bursts, value, 8'(core_bursts - 1), 8'(core_bursts)));
+  endtask
+
+  // A write that disables bursts, with beat 3 sampled lead to lead + 1
+  // clk_core cycles before the strobe edge, inside the window where the order
+  // is free. The strobe is either accepted, or ignored without a flag because
+  // bursts are off.
+  task automatic disable_near_strobe(input int slot, input int burst, input int lead, output int tag,
+                                     output bit accepted);
+    realtime beat3;
+    int edge_cycle;
+    realtime strobe_time;
+    real gap;
+    logic [15:0] value;
+    logic [15:0] expected;
+    plan_beat3(lead * core_period_seen, 1, beat3, edge_cycle);
+    fork
+      ring_write(ADDR_CONTROL, 16'h0000);
+      begin
+        start_burst(slot, burst, edge_cycle, 0, tag);
+        strobe_time = core_rise_time;
+      end
+    join
+    gap = strobe_time - beat3;
+    check(gap > lead * core_period_seen && gap < (lead + 1) * core_period_seen,
+          $sformatf("write disabling bursts sampled %0.3f ns before the strobe edge", gap));
+    ring_idle(6);
+    ring_read(ADDR_STATUS, value);
+    expected = model_status();
+    accepted = value[7:0] == 8'(core_bursts);
+    check(value[15:8] == expected[15:8] && (accepted || value[7:0] == 8'(core_bursts - 1)),
+          $sformatf("strobe %0d to %0d cycles after a write disabling bursts: status %h, count %0d or %0d allowed",
+                    lead, lead + 1, value, 8'(core_bursts - 1), 8'(core_bursts)));
+    if (accepted)
+      $display("INFO strobe %0d to %0d cycles after a write disabling bursts accepted", lead, lead + 1);
+    else
+      $display("INFO strobe %0d to %0d cycles after a write disabling bursts ignored", lead, lead + 1);
+
+    // an ignored strobe leaves no list behind
+    if (!accepted) begin
+      core_bursts--;
+      expect_q = expect_q.find(e) with (e.tag != tag);
+      conv_armed = 0;
+      conv_running = 0;
+    end
   endtask
 
   // the writes made during a burst for the next one, with no idle beat between frames
@@ -1029,6 +1126,21 @@ module brx_tb;
     rst_ring_n = 1'b1;
   endtask
 
+  // Both resets asserted together and released at one instant, at a falling
+  // clk_core edge at least 1 ns from any rising clk_ring edge. The rising
+  // clk_core edge after the release is R1.
+  task automatic release_both_resets();
+    @(negedge clk_ring);
+    assert_core_reset();
+    assert_ring_reset();
+    ring_idle(3);
+    @(tracked);
+    while ($realtime - ring_rise_time < 1.0 || $realtime - ring_rise_time > 99.0)
+      @(tracked);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+  endtask
+
   task automatic core_reset_pulse(input int length);
     assert_core_reset();
     wait_cycles(length);
@@ -1134,8 +1246,17 @@ module brx_tb;
     int timed;
     int next;
     int span;
+    int reference;
+    int last;
+    int lead_first;
+    int finish;
+    int waiting;
+    int first;
+    int second;
     load_case("ties", ties);
     load_case("silent", silent);
+    last = slot_bursts[ties] - 1;
+    reference = records + last;
     run_case(ties);
     check(list_length[silent][0] == 1 && word_store[list_start[silent][0]][7] == 1'b1,
           "silent case expects one empty word");
@@ -1150,11 +1271,66 @@ module brx_tb;
     start_burst(silent, 1, edge_for_phase(1), 0, timed);
     wait_cycles(4 * slot_nsamp[silent] + 20);
     start_burst(silent, 0, rec_strobe[timed] + span - 2, 0, next);
-    wait_lists(2 * LIST_TIMEOUT, "burst strobed as a list is handed over");
-    check(rec_done[timed] == rec_strobe[timed] + span && rec_done[next] > rec_done[timed],
+
+    // the list of that burst is then held on the port
+    while (rec_done[timed] < 0 && cycle < rec_strobe[timed] + LIST_TIMEOUT)
+      @(tracked);
+    ready_mode = 1;
+    while (!rpt_valid && cycle < rec_strobe[next] + LIST_TIMEOUT)
+      @(tracked);
+    check(rec_done[timed] == rec_strobe[timed] + span && rpt_valid,
           $sformatf("strobe at edge %0d, the edge before rpt_valid rises for the list taken at %0d, is accepted",
                     rec_strobe[next], rec_done[timed]));
     check_status("after a burst strobed as a list is handed over");
+
+    // The last ties burst, strobed in the phase of its first run, is handed
+    // over at edge finish on a free port, two edges before its first word is
+    // taken. Taking the held word at exactly that edge makes the list wait
+    // one cycle and sets the overrun flag.
+    lead_first = rec_first[reference] - rec_strobe[reference];
+    check(rec_phase[reference] >= 0 && list_length[ties][last] >= 2,
+          $sformatf("ties burst %0d strobed in phase %0d, first word %0d edges later, %0d words", last + 1,
+                    rec_phase[reference], lead_first, list_length[ties][last]));
+    status_at_acceptance(ties, last, rec_phase[reference], 1, first);
+    finish = rec_strobe[first] + lead_first - 2;
+    ready_mode = 3;
+    rpt_ready = 1'b0;
+    while (cycle < finish - 1)
+      @(tracked);
+    rpt_ready = 1'b1;
+    while (rec_first[first] < 0 && cycle < finish + 8)
+      @(tracked);
+    rpt_ready = 1'b0;
+    model_overrun = 1;
+    check(rec_done[next] == finish && rec_first[first] == finish + 3,
+          $sformatf("list finished at edge %0d as the word before it is taken (at %0d): first word at %0d, %0d expected",
+                    finish, rec_done[next], rec_first[first], finish + 3));
+    check_status("list finished at the edge that takes the last word before it");
+    clear_flags();
+
+    // The next list finishes one edge after the last word before it is
+    // taken, so it does not wait. A strobe sampled at the edge before its
+    // hand-over is ignored and flagged.
+    status_at_acceptance(ties, last, rec_phase[reference], 0, second);
+    finish = rec_strobe[second] + lead_first - 2;
+    waiting = list_length[ties][last] - 1;
+    while (cycle < finish - waiting - 1)
+      @(tracked);
+    rpt_ready = 1'b1;
+    while (cycle < finish - 2)
+      @(tracked);
+    burst_start = 1'b1;
+    @(tracked);
+    burst_start = 1'b0;
+    model_early = 1;
+    ready_mode = 0;
+    while (rec_first[second] < 0 && cycle < finish + 8)
+      @(tracked);
+    check(rec_done[first] == finish - 1 && rec_first[second] == finish + 2,
+          $sformatf("list finished at edge %0d, last word before it taken at %0d: first word at %0d, %0d expected",
+                    finish, rec_done[first], rec_first[second], finish + 2));
+    wait_lists(LIST_TIMEOUT, "list after a strobe one edge before its hand-over");
+    check_status("strobe one edge before a hand-over with the port free");
   endtask
 
   task automatic test_dense();
@@ -1172,6 +1348,8 @@ module brx_tb;
     logic [31:0] w;
     int first = -1;
     int held = -1;
+    int leads [2] = '{8, 1};
+    bit accepted = 0;
     load_case("ringburst", slot);
     check(count_writes(slot, 1, 1) + count_writes(slot, 2, 1) > 0, "ringburst case has writes during a burst");
     for (int i = 0; i < slot_nwrites[slot]; i++) begin
@@ -1209,7 +1387,22 @@ module brx_tb;
     wait_cycles(4);
     readback_writes(slot, 1, 1);
     readback_writes(slot, 2, 1);
-    run_case_burst(slot, 2, -1, tag);
+
+    // the third burst, after writes that disable bursts inside the free window
+    apply_writes(slot, 2, 0);
+    foreach (leads[i]) begin
+      if (!accepted) begin
+        disable_near_strobe(slot, 2, leads[i], tag, accepted);
+        if (!accepted) begin
+          ring_write(ADDR_CONTROL, 16'h0001);
+          wait_cycles(12);
+        end
+      end
+    end
+    if (!accepted)
+      start_burst(slot, 2, cycle + 3, 0, tag);
+    wait_lists(LIST_TIMEOUT, "ringburst burst 3");
+    wait_cycles(4);
     check_all_registers("after the ringburst case");
     check_status("after the ringburst case");
   endtask
@@ -1232,6 +1425,11 @@ module brx_tb;
     wait_cycles(2);
     stray_strobe();
     ring_write(8'(poison_q[1]), poison_value(poison_q[1]), 0);
+
+    // a dropped flags clear leaves the dropped-write flag set and bursts enabled
+    ring_write(ADDR_CONTROL, 16'h0002, 0);
+    check_status("flags-clearing write dropped during core reset");
+    ring_check(ADDR_CONTROL, "control after a dropped write of 0002");
     ring_check(8'(poison_q[0]), "read during core reset");
     wait_cycles(10);
     release_core_reset();
@@ -1311,6 +1509,31 @@ module brx_tb;
     apply_config_except(work, 2, ADDR_WINDOW);
     start_burst(work, 2, cycle + 3, 0, tag);
     wait_lists(LIST_TIMEOUT, "burst using the first write taken after core reset");
+
+    // both resets released together: a read in the first frame that the node takes
+    release_both_resets();
+    repeat (2) @(posedge clk_ring);
+    ring_read(ADDR_SEED, value);
+    check(value == SEED_DEFAULT, $sformatf("read in the first frame after both resets gives %h", value));
+    check_status("after both resets");
+
+    // both resets released together: a strobe at R3, and a write in the
+    // first frame that disables bursts from the next strobe on
+    release_both_resets();
+    fork
+      start_burst(silent, 0, cycle + 3, 0, tag);
+      begin
+        repeat (2) @(posedge clk_ring);
+        ring_write(ADDR_CONTROL, 16'h0000);
+      end
+    join
+    ring_check(ADDR_CONTROL, "write in the first frame after both resets");
+    wait_lists(LIST_TIMEOUT, "burst strobed at the third edge after both resets");
+    wait_cycles(12);
+    stray_strobe();
+    wait_cycles(40);
+    check_status("strobe after the first write after both resets has disabled bursts");
+    ring_write(ADDR_CONTROL, 16'h0001);
   endtask
 
   task automatic test_reset_ring();
@@ -1696,6 +1919,7 @@ module brx_tb;
     int second;
     int third;
     int last_edge;
+    logic [15:0] value;
     load_case("workload", work);
     load_case("silent", silent);
     check(slot_bursts[work] >= 2, "workload has two bursts");
@@ -1724,6 +1948,12 @@ module brx_tb;
     check_status("strobe a cycle before a flags clear");
     clear_near_strobe(1);
     check_status("strobe five cycles after a flags clear");
+    clear_near_strobe(2);
+    ring_idle(6);
+    ring_read(ADDR_STATUS, value);
+    check((value & 16'hFDFF) == (model_status() & 16'hFDFF),
+          $sformatf("strobe two cycles after a flags clear: status %h, early-strobe flag free", value));
+    model_early = value[9];
     clear_flags();
     check_status("after clearing flags while a list waits");
 
@@ -1858,10 +2088,10 @@ module brx_tb;
     #1.0;
     case (test)
       "workload": budget = 50000;
-      "peaks": budget = 90000;
+      "peaks": budget = 110000;
       "dense": budget = 400000;
       "ringburst": budget = 60000;
-      "reset_core": budget = 70000;
+      "reset_core": budget = 80000;
       "reset_ring": budget = 60000;
       "reset_min": budget = 80000;
       "phases": budget = 50000;
