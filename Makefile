@@ -150,7 +150,7 @@ route: route-detail
 # (flow/eco.sh), then the final database, DEF and netlist
 ECO_INPUTS = $(BUILD)/6_final.odb $(SDC) $(SDC_SCAN) $(SDC_SHIFT) flow/common.tcl flow/corners.tcl \
   flow/route_common.tcl flow/extract.tcl flow/eco.tcl flow/eco.sh
-ECO_STEPS = flow/eco.sh
+ECO_STEPS = ECO_SETTING_NAMES='$(ECO_SETTINGS)' flow/eco.sh
 eco: route
 	$(call stage,7_eco,$(ECO_INPUTS),$(BUILD)/final.odb,ECO_STEPS,ECO_SETTINGS)
 

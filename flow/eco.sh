@@ -22,6 +22,9 @@
 # nominal). A session with nothing to repair copies its input, and an
 # extraction of a database already extracted with the same rules is taken
 # from the cache instead of run again.
+# A session whose input, scripts and settings are those of an earlier
+# completed run of it is not run again: its key (next to its output) holds
+# their hash, so a stopped repair resumes at the first session left undone.
 set -eu
 
 : "${BUILD:?}" "${THREADS:?}"
@@ -55,6 +58,15 @@ extract() {
   echo "$spef"
 }
 
+# The scripts and settings that every session reads
+settings_key=$( {
+  sha256sum $SDC $SDC_SCAN $SDC_SHIFT flow/common.tcl flow/corners.tcl flow/route_common.tcl \
+    flow/extract.tcl flow/eco.tcl | cut -d' ' -f1
+  for name in ${ECO_SETTING_NAMES:?}; do
+    eval "printf '%s=%s\\n' $name \"\${$name-}\""
+  done
+} | sha256sum | cut -d' ' -f1 )
+
 input=$BUILD/6_final.odb
 step=1
 for session in slow fast typ shift check check; do
@@ -67,16 +79,27 @@ for session in slow fast typ shift check check; do
     shift|check) route=1 ;;
     *) route=0 ;;
   esac
+  output=$BUILD/7_${step}_eco_$session.odb
+  key=$(printf '%s %s %s %s\n' "$(sha256sum "$input" | cut -d' ' -f1)" "$session" "$route" "$settings_key" \
+    | sha256sum | cut -d' ' -f1)
+  if [ -s "$output" ] && [ -f "$output.key" ] && [ "$(cat "$output.key")" = "$key" ]; then
+    echo "ECO-REUSED $session: $output (its input, scripts and settings unchanged)"
+    grep -E '^ECO-(BEFORE|UNROUTED|NONE|CHANGE|AFTER|ANTENNA)' "$logs/7_${step}_eco_$session.log" || true
+    input=$output
+    step=$((step + 1))
+    continue
+  fi
+  rm -f "$output.key"
   spef_env=""
   for corner in $corners; do
     upper=$(echo "$corner" | tr a-z A-Z)
     spef_env="$spef_env ECO_SPEF_$upper=$(extract "$input" "$corner")"
   done
-  output=$BUILD/7_${step}_eco_$session.odb
   (
     export $spef_env ECO_SESSION=$session ECO_ROUTE=$route ECO_INPUT=$input ECO_OUTPUT=$output
     openroad_run "$logs/7_${step}_eco_$session.log" flow/eco.tcl
   )
+  echo "$key" > "$output.key"
   grep -E '^ECO-(BEFORE|UNROUTED|NONE|CHANGE|AFTER|ANTENNA)' "$logs/7_${step}_eco_$session.log" || true
   input=$output
   step=$((step + 1))
