@@ -170,10 +170,25 @@ writes during a burst reach only the next one.
        and changes only while the gate latches are closed; the clk_smp
        divider's clear is retimed on its own clock node and acts only at the
        wrap from phase 3 to 0.
-     - ``+test=divider`` on branch ``clocks-gated`` asserts ``rst_core_n`` at
-       eight points of each clk_core phase and at 16 random points, and
-       checks every ``adc_clk`` pulse; the crossings check on the retiming
-       flop. Open on main, which keeps the flop dividers.
+     - ``+test=divider`` asserts ``rst_core_n`` at eight points of each
+       clk_core phase (0.1 and 0.3 ns after the rising edge that enters it, at
+       2.0, 4.5 and 9.0 ns, 50 ps after the falling edge, and 0.3 and 0.1 ns
+       before the next rising edge) and at 16 random points. Each reset is
+       held for the minimum eight cycles, and the bench checks that
+       ``adc_clk`` finishes a pulse that has started, stays low and rises
+       again at R3. Every ``adc_clk`` pulse of the run is held to two clk_core
+       cycles high and at least two low. The 7,538 pulses before its
+       shift-mode part were all 26.668 ns high and at least 26.668 ns low (two
+       cycles of the bench's 13.334 ns clock), and a runt forced onto the
+       clk_smp divider for one run failed it. An RTL simulation has no
+       metastability, so the run shows how the reset steps the dividers from
+       each assertion point, not what a metastable divider flop would send.
+       clk_mem has no port and the bench may not reach inside the design, so
+       its pulses at the banks are not checked. Out of reset the phase counter
+       assertion holds the clk_mem flop to one toggle per clk_core cycle. The
+       crossings check does not judge reset-domain crossings, so no check on
+       main covers the divider flops taking the asynchronously asserted reset
+       at their data inputs. Open on main, which keeps the flop dividers.
    * - C3
      - In the shift mode clk_scan enters the divided clocks' muxes directly,
        so the divided branches lose the delay that they are matched on in

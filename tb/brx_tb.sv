@@ -1799,37 +1799,87 @@ module brx_tb;
     ring_check(ADDR_SEED, "seed after clearing flags");
   endtask
 
+  // A core reset asserted offset ns after the rising clk_core edge that
+  // enters phase q, held for the specification's minimum of eight cycles.
+  // A pulse that has started (phases 0 and 1) must run to the edge that
+  // enters phase 2, so adc_clk is high at the falling edges left in phases 0
+  // and 1 and low at every later one. The width checks on adc_clk run
+  // throughout.
+  task automatic divider_reset_at(input int q, input real offset, output bit stopped, output int restart);
+    int first_phase;
+    int high_seen = 0;
+    int high_expected;
+    int release_cycle;
+    wait_phase_known();
+    @(tracked);
+    while (tb_phase != (q + 3) % 4)
+      @(tracked);
+    @(posedge clk_core);
+    #(offset);
+    assert_core_reset();
+
+    for (int c = 0; c < 8; c++) begin
+      @(tracked);
+      if (c == 0)
+        first_phase = tb_phase;
+      if (adc_clk)
+        high_seen++;
+    end
+    high_expected = (q > 1 || first_phase > 1) ? 0 : 2 - first_phase;
+    stopped = high_seen == high_expected;
+
+    release_core_reset();
+    release_cycle = cycle + 1;
+    restart = -1;
+    for (int c = 0; c < 10 && restart < 0; c++) begin
+      @(tracked);
+      if (adc_clk)
+        restart = tb_phase == 0 ? cycle - release_cycle + 1 : -2;
+    end
+    if (!stopped || restart != 3)
+      fail($sformatf("core reset %0.3f ns into phase %0d: adc_clk high at %0d of 8 falling edges (%0d expected), %s%0d",
+                     offset, q, high_seen, high_expected, "restart at R3 expected, seen at R", restart));
+  endtask
+
   task automatic test_divider();
     int work;
     int tag;
-    int high_in_reset;
-    int release_cycle;
+    real offsets [8];
+    real offset;
+    int q;
+    bit stopped;
     int restart;
+    int bad;
+    int span_ps;
     load_case("workload", work);
-    for (int q = 0; q < 4; q++) begin
-      wait_phase_known();
-      while (tb_phase != q)
-        @(tracked);
-      #(($urandom % 5000) / 1000.0);
-      assert_core_reset();
-      high_in_reset = 0;
-      for (int c = 0; c < 12; c++) begin
-        @(tracked);
-        if (c >= 2 && adc_clk)
-          high_in_reset++;
+
+    // Eight points through each phase, two of them within 0.3 ns after the
+    // rising edge and two within 0.3 ns before the next one
+    offsets = '{0.1, 0.3, 2.0, 4.5, period_ns / 2.0 + 0.05, 9.0, period_ns - 0.3, period_ns - 0.1};
+    for (q = 0; q < 4; q++) begin
+      bad = 0;
+      foreach (offsets[i]) begin
+        divider_reset_at(q, offsets[i], stopped, restart);
+        if (!stopped || restart != 3)
+          bad++;
       end
-      check(high_in_reset == 0, $sformatf("adc_clk stopped low during a core reset asserted in phase %0d", q));
-      release_core_reset();
-      release_cycle = cycle + 1;
-      restart = -1;
-      for (int c = 0; c < 10 && restart < 0; c++) begin
-        @(tracked);
-        if (adc_clk)
-          restart = tb_phase == 0 ? cycle - release_cycle + 1 : -2;
-      end
-      check(restart == 3, $sformatf("adc_clk restarts at edge R%0d after release (R3 expected)", restart));
+      check(bad == 0, $sformatf("core reset at 8 points in phase %0d: %s", q,
+                                "adc_clk finished its pulse, stayed low and restarted at R3"));
       run_case_burst(work, 0, -1, tag);
     end
+
+    // random points
+    bad = 0;
+    span_ps = int'(period_ns * 1000.0);
+    for (int i = 0; i < 16; i++) begin
+      q = $urandom % 4;
+      offset = $urandom % span_ps;
+      offset = offset / 1000.0;
+      divider_reset_at(q, offset, stopped, restart);
+      if (!stopped || restart != 3)
+        bad++;
+    end
+    check(bad == 0, "core reset at 16 random points: adc_clk finished its pulse, stayed low and restarted at R3");
     check(pulse_errors == 0 && pulses_checked > 1000,
           $sformatf("%0d adc_clk pulses, high %0.3f..%0.3f ns, low at least %0.3f ns", pulses_checked,
                     high_min, high_max, low_min));
