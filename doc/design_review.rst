@@ -126,7 +126,14 @@ writes during a burst reach only the next one.
        clk_core up to +1.16 ns). On run P10's final database it still fails
        there: clk_core to clk_mem -0.829 to 0.547 ns and clk_mem to
        clk_core -0.522 to 0.667 ns, with every crossing at the fast corner
-       within 0.365 ns. Open.
+       within 0.365 ns. On run P12e's final database (parasitics extracted
+       with sign-off's rules) every crossing passes at both corners: at ss
+       clk_core to clk_mem -0.582 to 0.211 ns, clk_mem to clk_core -0.441
+       to 0.451 ns and the clk_smp crossings within 0.356 ns, at ff every
+       crossing within 0.297 ns. At ss the 0.3 ns aim is missed on 465
+       pairs, and the derated figure reaches -1.233 to 1.104 ns. Met on
+       P12e's database as the resolution measures it, and to be confirmed on
+       the release run's.
    * - S1
      - A core reset alone could replay the last ring write. The clk_ring
        toggle and held data survived it while the core's synchronizer and
