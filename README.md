@@ -90,7 +90,10 @@ Closed:
   (`doc/integration.rst`, with run P12e's figures), with the reference
   model (`model/`) and its generated cases (`tests/cases/`). The interface
   states the outcome wherever two requests meet on one register, bank or
-  port, and the bench checks each case that has one outcome.
+  port, and the bench checks each case that has one outcome. Each case whose
+  outcome is free is simulated at one or two alignments only, where the
+  bench accepts either outcome (*Comacchio-BRX interface*, *Where requests
+  meet*).
 - The RTL in `rtl/` (frozen at commit 8a78cee) and the self-checking
   testbench in `tb/`: all runs pass, with 100% line and branch coverage
   (two exclusions, each with its reason, in `signoff/brx.toml`).
@@ -173,7 +176,8 @@ Single stages are `make synth`, `floorplan`, `place`, `scan`, `cts`,
 extraction for its corners: ss electrical and setup, ff hold, tt hold and
 clock slew, shift-mode hold at all three corners, then ss electrical and
 setup twice more; the first three leave their changed nets unrouted, and
-the shift session routes them) and `gds`. Each stage reruns only when the content of its inputs or settings
+the shift session routes them; a session whose input, scripts and
+settings are unchanged since it last completed is reused) and `gds`. Each stage reruns only when the content of its inputs or settings
 changes, and the thread count is pinned at 8, so a run repeats exactly.
 `make clock-report` extracts the database at ss and ff and writes the
 insertion delay, skew and ratio-path skew report at both corners.
