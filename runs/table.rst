@@ -14,7 +14,8 @@ detailed route before antenna rounds, fill and routed repair (its DRC failed
 for want of filler cells); P12e signs off P12's database after the routed
 repair (hold: shift mode at ss); P16p places P15's floorplan with
 routability-driven placement and was judged by pin density only; P17p times
-the placement stage step by step on P15's floorplan. P12a and P12 place
+the placement stage step by step on P15's floorplan; P18p carries P16p's
+placement through the trees to global route. P12a and P12 place
 the flat netlist; P13 (branch ``clocks-gated``) and P14 (branch
 ``cts-clones``) are clock tree probes, P14 on P12's stitched database; their
 CTS rows are the tree stage's own two-corner setup after repair and the
@@ -62,4 +63,6 @@ folder under the run's name.
    P15    edad2cd   GRT         -0.312        -0.312      --         0          not run   --     --
    P16p   ff519e2   place       --            --          --         not run    not run   47.5%  --
    P17p   b552aa7   place       -4.845        -47.874     --         not run    not run   47.5%  --
+   P18p   6e2a129   CTS         -0.508        -0.508      --         not run    not run   --     --
+   P18p   6e2a129   GRT         -0.794        -0.949      --         0          not run   --     --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
