@@ -1,5 +1,5 @@
-P15: make signoff from a clean clone (in progress at the end of the session)
-===========================================================================
+P15: make signoff from a clean clone (routed repair not finished)
+=================================================================
 
 P15 is ``make cts`` and then ``make signoff`` (eight threads, empty HOME)
 in a clean clone of commit e086d62, with later flow commits pulled in
@@ -18,7 +18,7 @@ Stage                             Commit     Time (eight threads)
 6_1 global route, repair          edad2cd    238 s
 6_2 detailed route                ead8525    5,011 s
 6_3 antenna rounds, fill          ead8525    6,487 s
-7 routed repair                   e79e999    running when the session ended
+7 routed repair                   e79e999    stopped in its fifth session
 ================================  =========  ==============================
 
 Synthesis, floorplan, placement and the trees are those of P12 (the same
@@ -53,17 +53,96 @@ fix to make; it is not made, since it would change this stage's inputs.
 Routed repair (commit e79e999)
 ------------------------------
 
-Its sessions' own figures, each on sign-off's extraction of its input:
+The first attempt was stopped in the shift session's reroute. The second
+ran every session again from the start (the slow, fast and typ sessions
+take about a minute each, the shift session 3 h 23 min). Its sessions'
+own figures, each on sign-off's extraction of its input:
 
 * slow: read setup -0.720 ns, 465 slew and 41 capacitance pins over;
   electrical repair to a 20% margin and setup repair, 381 new or resized
   cells, 1,052 nets left unrouted, setup +0.034 ns.
 * fast: read hold -0.075 ns; 90 hold cells.
-* typ: 69 clock pins over 140 ps on 44 nets; 69 leaf clock buffers.
-* shift: read hold -0.132 ns (P12e: -0.867 ns, with the scan clock's
-  branch upset by that run's electrical repair); 180 hold cells.
+* typ: 69 clock pins over 140 ps on 44 nets; 69 leaf clock buffers, 87
+  cells in all.
+* shift: read hold -0.132 ns (P12e: -0.867 ns); 180 hold cells, then the
+  detailed route of the 1,561 nets left unrouted before it and the 360 it
+  changed (84 minutes to no violation). That route
+  left 55 nets over the antenna rule (its input had 1), so two antenna
+  rounds followed, each a detailed route of its own (55 and 5 nets, about
+  35 and 80 minutes), and left none.
+* check (first): read setup -0.306 ns, 96 slew and 25 capacitance pins
+  over; 64 new or resized cells, 133 nets to reroute. Its reroute was
+  still in its tail when the run was stopped for the end of the session.
 
-When this record was written (09:28), the shift session's reroute had 80
-violations left after 75 minutes. The routed repair was not finished, and
-GDS, sign-off and the own checks of P15 have not run; the stamps of its
-finished stages are kept in its build folder.
+Every reroute's tail sat in the same window of the Doppler 1 dechirp that
+run P16p found in the first detailed route: all 220 violations of the
+check session's twelfth iteration lay in the 50 um square at x 1,800,
+y 1,400 um. That window also holds the slow corner's worst path (below),
+so each setup repair adds cells where the router is already slowest.
+
+Sign-off of the shift session's database (P15s)
+-----------------------------------------------
+
+The shift session's output, with its GDS, was signed off on its own
+(``signoff run`` at commit 6e2a129, six jobs), to confirm the scan clock
+mend of commit e79e999 before the check sessions finish. Verdict SIGNOFF
+FAIL: 24 checks pass, among them DRC (no marker), LVS, antennas, routing,
+IR drop, power, crossings, equivalence, gate simulation, coverage and the
+bench with the new request and divider tests. The scan shift and
+four-state simulations of its netlist pass.
+
+==============================  =========  =========  =========
+WNS (ns)                        ss         tt         ff
+==============================  =========  =========  =========
+func setup                      -0.307     +2.810     +3.437
+func hold                       +0.050     +0.000     +0.013
+shift setup                     +10.420    +10.557    +10.621
+shift hold                      +0.050     -0.036     -0.048
+==============================  =========  =========  =========
+
+* Shift hold went from -3.170 ns (P12e, 688 endpoints at ss) to 25
+  endpoints at ff missing by 48 ps at most (``u_sequencer.overrun_flag_reg``
+  to ``u_ring.u_overrun_sync.stage1_reg``, and bank write-data registers).
+  The scan clock's port skew passes. The shift session repaired to
+  +0.101 ns before its reroute, and the new wires took up to 0.15 ns of
+  that. The check sessions judge the func mode at ss only, so nothing
+  repairs what the reroute takes.
+* Func setup at ss: -0.307 ns on 29 endpoints, worst
+  ``g_doppler[1].u_doppler.u_dechirp.angle[0]_reg`` to
+  ``u_multiply.re_carry_q[14]_reg``, whose data path starts with
+  ``place4985``, a placement buffer that global route's repair resized to
+  ``dlymetal6s2s_1`` and the slow session to ``clkdlybuf4s15_2``
+  (0.917 ns). The stages after placement allow the delay cells for hold
+  repair, so their setup and electrical repairs can use them too. Four
+  placement buffers became delay cells in this way.
+* Electrical: 96 slew and 25 capacitance pins over at ss (P12e: 59 and 2),
+  worst ``u_cube.g_bank[0].u_bank.u_sram.u_macro/din0[18]`` at 6.607 ns,
+  behind ``ANTENNA_7901``, and the wire buffer ``wire7771`` at 270 fF.
+  This is the input of the check sessions, which were to repair it.
+* Clock slew: 155.1 ps at tt on one pin (``u_peak.wr_data[17]_reg/CLK``),
+  over the 150 ps limit.
+* Power 105.31 mW (banks 56.71, clock 19.80, leakage 0.14 mW). IR drop
+  0.29% (5.15 mV). Wire 3.393 m. Cell area 895,040 um2.
+* Mutants 25 of 30. The record check fails, since ``runs/signoff.csv``
+  holds P10's figures.
+
+The worst path of each group is in ``runs/P15s-worst-paths.txt``.
+
+What the next run should change
+-------------------------------
+
+* Keep the delay cells out of setup and electrical repair after placement
+  (don't-use during those repairs, allowed for hold repair).
+* Judge shift hold again after the last reroute, or repair it with room
+  for the reroute.
+* Relieve the Doppler 1 dechirp window at placement. Routability-driven
+  placement does so, but cost 0.48 ns at global route (run P18p).
+* Insert antenna diodes before the routed repair's reroutes. A trial on
+  the typ session's output showed that ``repair_antennas`` at that point
+  also puts diodes on routed nets (550 of 885), so it needs a net filter
+  first.
+
+The routed repair now keeps each completed session (commit fdc4fad), and
+the keys of P15's four completed sessions were written by hand with the
+same hash, since their scripts and settings are unchanged, so a restart
+begins at the first check session.

@@ -12,7 +12,9 @@ two-corner report at global-route parasitics; -- marks a figure not read.
 P8a is commit 06e5729 with the corridor of 18279b2. P12r signs off P12's
 detailed route before antenna rounds, fill and routed repair (its DRC failed
 for want of filler cells); P12e signs off P12's database after the routed
-repair (hold: shift mode at ss); P16p places P15's floorplan with
+repair (hold: shift mode at ss); P15s signs off P15's database after the
+routed repair's shift session, before its check sessions (hold: shift mode
+at ff); P16p places P15's floorplan with
 routability-driven placement and was judged by pin density only; P17p times
 the placement stage step by step on P15's floorplan; P18p carries P16p's
 placement through the trees to global route. P12a and P12 place
@@ -61,6 +63,7 @@ folder under the run's name.
    P12e   bc27b2d   sign-off    +0.006        0.000       -3.170     0          0         48.5%  899,201
    P15    e086d62   CTS         -0.482        -0.482      --         not run    not run   --     --
    P15    edad2cd   GRT         -0.312        -0.312      --         0          not run   --     --
+   P15s   6e2a129   sign-off    -0.307        -4.625      -0.048     0          0         --     895,040
    P16p   ff519e2   place       --            --          --         not run    not run   47.5%  --
    P17p   b552aa7   place       -4.845        -47.874     --         not run    not run   47.5%  --
    P18p   6e2a129   CTS         -0.508        -0.508      --         not run    not run   --     --

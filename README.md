@@ -23,15 +23,20 @@ RTL match; functional setup and hold are met at every corner for the first
 time (setup +0.006 ns at ss), and clock slew is within its limit. Open or
 failed are shift-mode hold and the scan clock's port skew (one fault of the
 routed repair, which put six buffers on one branch of `clk_scan`; mended in
-commit e79e999 and not yet signed off), slew and capacitance (59 and 2
+commit e79e999, as run P15s below shows), slew and capacitance (59 and 2
 pins at ss), mutants (25 of 30) and the figure record. The project's own
 clock report fails on insertion delay and domain skew at the slow corner,
 while every ratio-path skew now passes at both corners. The last sign-off
 with the verdict SIGNOFF OPEN is run P10 (commit 4728cfc).
 
 Run P15, `make signoff` from a clean clone of the flow at the head of
-`main`, was in its routed repair when this README was written; it has not
-reached sign-off.
+`main`, was stopped in the last part of its routed repair. Run P15s signed
+off its database after the repair's shift session (commit 6e2a129 for the
+checks): SIGNOFF FAIL with 24 checks passing. There, shift-mode hold is
+down to -0.048 ns at ff on 25 endpoints and the scan clock's port skew
+passes, while functional setup at ss reads -0.307 ns and 96 slew pins are
+over at ss, which the unfinished check sessions were to repair
+(`runs/P15-clean-clone-run.rst`).
 
 ![Final layout of run P12e](doc/img/brx_final_p12e.png)
 
@@ -60,9 +65,11 @@ bc27b2d and b6c3d78 (`runs/P12e-routed-repair.rst`).
 | func hold WNS, ss / tt / ff | met | +0.222 / +0.056 / +0.051 ns | P12e, bc27b2d |
 | shift setup WNS, ss / tt / ff | met | +13.600 / +12.118 / +11.584 ns | P12e, bc27b2d |
 | shift hold WNS, ss / tt / ff | met | **-3.170 / -1.521 / -0.947 ns** (688 / 687 / 674 endpoints; the repair's buffers on `clk_scan`'s clk_core branch) | P12e, bc27b2d |
+| shift hold WNS, ss / tt / ff, after the mend | met | +0.050 / **-0.036 / -0.048 ns** (0 / 4 / 25 endpoints), on a database before its last setup repair | P15s, 6e2a129 |
 | Slew and capacitance limits | met | **59** slew pins over at ss (bank `din0` up to 1.89 ns, write-register resets 1.75 ns, wire buffers 2.52 ns), none at tt or ff; **2** capacitance pins at ss | P12e, bc27b2d |
 | Clock slew | at most 150 ps (sign-off, tt) | 140.0 ps | P12e, bc27b2d |
 | Clock port skew, shift mode | within 1.2 ns of the mean | **3.86 ns** at ss, 1.82 ns at tt (the same buffers) | P12e, bc27b2d |
+| Clock port skew, shift mode, after the mend | as above | passes at every corner | P15s, 6e2a129 |
 | Insertion delay, slow corner | clk_core 3.5 ns, through a divider 4.0 ns | **6.730 ns** (clk_core), **6.864 ns** (clk_mem, at a bank), **6.330 ns** (clk_smp) | P12e clock report |
 | Insertion delay, fast corner | as above | 2.531, 2.531, 2.336 ns | P12e clock report |
 | Skew within a domain, slow / fast | at most 0.6 ns | clk_core **0.720** / 0.276, clk_mem **0.814** / 0.363, clk_smp 0.014 / 0.005, clk_ring **0.800** / 0.292 ns | P12e clock report |
@@ -111,20 +118,28 @@ Closed:
 
 Open:
 - **Sign-off of the head flow and release 1.0.** P15 (`make signoff` from
-  a clean clone, the flow of `main`) was in its routed repair at the end of
-  the working session (`runs/P15-clean-clone-run.rst`).
-- **Shift-mode hold and the scan clock's port skew**: -3.170 ns at ss in
-  P12e. Cause: with the scan clock's case analysis lifted, the routed
-  repair's electrical repair buffered `clk_scan` as a data net, on the
-  branch to the core clock mux only. Commit e79e999 no longer lifts it;
-  P15's shift session then read -0.132 ns before its repair (P12e:
-  -0.867 ns). Not yet signed off.
+  a clean clone, the flow of `main`) was stopped in its first check
+  session; its four completed repair sessions are kept, so it resumes
+  there (`runs/P15-clean-clone-run.rst`).
+- **Shift-mode hold**: -3.170 ns at ss in P12e, where the routed repair
+  had buffered `clk_scan` as a data net on the branch to the core clock
+  mux only. Commit e79e999 mended that: in P15s the scan clock's port skew
+  passes and shift hold misses by 36 and 48 ps at tt and ff (4 and 25
+  endpoints), which the shift session's reroute took after it had repaired
+  to +0.101 ns. Nothing after that reroute judges shift hold again.
+- **Functional setup at ss**: -0.307 ns in P15s, before the check
+  sessions that repair it. The worst path runs through a placement buffer
+  that the repairs after placement resized to a delay cell, and through the
+  Doppler 1 dechirp window where every reroute's tail also sits.
 - **Electrical**: 59 slew and 2 capacitance pins over at ss in P12e (561
-  and 38 in P12r, 935 and 48 in P10). The repair sizes new buffers without
-  wire, since their nets have no parasitics until routed; it now repairs
-  to a 20% margin and checks twice. The scan clock port's own load (430 fF
-  against 353 fF in P12r) needs its repeaters in the tree stage, matched in
-  the shift mode, and is not addressed.
+  and 38 in P12r, 935 and 48 in P10), 96 and 25 in P15s before its check
+  sessions. The repair sizes new buffers without wire, since their nets
+  have no parasitics until routed; it repairs to a 20% margin and checks
+  twice. The scan clock port's own load (430 fF against 353 fF in P12r)
+  needs its repeaters in the tree stage, matched in the shift mode, and is
+  not addressed.
+- **Clock slew**: 140.0 ps in P12e, 155.1 ps at tt on one pin in P15s,
+  against 150 ps.
 - **Insertion delay and domain skew** at the slow corner: three designed
   attempts have missed the targets. P8 (restructured trees, 6.82 ns), P13
   (clk_mem gated off the clk_core tree, branch `clocks-gated`, 7.84 ns at
@@ -142,10 +157,14 @@ Open:
   its tail sits in one window of the Doppler 1 dechirp with the block's
   densest pins (`runs/P16p-routability-placement-probe.rst`).
   Routability-driven placement removes that peak (branch
-  `place-routability`, not yet routed). A reroute that stops on a pin
+  `place-routability`), but left global route's repair at -0.794 ns
+  against P15's -0.312 ns (`runs/P18p-routability-placement-to-global-route.rst`),
+  and its detailed route has not run. A reroute that stops on a pin
   without access point (DRT-1231) loses every wire and routes the whole
   block again (P15's antenna stage: 108 minutes); the routed repair's
-  reroutes take 15 to 70 minutes each.
+  reroutes took 15 to 84 minutes each in P12e and P15, and each reroute
+  of P15's repair that broke the antenna rule cost a further detailed
+  route a round (P15's shift session: 3 h 23 min in all).
 - **CI time**: `.ci/run` passed in 21 minutes 22 s at commit 4e7812d
   (a clean clone, while run P15's detailed route used eight of the fifteen
   cores), against the 20-minute aim; placement took 896 s of it. At commit
