@@ -132,8 +132,10 @@ writes during a burst reach only the next one.
        to 0.451 ns and the clk_smp crossings within 0.356 ns, at ff every
        crossing within 0.297 ns. At ss the 0.3 ns aim is missed on 465
        pairs, and the derated figure reaches -1.233 to 1.104 ns. Met on
-       P12e's database as the resolution measures it, and to be confirmed on
-       the release run's.
+       P12e's database as the resolution measures it. On run P15s (P15's
+       database before its last setup repair) clk_mem to clk_core reaches
+       -0.603 ns at ss, 3 ps over. Open until the release run's database
+       passes.
    * - S1
      - A core reset alone could replay the last ring write. The clk_ring
        toggle and held data survived it while the core's synchronizer and

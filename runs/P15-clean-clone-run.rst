@@ -126,6 +126,14 @@ shift hold                      +0.050     -0.036     -0.048
 * Mutants 25 of 30. The record check fails, since ``runs/signoff.csv``
   holds P10's figures.
 
+The clock report on the same database (``runs/P15s-clock-report.txt``)
+gives at ss an insertion of 6.709 ns on clk_core (P12e: 6.730), 6.771 ns on
+clk_mem and 6.355 ns on clk_smp, and skews of 0.684, 0.632 and 0.740 ns on
+clk_core, clk_mem and clk_ring (P12e: 0.720, 0.814 and 0.800). One ratio-path
+figure fails at ss: clk_mem to clk_core reaches -0.603 ns (target 0.6 ns,
+from ``u_cube.g_bank[4].u_bank.rd_data[27]_reg`` to
+``g_doppler[1].u_doppler.point_i[11]_reg``). Every fast-corner figure passes.
+
 The worst path of each group is in ``runs/P15s-worst-paths.txt``.
 
 What the next run should change
