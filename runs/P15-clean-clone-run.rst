@@ -71,8 +71,11 @@ own figures, each on sign-off's extraction of its input:
   rounds followed, each a detailed route of its own (55 and 5 nets, about
   35 and 80 minutes), and left none.
 * check (first): read setup -0.306 ns, 96 slew and 25 capacitance pins
-  over; 64 new or resized cells, 133 nets to reroute. Its reroute was
-  still in its tail when the run was stopped for the end of the session.
+  over; its electrical repair left 7 slew pins (new nets without
+  parasitics), and with its setup repair it changed 64 cells and 133 nets.
+  Their reroute reached no violation and left 3 nets over the antenna
+  rule, and its antenna round was running when the run was stopped for the
+  end of the session. The second check session did not start.
 
 Every reroute's tail sat in the same window of the Doppler 1 dechirp that
 run P16p found in the first detailed route: all 220 violations of the
@@ -89,7 +92,8 @@ mend of commit e79e999 before the check sessions finish. Verdict SIGNOFF
 FAIL: 24 checks pass, among them DRC (no marker), LVS, antennas, routing,
 IR drop, power, crossings, equivalence, gate simulation, coverage and the
 bench with the new request and divider tests. The scan shift and
-four-state simulations of its netlist pass.
+four-state simulations of its netlist pass, and so do the final-netlist
+check and the self-tests of it and of the clock report.
 
 ==============================  =========  =========  =========
 WNS (ns)                        ss         tt         ff
@@ -144,7 +148,11 @@ What the next run should change
 * Judge shift hold again after the last reroute, or repair it with room
   for the reroute.
 * Relieve the Doppler 1 dechirp window at placement. Routability-driven
-  placement does so, but cost 0.48 ns at global route (run P18p).
+  placement does so, but cost 0.48 ns at global route (run P18p). Padding
+  only the 8,123 cells on the dechirp nets (``set_placement_padding
+  -instances``) left global placement's cell area unchanged in a trial on
+  P15's floorplan, so that placer seems to take only its own global
+  padding; it was not carried through a placement.
 * Insert antenna diodes before the routed repair's reroutes. A trial on
   the typ session's output showed that ``repair_antennas`` at that point
   also puts diodes on routed nets (550 of 885), so it needs a net filter
