@@ -168,7 +168,7 @@ Open:
   of P15's repair that broke the antenna rule cost a further detailed
   route a round (P15's shift session: 3 h 23 min in all).
 - **CI time**: `.ci/run` passed in 21 minutes 22 s at commit 4e7812d
-  (a clean clone, while run P15's detailed route used eight of the fifteen
+  (a clean clone, while the routed repair of run P15 used eight of the fifteen
   cores), against the 20-minute aim; placement took 896 s of it. At commit
   98ade2d it took 49 minutes, with a placement without timing whose
   electrical repair alone took 37 minutes
