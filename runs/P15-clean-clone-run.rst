@@ -74,8 +74,12 @@ own figures, each on sign-off's extraction of its input:
   over; its electrical repair left 7 slew pins (new nets without
   parasitics), and with its setup repair it changed 64 cells and 133 nets.
   Their reroute reached no violation and left 3 nets over the antenna
-  rule, and its antenna round was running when the run was stopped for the
-  end of the session. The second check session did not start.
+  rule, which one antenna round cleared (session: 48 minutes).
+* check (second): read setup +0.025 ns and hold +0.047 ns at ss, with 32
+  slew and 10 capacitance pins over, so the first check session's repair
+  held on its extracted wires; 20 new or resized cells and 37 nets to
+  reroute. Its reroute was running when the run was stopped for the end of
+  the session.
 
 Every reroute's tail sat in the same window of the Doppler 1 dechirp that
 run P16p found in the first detailed route: all 220 violations of the
@@ -159,6 +163,6 @@ What the next run should change
   first.
 
 The routed repair now keeps each completed session (commit fdc4fad), and
-the keys of P15's four completed sessions were written by hand with the
+the keys of P15's five completed sessions were written by hand with the
 same hash, since their scripts and settings are unchanged, so a restart
-begins at the first check session.
+begins at the second check session.

@@ -118,9 +118,10 @@ Closed:
 
 Open:
 - **Sign-off of the head flow and release 1.0.** P15 (`make signoff` from
-  a clean clone, the flow of `main`) was stopped in its first check
-  session; its four completed repair sessions are kept, so it resumes
-  there (`runs/P15-clean-clone-run.rst`).
+  a clean clone, the flow of `main`) was stopped in its second check
+  session, whose input read +0.025 ns of setup at ss with 32 slew and 10
+  capacitance pins over; its five completed repair sessions are kept, so
+  it resumes there (`runs/P15-clean-clone-run.rst`).
 - **Shift-mode hold**: -3.170 ns at ss in P12e, where the routed repair
   had buffered `clk_scan` as a data net on the branch to the core clock
   mux only. Commit e79e999 mended that: in P15s the scan clock's port skew
@@ -128,7 +129,8 @@ Open:
   endpoints), which the shift session's reroute took after it had repaired
   to +0.101 ns. Nothing after that reroute judges shift hold again.
 - **Functional setup at ss**: -0.307 ns in P15s, before the check
-  sessions that repair it. The worst path runs through a placement buffer
+  sessions that repair it (+0.025 ns after the first of them, as the
+  routed repair's own extraction read it; not signed off). The worst path runs through a placement buffer
   that the repairs after placement resized to a delay cell, and through the
   Doppler 1 dechirp window where every reroute's tail also sits.
 - **Electrical**: 59 slew and 2 capacitance pins over at ss in P12e (561
