@@ -1,5 +1,5 @@
-P15: make signoff from a clean clone (routed repair not finished)
-=================================================================
+P15: make signoff from a clean clone
+====================================
 
 P15 is ``make cts`` and then ``make signoff`` (eight threads, empty HOME)
 in a clean clone of commit e086d62, with later flow commits pulled in
@@ -18,7 +18,8 @@ Stage                             Commit     Time (eight threads)
 6_1 global route, repair          edad2cd    238 s
 6_2 detailed route                ead8525    5,011 s
 6_3 antenna rounds, fill          ead8525    6,487 s
-7 routed repair                   e79e999    stopped in its fifth session
+7 routed repair (six sessions)    e79e999    15,914 s (second attempt)
+7 GDS                             e79e999    11 s
 ================================  =========  ==============================
 
 Synthesis, floorplan, placement and the trees are those of P12 (the same
@@ -78,14 +79,53 @@ own figures, each on sign-off's extraction of its input:
 * check (second): read setup +0.025 ns and hold +0.047 ns at ss, with 32
   slew and 10 capacitance pins over, so the first check session's repair
   held on its extracted wires; 20 new or resized cells and 37 nets to
-  reroute. Its reroute was running when the run was stopped for the end of
-  the session.
+  reroute. The session took 11 minutes.
 
 Every reroute's tail sat in the same window of the Doppler 1 dechirp that
 run P16p found in the first detailed route: all 220 violations of the
 check session's twelfth iteration lay in the 50 um square at x 1,800,
 y 1,400 um. That window also holds the slow corner's worst path (below),
 so each setup repair adds cells where the router is already slowest.
+
+Sign-off of the final database
+------------------------------
+
+``make signoff`` went on to the GDS and ``signoff run signoff/brx.toml``
+(commit c8fcbca for the checks and the bench). Verdict SIGNOFF FAIL: 24 checks pass, among them DRC (no
+marker), LVS, antennas, routing, IR drop, power, crossings, equivalence,
+gate simulation, coverage, the bench and the RTL match. The record check
+does not apply in a run with ``--record``, which wrote ``runs/signoff.csv``.
+Clocks fail (clock slew), and slack, electrical and mutants stay open with
+their pending rows.
+
+==============================  =========  =========  =========
+WNS (ns)                        ss         tt         ff
+==============================  =========  =========  =========
+func setup                      +0.025     +2.809     +3.436
+func hold                       +0.057     +0.004     +0.015
+shift setup                     +10.417    +10.554    +10.621
+shift hold                      +0.057     -0.034     -0.047
+==============================  =========  =========  =========
+
+* Functional setup and hold are met at every corner. The worst ss path is
+  again in the Doppler 1 dechirp (``angle[2]_reg`` into ``u_multiply``).
+* Shift hold misses by 34 and 47 ps at tt and ff on 4 and 25 endpoints,
+  as in P15s (worst ``u_sequencer.overrun_flag_reg`` to
+  ``u_ring.u_overrun_sync.stage1_reg``): the check sessions did not touch
+  it.
+* Electrical: 24 slew and 7 capacitance pins over at ss, 3 and 1 at tt,
+  none at ff (P12e: 59 and 2 at ss). Worst ``u_cube.g_bank[0].u_bank.u_sram.u_macro/din0[24]``
+  at 3.589 ns and the core clock mux's scan input
+  ``u_clocks.u_core_mux.u_cell/A1`` at 2.927 ns, the wire buffer
+  ``wire8214`` at 146.2 fF, and in the shift mode the ``clk_scan`` port at
+  432.4 fF against 353.4 fF.
+* Clock slew: 155.1 ps at tt on ``u_peak.wr_data[17]_reg/CLK``, one pin
+  over the 150 ps limit, as in P15s.
+* Power 105.31 mW (banks 56.71, clock 19.80, leakage 0.14 mW). IR drop
+  0.29% (5.15 mV) on the worse rail. Wire 3.393 m. Cell area
+  895,264 um2. Mutants 25 of 30.
+
+The worst path of each group is in ``runs/P15-worst-paths.txt``.
 
 Sign-off of the shift session's database (P15s)
 -----------------------------------------------
@@ -162,7 +202,6 @@ What the next run should change
   also puts diodes on routed nets (550 of 885), so it needs a net filter
   first.
 
-The routed repair now keeps each completed session (commit fdc4fad), and
-the keys of P15's five completed sessions were written by hand with the
-same hash, since their scripts and settings are unchanged, so a restart
-begins at the second check session.
+The routed repair now keeps each completed session (commit fdc4fad). The
+keys of P15's six sessions were written by hand with the same hash, since
+their scripts and settings are unchanged.

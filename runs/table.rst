@@ -64,6 +64,7 @@ folder under the run's name.
    P15    e086d62   CTS         -0.482        -0.482      --         not run    not run   --     --
    P15    edad2cd   GRT         -0.312        -0.312      --         0          not run   --     --
    P15s   6e2a129   sign-off    -0.307        -4.625      -0.048     0          0         --     895,040
+   P15    c8fcbca   sign-off    +0.025        0.000       -0.047     0          0         --     895,264
    P16p   ff519e2   place       --            --          --         not run    not run   47.5%  --
    P17p   b552aa7   place       -4.845        -47.874     --         not run    not run   47.5%  --
    P18p   6e2a129   CTS         -0.508        -0.508      --         not run    not run   --     --

@@ -14,74 +14,62 @@ code seed and window start. The block is one flat level in sky130hd at
 
 **The design is not signed off, and release 1.0 has not been made.**
 
-The latest sign-off of a final database is run P12e: the routed repair of
-run P12's database (repair at commits bc27b2d and b6c3d78), its GDS, and
-`signoff run signoff/brx.toml` in both modes at ss, tt and ff. Its verdict
-is **SIGNOFF FAIL**: 24 checks pass, among them DRC, LVS, antennas,
-routing, IR drop, power, crossings, equivalence, gate simulation and the
-RTL match; functional setup and hold are met at every corner for the first
-time (setup +0.006 ns at ss), and clock slew is within its limit. Open or
-failed are shift-mode hold and the scan clock's port skew (one fault of the
-routed repair, which put six buffers on one branch of `clk_scan`; mended in
-commit e79e999, as run P15s below shows), slew and capacitance (59 and 2
-pins at ss), mutants (25 of 30) and the figure record. The project's own
-clock report fails on insertion delay and domain skew at the slow corner,
-while every ratio-path skew now passes at both corners. The last sign-off
-with the verdict SIGNOFF OPEN is run P10 (commit 4728cfc).
+The latest sign-off of a final database is run P15: `make signoff` from a
+clean clone of `main`, every stage on the files that `main` holds for it
+(flow stages at commits e086d62 to e79e999), and `signoff run
+signoff/brx.toml` at commit c8fcbca in both modes at ss, tt and ff
+(`runs/P15-clean-clone-run.rst`). Its verdict is **SIGNOFF FAIL**.
+Functional setup and hold are met at every corner (setup +0.025 ns at
+ss), and DRC, LVS, antennas, routing, IR drop, power, crossings,
+equivalence, gate simulation, coverage and the RTL match pass. Open or
+failed are shift-mode hold at tt and ff (34 and 47 ps short on 4 and 25
+endpoints), slew and capacitance (24 and 7 pins at ss, 3 and 1 at tt),
+clock slew on one pin (155.1 ps at tt) and mutants (25 of 30); the
+project's own clock report fails on insertion delay and domain
+skew at the slow corner. P15s, a sign-off of the same run before its last
+two repair sessions, and P12e, the final database before it, are recorded
+in `runs/`.
 
-Run P15, `make signoff` from a clean clone of the flow at the head of
-`main`, was stopped in the last part of its routed repair. Run P15s signed
-off its database after the repair's shift session (commit 6e2a129 for the
-checks): SIGNOFF FAIL with 24 checks passing. There, shift-mode hold is
-down to -0.048 ns at ff on 25 endpoints and the scan clock's port skew
-passes, while functional setup at ss reads -0.307 ns and 96 slew pins are
-over at ss, which the unfinished check sessions were to repair
-(`runs/P15-clean-clone-run.rst`).
+![Final layout of run P15](doc/img/brx_final_p15.png)
 
-![Final layout of run P12e](doc/img/brx_final_p12e.png)
-
-*Final database of run P12e (written by `flow/picture.tcl` on `final.odb`,
-supply nets and filler cells hidden): banks 0 to 3 in the west column, 4
+*Final database of run P15 (written by `flow/picture.tcl` on `final.odb`
+and scaled to 800 pixels, supply nets and filler cells hidden): banks 0 to 3 in the west column, 4
 to 7 in the east one, the logic in the corridor between them, the PLL
-keep-out at the south-west corner. Earlier pictures: P12's route in
+keep-out at the south-west corner. Earlier pictures: P12e's final database in `doc/img/brx_final_p12e.png`, P12's route in
 `doc/img/brx_route_p12.png`, P10's in `doc/img/brx_route.png`.*
 
 ## Targets and results
 
-Sign-off figures are those of `signoff run signoff/brx.toml` on run P12e's
-final database (parasitics extracted by sign-off; corners ss 1.60 V 100 C,
-tt 1.80 V 25 C and ff 1.95 V -40 C, one corner a session). Insertion
-delay, skew and ratio-path skew are those of `make clock-report` on the
-same database, with parasitics extracted by sign-off's rules at ss and ff
-(`runs/P12e-clock-report.txt`). P12e's database was built by the flow
-commits that `runs/P12-flat-netlist-run.rst` names, and repaired at
-bc27b2d and b6c3d78 (`runs/P12e-routed-repair.rst`).
+Sign-off figures are those of `signoff run signoff/brx.toml` on run P15's
+final database (checks at commit c8fcbca; parasitics extracted by
+sign-off; corners ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C, one
+corner a session). Insertion delay, skew and ratio-path skew are those of
+`make clock-report`, with parasitics extracted by sign-off's rules at ss
+and ff, on the database named in each row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Peak list latency after the last sample | at most 6,000 clk_core cycles | 2,813 (workload), 2,817 (dense) | P12e bench, bc27b2d |
-| Cells | about 39,000 (ceiling 78,000) | 50,219 in the flat netlist at `LANES` = 10 (55,580 summed over the units mapped alone) | P12e, bc27b2d |
-| func setup WNS, ss / tt / ff | met | +0.006 / +2.245 / +3.007 ns | P12e, bc27b2d |
-| func hold WNS, ss / tt / ff | met | +0.222 / +0.056 / +0.051 ns | P12e, bc27b2d |
-| shift setup WNS, ss / tt / ff | met | +13.600 / +12.118 / +11.584 ns | P12e, bc27b2d |
-| shift hold WNS, ss / tt / ff | met | **-3.170 / -1.521 / -0.947 ns** (688 / 687 / 674 endpoints; the repair's buffers on `clk_scan`'s clk_core branch) | P12e, bc27b2d |
-| shift hold WNS, ss / tt / ff, after the mend | met | +0.050 / **-0.036 / -0.048 ns** (0 / 4 / 25 endpoints), on a database before its last setup repair | P15s, 6e2a129 |
-| Slew and capacitance limits | met | **59** slew pins over at ss (bank `din0` up to 1.89 ns, write-register resets 1.75 ns, wire buffers 2.52 ns), none at tt or ff; **2** capacitance pins at ss | P12e, bc27b2d |
-| Clock slew | at most 150 ps (sign-off, tt) | 140.0 ps | P12e, bc27b2d |
-| Clock port skew, shift mode | within 1.2 ns of the mean | **3.86 ns** at ss, 1.82 ns at tt (the same buffers) | P12e, bc27b2d |
-| Clock port skew, shift mode, after the mend | as above | passes at every corner | P15s, 6e2a129 |
+| Peak list latency after the last sample | at most 6,000 clk_core cycles | 2,813 (workload), 2,817 (dense) | P15 bench, c8fcbca |
+| Cells | about 39,000 (ceiling 78,000) | 50,219 in the flat netlist at `LANES` = 10 (55,580 summed over the units mapped alone) | P15, c8fcbca |
+| func setup WNS, ss / tt / ff | met | +0.025 / +2.809 / +3.436 ns | P15, c8fcbca |
+| func hold WNS, ss / tt / ff | met | +0.057 / +0.004 / +0.015 ns | P15, c8fcbca |
+| shift setup WNS, ss / tt / ff | met | +10.417 / +10.554 / +10.621 ns | P15, c8fcbca |
+| shift hold WNS, ss / tt / ff | met | +0.057 / **-0.034 / -0.047 ns** (0 / 4 / 25 endpoints; P12e: -3.170 ns at ss) | P15, c8fcbca |
+| Slew and capacitance limits | met | **24** slew and **7** capacitance pins over at ss, **3** and **1** at tt, none at ff (bank `din0` up to 3.589 ns, the core clock mux's scan input 2.927 ns, the `clk_scan` port 432.4 fF against 353.4 fF) | P15, c8fcbca |
+| Clock slew | at most 150 ps (sign-off, tt) | **155.1 ps** on one pin (P12e: 140.0 ps) | P15, c8fcbca |
+| Clock port skew, shift mode | within 1.2 ns of the mean | passes at every corner (P12e: 3.86 ns) | P15, c8fcbca |
 | Insertion delay, slow corner | clk_core 3.5 ns, through a divider 4.0 ns | **6.730 ns** (clk_core), **6.864 ns** (clk_mem, at a bank), **6.330 ns** (clk_smp) | P12e clock report |
 | Insertion delay, fast corner | as above | 2.531, 2.531, 2.336 ns | P12e clock report |
 | Skew within a domain, slow / fast | at most 0.6 ns | clk_core **0.720** / 0.276, clk_mem **0.814** / 0.363, clk_smp 0.014 / 0.005, clk_ring **0.800** / 0.292 ns | P12e clock report |
 | Ratio-path skew, slow corner | at most 0.6 ns (aim 0.3 ns) | clk_core to clk_mem -0.582 to 0.211 ns, clk_mem to clk_core -0.441 to 0.451 ns, clk_core to clk_smp -0.079 to -0.065 ns, clk_smp to clk_core 0.025 to 0.356 ns | P12e clock report |
 | Ratio-path skew, fast corner | at most 0.6 ns | every crossing within 0.297 ns | P12e clock report |
-| Die area | at most 7,070,000 um2 (goal) | 2,989.3 x 2,310.24 um (6.91 mm2), 48.5% utilization | P12e, bc27b2d |
-| Routing, DRC, LVS, antennas | clean | no router violation, no DRC marker, LVS and antenna pass | P12e, bc27b2d |
-| Static IR drop | at most 3% per rail | VPWR 0.28% (5.01 mV), VGND 0.29% (5.14 mV) | P12e, bc27b2d |
-| Power | each SRAM at 5 mW | 105.30 mW on the workload (banks 56.71, clock 19.79, leakage 0.14 mW) | P12e, bc27b2d |
-| Scan | 8 chains, near-equal, lockups, shift simulation | 8 chains of 1,543 flops, 5 lockup latches; shift simulation passes on the final netlist | P12e, bc27b2d |
-| Four-state reset simulation | no control output unknown after reset | passes on the final netlist | P12e, bc27b2d |
-| Mutants | 85% of 30 caught | **25 of 30** (83.3%); 95% of the 20 in control logic | P12e, bc27b2d |
+| Die area | at most 7,070,000 um2 (goal) | 2,989.3 x 2,310.24 um (6.91 mm2), cell area 895,264 um2 | P15, c8fcbca |
+| Routing, DRC, LVS, antennas | clean | no router violation, no DRC marker, LVS and antenna pass | P15, c8fcbca |
+| Static IR drop | at most 3% per rail | worst rail 0.29% (5.15 mV) | P15, c8fcbca |
+| Power | each SRAM at 5 mW | 105.31 mW on the workload (banks 56.71, clock 19.80, leakage 0.14 mW) | P15, c8fcbca |
+| Scan | 8 chains, near-equal, lockups, shift simulation | 8 chains of 1,543 flops, 5 lockup latches; shift simulation and its self-test pass on the final netlist | P15, c8fcbca |
+| Four-state reset simulation | no control output unknown after reset | passes on the final netlist | P15, c8fcbca |
+| Mutants | 85% of 30 caught | **25 of 30** (83.3%); 95% of the 20 in control logic | P15, c8fcbca |
 
 The worst path of each path group at every mode and corner is in
 `runs/P12e-worst-paths.txt` (written by `scripts/worst_paths.py`). The run
@@ -106,9 +94,9 @@ Closed:
   (two exclusions, each with its reason, in `signoff/brx.toml`).
 - Synthesis of the flat design, with the per-unit count from a
   hierarchical pass and the cell budget corrected to it.
-- Functional setup and hold at every corner, clock slew, DRC, LVS,
-  antennas, routing, IR drop, crossings, equivalence and gate simulation
-  on P12e's final database.
+- Functional setup and hold at every corner, DRC, LVS, antennas, routing,
+  IR drop, crossings, equivalence and gate simulation on P15's final
+  database, and the scan clock's port skew in the shift mode.
 - The flow from synthesis to GDS, with a stamp for each stage that follows
   the content of its inputs and settings and the thread count pinned at 8.
 - Hand-off views from `make handoff`: built from P12e's final database
@@ -117,30 +105,22 @@ Closed:
   failing on the stock views as it must.
 
 Open:
-- **Sign-off of the head flow and release 1.0.** P15 (`make signoff` from
-  a clean clone, the flow of `main`) was stopped in its second check
-  session, whose input read +0.025 ns of setup at ss with 32 slew and 10
-  capacitance pins over; its five completed repair sessions are kept, so
-  it resumes there (`runs/P15-clean-clone-run.rst`).
-- **Shift-mode hold**: -3.170 ns at ss in P12e, where the routed repair
-  had buffered `clk_scan` as a data net on the branch to the core clock
-  mux only. Commit e79e999 mended that: in P15s the scan clock's port skew
-  passes and shift hold misses by 36 and 48 ps at tt and ff (4 and 25
-  endpoints), which the shift session's reroute took after it had repaired
-  to +0.101 ns. Nothing after that reroute judges shift hold again.
-- **Functional setup at ss**: -0.307 ns in P15s, before the check
-  sessions that repair it (+0.025 ns after the first of them, as the
-  routed repair's own extraction read it; not signed off). The worst path runs through a placement buffer
-  that the repairs after placement resized to a delay cell, and through the
-  Doppler 1 dechirp window where every reroute's tail also sits.
-- **Electrical**: 59 slew and 2 capacitance pins over at ss in P12e (561
-  and 38 in P12r, 935 and 48 in P10), 96 and 25 in P15s before its check
-  sessions. The repair sizes new buffers without wire, since their nets
-  have no parasitics until routed; it repairs to a 20% margin and checks
-  twice. The scan clock port's own load (430 fF against 353 fF in P12r)
-  needs its repeaters in the tree stage, matched in the shift mode, and is
-  not addressed.
-- **Clock slew**: 140.0 ps in P12e, 155.1 ps at tt on one pin in P15s,
+- **Release 1.0.** P15 is the head flow's `make signoff` from a clean
+  clone, with SIGNOFF FAIL; the release commit is not frozen, and no
+  release run has been made.
+- **Shift-mode hold**: -0.034 and -0.047 ns at tt and ff in P15 (4 and
+  25 endpoints; P12e: -3.170 ns at ss, before the mend of commit
+  e79e999). The shift session of the routed repair repaired to +0.101 ns
+  and its own reroute then took up to 0.15 ns; no later session judges the
+  shift mode.
+- **Electrical**: 24 slew and 7 capacitance pins over at ss and 3 and 1
+  at tt in P15 (59 and 2 at ss in P12e, 935 and 48 in P10): bank
+  write-data pins at the end of long nets with antenna diodes, the core
+  clock mux's scan input, wire buffers that the routed repair sized before
+  their nets had wires, and the `clk_scan` port (432.4 fF against
+  353.4 fF), whose repeaters belong in the tree stage, matched in the shift
+  mode, and are not yet there.
+- **Clock slew**: 155.1 ps at tt on one pin in P15 (140.0 ps in P12e),
   against 150 ps.
 - **Insertion delay and domain skew** at the slow corner: three designed
   attempts have missed the targets. P8 (restructured trees, 6.82 ns), P13
@@ -169,9 +149,10 @@ Open:
   reroutes took 15 to 84 minutes each in P12e and P15, and each reroute
   of P15's repair that broke the antenna rule cost a further detailed
   route a round (P15's shift session: 3 h 23 min in all).
-- **CI time**: `.ci/run` passed in 21 minutes 22 s at commit 4e7812d
-  (a clean clone, while the routed repair of run P15 used eight of the fifteen
-  cores), against the 20-minute aim; placement took 896 s of it. At commit
+- **CI time**: `.ci/run` passed in 21 minutes 22 s at commit 4e7812d (a
+  clean clone, while the routed repair of run P15 used eight of the fifteen
+  cores; placement 896 s) and in 27 minutes 18 s at commit e8dff6a (while
+  P15's sign-off ran eight jobs), against the 20-minute aim. At commit
   98ade2d it took 49 minutes, with a placement without timing whose
   electrical repair alone took 37 minutes
   (`runs/P17p-ci-placement-probe.rst`).
