@@ -125,6 +125,13 @@ shift hold                      +0.057     -0.034     -0.047
   0.29% (5.15 mV) on the worse rail. Wire 3.393 m. Cell area
   895,264 um2. Mutants 25 of 30.
 
+The scan shift and four-state simulations of the final netlist pass, with
+the shift simulation's self-test. The clock report of the final database
+(``runs/P15-clock-report.txt``) gives at ss 6.709 ns of insertion and
+0.683 ns of skew on clk_core, 6.769 and 0.630 ns on clk_mem, 6.355 ns on
+clk_smp and 0.740 ns of skew on clk_ring, and one ratio-path figure over
+0.6 ns (clk_mem to clk_core, -0.603 ns); every fast-corner figure passes.
+
 The worst path of each group is in ``runs/P15-worst-paths.txt``.
 
 Sign-off of the shift session's database (P15s)

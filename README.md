@@ -126,10 +126,10 @@ Open:
   attempts have missed the targets. P8 (restructured trees, 6.82 ns), P13
   (clk_mem gated off the clk_core tree, branch `clocks-gated`, 7.84 ns at
   the tree) and P14 (clones of the large clock gates, branch `cts-clones`,
-  7.06 ns against 7.09 ns on main's structure). Best figure: P15s's
-  6.709 ns and 0.684 ns of skew on clk_core (P12e: 6.730 and 0.720 ns),
+  7.06 ns against 7.09 ns on main's structure). Best figure: P15's
+  6.709 ns and 0.683 ns of skew on clk_core (P12e: 6.730 and 0.720 ns),
   where one clk_mem to clk_core ratio-path pair also reaches -0.603 ns at
-  ss against 0.6 ns (`runs/P15s-clock-report.txt`). What limits it: about 2 ns
+  ss against 0.6 ns (`runs/P15-clock-report.txt`). What limits it: about 2 ns
   from the core clock mux through the trunk to the tree root at the sinks'
   centre, five tree levels of about 0.4 ns each, and balancing every branch
   to the latest one.
