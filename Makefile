@@ -45,9 +45,12 @@ ECO_SETTINGS = THREADS SDC SDC_SCAN SDC_SHIFT TECH_LEF CELL_LEF LIB_SLOW LIB_FAS
   TIE_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   ROUTE_LAYER_ADJUSTMENTS FILL_CELLS DIODE_CELL ROUTE_END_ITERATION POST_ROUTE_ANTENNA_ROUNDS \
   POST_ROUTE_ANTENNA_MARGIN ROUTE_ACCESS_RETRIES
+# The routed repair's second pass reads these too; they stay out of
+# ECO_SETTINGS, whose values key each session of the first pass
+ECO_PASS2_SETTINGS = $(ECO_SETTINGS) CTS_TRUNK_CELL CTS_REPEATER_DISTANCE ECO_SECOND_SHIFT_HOLD_MARGIN
 GDS_SETTINGS = TECH_LEF CELL_LEF KLAYOUT_TECH CELL_GDS SRAM_GDS RCX_RULES
 FLOW_SETTINGS = $(sort BUILD SRAM_LEF SRAM_LIB_SLOW SRAM_LIB_FAST SRAM_LIB_TYP SCAN_CHAINS_REQUIRED $(SYNTH_SETTINGS) \
-  $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(GDS_SETTINGS))
+  $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_PASS2_SETTINGS) $(GDS_SETTINGS))
 export $(FLOW_SETTINGS)
 
 # A stage runs again only when the content of its inputs or of its settings
@@ -149,10 +152,10 @@ route: route-detail
 # Repair on the routed database with extracted parasitics, in sessions
 # (flow/eco.sh), then the final database, DEF and netlist
 ECO_INPUTS = $(BUILD)/6_final.odb $(SDC) $(SDC_SCAN) $(SDC_SHIFT) flow/common.tcl flow/corners.tcl \
-  flow/route_common.tcl flow/extract.tcl flow/eco.tcl flow/eco.sh
+  flow/route_common.tcl flow/extract.tcl flow/eco.tcl flow/eco_tidy.tcl flow/eco.sh
 ECO_STEPS = ECO_SETTING_NAMES='$(ECO_SETTINGS)' flow/eco.sh
 eco: route
-	$(call stage,7_eco,$(ECO_INPUTS),$(BUILD)/final.odb,ECO_STEPS,ECO_SETTINGS)
+	$(call stage,7_eco,$(ECO_INPUTS),$(BUILD)/final.odb,ECO_STEPS,ECO_PASS2_SETTINGS)
 
 # GDS, streamed by KLayout from the final DEF with the cells' and the banks'
 # layouts. Its technology file lists the LEFs relative to the DEF's folder.

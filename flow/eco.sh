@@ -67,27 +67,25 @@ settings_key=$( {
   done
 } | sha256sum | cut -d' ' -f1 )
 
-input=$BUILD/6_final.odb
-step=1
-for session in slow fast typ shift check check; do
+# run_session SESSION ROUTE SCRIPT KEY_EXTRA [VAR=VALUE...]: one session on
+# $input, which then names its output
+run_session() {
+  session=$1 route=$2 script=$3 extra=$4
+  shift 4
   case $session in
     shift) corners="slow typ fast" ;;
-    check) corners="slow" ;;
+    check|tidy) corners="slow" ;;
     *) corners=$session ;;
   esac
-  case $session in
-    shift|check) route=1 ;;
-    *) route=0 ;;
-  esac
   output=$BUILD/7_${step}_eco_$session.odb
-  key=$(printf '%s %s %s %s\n' "$(sha256sum "$input" | cut -d' ' -f1)" "$session" "$route" "$settings_key" \
+  key=$(printf '%s %s %s %s%s\n' "$(sha256sum "$input" | cut -d' ' -f1)" "$session" "$route" "$settings_key" "$extra" \
     | sha256sum | cut -d' ' -f1)
   if [ -s "$output" ] && [ -f "$output.key" ] && [ "$(cat "$output.key")" = "$key" ]; then
     echo "ECO-REUSED $session: $output (its input, scripts and settings unchanged)"
-    grep -E '^ECO-(BEFORE|UNROUTED|NONE|CHANGE|AFTER|ANTENNA)' "$logs/7_${step}_eco_$session.log" || true
+    grep -E '^ECO-(BEFORE|UNROUTED|NONE|CHANGE|AFTER|ANTENNA|SCAN)' "$logs/7_${step}_eco_$session.log" || true
     input=$output
     step=$((step + 1))
-    continue
+    return
   fi
   rm -f "$output.key"
   spef_env=""
@@ -96,14 +94,50 @@ for session in slow fast typ shift check check; do
     spef_env="$spef_env ECO_SPEF_$upper=$(extract "$input" "$corner")"
   done
   (
-    export $spef_env ECO_SESSION=$session ECO_ROUTE=$route ECO_INPUT=$input ECO_OUTPUT=$output
-    openroad_run "$logs/7_${step}_eco_$session.log" flow/eco.tcl
+    export $spef_env "$@" ECO_SESSION=$session ECO_ROUTE=$route ECO_INPUT=$input ECO_OUTPUT=$output
+    openroad_run "$logs/7_${step}_eco_$session.log" "$script"
   )
   echo "$key" > "$output.key"
-  grep -E '^ECO-(BEFORE|UNROUTED|NONE|CHANGE|AFTER|ANTENNA)' "$logs/7_${step}_eco_$session.log" || true
+  grep -E '^ECO-(BEFORE|UNROUTED|NONE|CHANGE|AFTER|ANTENNA|SCAN)' "$logs/7_${step}_eco_$session.log" || true
   input=$output
   step=$((step + 1))
+}
+
+# First pass (flow/eco.tcl)
+input=$BUILD/6_final.odb
+step=1
+for session in slow fast typ shift check check; do
+  case $session in
+    shift|check) route=1 ;;
+    *) route=0 ;;
+  esac
+  run_session $session $route flow/eco.tcl ""
 done
+
+# Second pass, on the first one's routed and extracted result: the tidy
+# session (flow/eco_tidy.tcl: electrical repair without small buffers or
+# delay cells, repeaters on clk_scan), hold at ff and tt and in the shift
+# mode again, and a last tidy session. In run P15 the first pass left 24
+# slew and 7 capacitance pins over at ss (buffers that the last check
+# session sized on nets without wires, and clk_scan's unbuffered wire to the
+# core clock mux), one clock pin at 155 ps at tt, and shift hold at -0.034
+# and -0.047 ns at tt and ff: the shift session had repaired to +0.101 ns
+# on an input with 1,561 nets not yet routed (the leaf clock buffers of the
+# typ session among them), and its reroute took up to 0.15 ns. The second
+# shift session repairs to ECO_SECOND_SHIFT_HOLD_MARGIN on an input whose
+# nets are nearly all routed.
+tidy_extra=$( {
+  sha256sum flow/eco_tidy.tcl | cut -d' ' -f1
+  for name in CTS_TRUNK_CELL CTS_REPEATER_DISTANCE ECO_SECOND_SHIFT_HOLD_MARGIN; do
+    eval "printf '%s=%s\\n' $name \"\${$name-}\""
+  done
+} | sha256sum | cut -d' ' -f1 )
+: "${ECO_SECOND_SHIFT_HOLD_MARGIN:?}"
+run_session tidy 1 flow/eco_tidy.tcl " $tidy_extra"
+run_session fast 0 flow/eco.tcl " $tidy_extra"
+run_session typ 0 flow/eco.tcl " $tidy_extra"
+run_session shift 1 flow/eco.tcl " $tidy_extra" HOLD_SLACK_MARGIN=$ECO_SECOND_SHIFT_HOLD_MARGIN
+run_session tidy 1 flow/eco_tidy.tcl " $tidy_extra"
 
 cp "$input" "$BUILD/final.odb"
 echo 'source flow/common.tcl; read_design_db $::env(BUILD)/final.odb; write_def $::env(BUILD)/final.def; write_verilog $::env(BUILD)/final.v' \
