@@ -152,7 +152,7 @@ route: route-detail
 # Repair on the routed database with extracted parasitics, in sessions
 # (flow/eco.sh), then the final database, DEF and netlist
 ECO_INPUTS = $(BUILD)/6_final.odb $(SDC) $(SDC_SCAN) $(SDC_SHIFT) flow/common.tcl flow/corners.tcl \
-  flow/route_common.tcl flow/extract.tcl flow/eco.tcl flow/eco_tidy.tcl flow/eco.sh
+  flow/route_common.tcl flow/extract.tcl flow/eco.tcl flow/eco_tidy.tcl flow/eco_hold.tcl flow/eco.sh
 ECO_STEPS = ECO_SETTING_NAMES='$(ECO_SETTINGS)' flow/eco.sh
 eco: route
 	$(call stage,7_eco,$(ECO_INPUTS),$(BUILD)/final.odb,ECO_STEPS,ECO_PASS2_SETTINGS)

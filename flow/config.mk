@@ -94,9 +94,9 @@ CTS_BALANCE_LARGE_ABOVE := 0.5
 SRAM_OUTPUT_BUFFER := sky130_fd_sc_hd__buf_2
 # Hold is repaired to this margin at the fast corner
 HOLD_SLACK_MARGIN := 0.1
-# The routed repair's second shift-mode session repairs to this margin: in
-# run P15 the first one's reroute took up to 0.15 ns of shift hold
-ECO_SECOND_SHIFT_HOLD_MARGIN := 0.15
+# The routed repair's second pass repairs shift-mode hold to this margin,
+# one corner a session
+ECO_SECOND_SHIFT_HOLD_MARGIN := 0.1
 
 # Routing
 MIN_CLOCK_ROUTING_LAYER := met3

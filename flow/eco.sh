@@ -75,6 +75,8 @@ run_session() {
   case $session in
     shift) corners="slow typ fast" ;;
     check|tidy) corners="slow" ;;
+    shift_fast) corners="fast" ;;
+    shift_typ) corners="typ" ;;
     *) corners=$session ;;
   esac
   output=$BUILD/7_${step}_eco_$session.odb
@@ -116,28 +118,32 @@ done
 
 # Second pass, on the first one's routed and extracted result: the tidy
 # session (flow/eco_tidy.tcl: electrical repair without small buffers or
-# delay cells, repeaters on clk_scan), hold at ff and tt and in the shift
-# mode again, and a last tidy session. In run P15 the first pass left 24
-# slew and 7 capacitance pins over at ss (buffers that the last check
-# session sized on nets without wires, and clk_scan's unbuffered wire to the
-# core clock mux), one clock pin at 155 ps at tt, and shift hold at -0.034
-# and -0.047 ns at tt and ff: the shift session had repaired to +0.101 ns
-# on an input with 1,561 nets not yet routed (the leaf clock buffers of the
-# typ session among them), and its reroute took up to 0.15 ns. The second
-# shift session repairs to ECO_SECOND_SHIFT_HOLD_MARGIN on an input whose
-# nets are nearly all routed.
-tidy_extra=$( {
+# delay cells, repeaters on clk_scan), hold at ff and tt in the functional
+# mode again (flow/eco.tcl), shift-mode hold at ff and then at tt, one
+# corner a session (flow/eco_hold.tcl), and a last tidy session. In run P15
+# the first pass left 24 slew and 7 capacitance pins over at ss (buffers
+# that the last check session sized on nets without wires, and clk_scan's
+# unbuffered wire to the core clock mux), one clock pin at 155 ps at tt,
+# and shift hold at -0.034 and -0.047 ns at tt and ff. The first pass's
+# shift session loads its three corners together, which reads the fast
+# corner's hold too optimistic (flow/eco_hold.tcl gives the figures); that
+# session's comment in flow/eco.tcl says the opposite and is left as it is,
+# since a change to flow/eco.tcl would run the whole first pass again.
+pass2_extra=$( {
   sha256sum flow/eco_tidy.tcl | cut -d' ' -f1
-  for name in CTS_TRUNK_CELL CTS_REPEATER_DISTANCE ECO_SECOND_SHIFT_HOLD_MARGIN; do
+  for name in CTS_TRUNK_CELL CTS_REPEATER_DISTANCE; do
     eval "printf '%s=%s\\n' $name \"\${$name-}\""
   done
 } | sha256sum | cut -d' ' -f1 )
 : "${ECO_SECOND_SHIFT_HOLD_MARGIN:?}"
-run_session tidy 1 flow/eco_tidy.tcl " $tidy_extra"
-run_session fast 0 flow/eco.tcl " $tidy_extra"
-run_session typ 0 flow/eco.tcl " $tidy_extra"
-run_session shift 1 flow/eco.tcl " $tidy_extra" HOLD_SLACK_MARGIN=$ECO_SECOND_SHIFT_HOLD_MARGIN
-run_session tidy 1 flow/eco_tidy.tcl " $tidy_extra"
+hold_extra=$(printf '%s ECO_SECOND_SHIFT_HOLD_MARGIN=%s\n' "$(sha256sum flow/eco_hold.tcl | cut -d' ' -f1)" \
+  "$ECO_SECOND_SHIFT_HOLD_MARGIN" | sha256sum | cut -d' ' -f1)
+run_session tidy 1 flow/eco_tidy.tcl " $pass2_extra"
+run_session fast 0 flow/eco.tcl " $pass2_extra"
+run_session typ 0 flow/eco.tcl " $pass2_extra"
+run_session shift_fast 0 flow/eco_hold.tcl " $pass2_extra $hold_extra" ECO_CORNER=fast
+run_session shift_typ 1 flow/eco_hold.tcl " $pass2_extra $hold_extra" ECO_CORNER=typ
+run_session tidy 1 flow/eco_tidy.tcl " $pass2_extra"
 
 cp "$input" "$BUILD/final.odb"
 echo 'source flow/common.tcl; read_design_db $::env(BUILD)/final.odb; write_def $::env(BUILD)/final.def; write_verilog $::env(BUILD)/final.v' \
