@@ -208,6 +208,89 @@ if {$electrical > 0} {
     $session [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Load pins that repair_design leaves over the slew limit on nets that have
+# wires: run P19's last tidy session found 30 nets, inserted one buffer and
+# left u_cube.g_bank[2].u_bank.u_sram.u_macro/din0[5] at 1.535 ns, where
+# its driver (a buf_2 on 151 fF) gave 1.148 ns and the wire the rest. The
+# driver of each such net is sized up within its family, one size a round,
+# to the first size that is not held back, while the pin stays over 90% of
+# its limit. Clock nets and drivers other than buffers and inverters are
+# left alone.
+proc slow_load_pins {} {
+  tee -variable text {report_check_types -max_slew -violators -digits 3}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins [list $pin $limit $slew]
+    }
+  }
+  return $pins
+}
+proc next_size {master held_back} {
+  if {![regexp {^(.*__(buf|inv|clkbuf|clkinv))_([0-9]+)$} $master -> family kind size]} {
+    return ""
+  }
+  if {$kind in {clkbuf clkinv}} {
+    set family [string map {__clkbuf __buf __clkinv __inv} $family]
+  }
+  set best ""
+  foreach cell [get_lib_cells ${family}_*] {
+    set name [get_name $cell]
+    if {![regexp {_([0-9]+)$} $name -> other] || $other < 2 * $size} {
+      continue
+    }
+    set held 0
+    foreach pattern $held_back {
+      if {[string match $pattern $name]} {
+        set held 1
+      }
+    }
+    if {!$held && ($best eq "" || $other < [lindex $best 1])} {
+      set best [list $name $other]
+    }
+  }
+  return [lindex $best 0]
+}
+set upsized 0
+for {set round 0} {$round < 4} {incr round} {
+  set drivers [dict create]
+  foreach entry [slow_load_pins] {
+    lassign $entry name limit slew
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net getWire] eq "NULL"} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] $inst
+    }
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    set master [get_property $inst ref_name]
+    set larger [next_size $master $held_back]
+    if {$larger ne ""} {
+      replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+      puts "ECO-UPSIZE $session: $name $master -> $larger"
+      incr count
+    }
+  }
+  incr upsized $count
+  if {$count == 0} {
+    break
+  }
+}
+puts [format "ECO-ELECTRICAL %s: %d drivers sized up; %d slew and %d capacitance violations left" \
+  $session $upsized [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
 # 3. Setup
 if {[sta::worst_slack_cmd max] < 0.0} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
