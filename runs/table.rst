@@ -17,7 +17,10 @@ routed repair's shift session, before its check sessions (hold: shift mode
 at ff); P16p places P15's floorplan with
 routability-driven placement and was judged by pin density only; P17p times
 the placement stage step by step on P15's floorplan; P18p carries P16p's
-placement through the trees to global route. P12a and P12 place
+placement through the trees to global route. P19 is P15's database with
+the routed repair's second pass (its stopped row: the first attempt, whose
+tidy session read +0.025 ns before the three-corner shift session was
+found to misjudge ff hold). P12a and P12 place
 the flat netlist; P13 (branch ``clocks-gated``) and P14 (branch
 ``cts-clones``) are clock tree probes, P14 on P12's stitched database; their
 CTS rows are the tree stage's own two-corner setup after repair and the
@@ -65,6 +68,8 @@ folder under the run's name.
    P15    edad2cd   GRT         -0.312        -0.312      --         0          not run   --     --
    P15s   6e2a129   sign-off    -0.307        -4.625      -0.048     0          0         --     895,040
    P15    c8fcbca   sign-off    +0.025        0.000       -0.047     0          0         --     895,264
+   P19    60f8b29   stopped     +0.025        --          --         --         not run   --     --
+   P19    40d0e47   sign-off    +0.025        0.000       +0.099     0          0         --     895,959
    P16p   ff519e2   place       --            --          --         not run    not run   47.5%  --
    P17p   b552aa7   place       -4.845        -47.874     --         not run    not run   47.5%  --
    P18p   6e2a129   CTS         -0.508        -0.508      --         not run    not run   --     --
