@@ -14,7 +14,7 @@ testbench runs pass on the RTL, and the RTL assertions (phase counter in
 step with the dividers, bank port addresses) are active in every run. The
 floorplan check and the flow's supply check run on every placement. The
 ratio-path skew report (R10) runs on the database after the clock tree and
-on the routed one, and still fails at the slow corner. The reference model
+on the routed one; on run P20's final database it passes at both corners. The reference model
 also checks its own cases: the tied cells of the ties case are equal in the
 model's cube, the two-pass search agrees with the direct 3x3x3 rule on
 every burst, a seed written as 0 gives the same list as ``16'hACE1``, and
@@ -134,8 +134,13 @@ writes during a burst reach only the next one.
        pairs, and the derated figure reaches -1.233 to 1.104 ns. Met on
        P12e's database as the resolution measures it. On run P15s (P15's
        database before its last setup repair) clk_mem to clk_core reaches
-       -0.603 ns at ss, 3 ps over. Open until the release run's database
-       passes.
+       -0.603 ns at ss, 3 ps over. On run P20's final database (the
+       routed repair's second pass, SIGNOFF OPEN) every crossing passes at
+       both corners: at ss clk_core to clk_mem -0.511 to 0.299 ns, clk_mem
+       to clk_core -0.569 to 0.367 ns, clk_core to clk_smp -0.098 to
+       -0.085 ns and clk_smp to clk_core 0.039 to 0.384 ns; at ff every
+       crossing within 0.277 ns (``runs/P20-clock-report.txt``). The
+       0.3 ns aim is missed on 322 pairs at ss. Met.
    * - S1
      - A core reset alone could replay the last ring write. The clk_ring
        toggle and held data survived it while the core's synchronizer and
@@ -169,7 +174,9 @@ writes during a burst reach only the next one.
        at ss, later than main's tree. Gate clones on main's structure (run
        P14): 7.059 ns, against 7.086 ns without. On the final database
        of run P12e (extracted): clk_core 6.730 ns, clk_mem 6.864 ns at ss,
-       every fast-corner figure met. Open.
+       every fast-corner figure met. Run P20's final database: clk_core
+       6.732 ns, clk_mem 6.757 ns and clk_smp 6.343 ns at ss, every
+       fast-corner figure met. Open.
    * - C2
      - A reset that fell inside the divider flops' setup window could leave
        one metastable and send a runt edge to the SRAM clocks or, through
@@ -215,4 +222,9 @@ writes during a burst reach only the next one.
        shift hold -3.170 ns at ss, because its routed repair buffered
        ``clk_scan`` on the clk_core branch alone (mended in commit e79e999,
        after which P15's shift session read -0.132 ns before repair); the
-       scan shift simulation of its final netlist passes. Open.
+       scan shift simulation of its final netlist passes. Run P15: -0.034
+       and -0.047 ns at tt and ff, because its shift repair judged the
+       three corners in one session, which read ff hold too optimistic
+       (run P19). Run P20, with shift hold repaired one corner a session:
+       +0.268, +0.138 and +0.099 ns at ss, tt and ff, and the scan shift
+       simulation of its final netlist passes. Met.
