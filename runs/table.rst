@@ -21,7 +21,8 @@ placement through the trees to global route. P19 is P15's database with
 the routed repair's second pass (its stopped row: the first attempt, whose
 tidy session read +0.025 ns before the three-corner shift session was
 found to misjudge ff hold); P20 is the same with the tidy session's driver
-sizing, and its verdict is SIGNOFF OPEN (mutants). P12a and P12 place
+sizing, and its verdict is SIGNOFF OPEN (mutants); P21 is the release run at tag
+``v1.0``, every stage reused from P20 by its stamp. P12a and P12 place
 the flat netlist; P13 (branch ``clocks-gated``) and P14 (branch
 ``cts-clones``) are clock tree probes, P14 on P12's stitched database; their
 CTS rows are the tree stage's own two-corner setup after repair and the
@@ -72,6 +73,7 @@ folder under the run's name.
    P19    60f8b29   stopped     +0.025        --          --         --         not run   --     --
    P19    40d0e47   sign-off    +0.025        0.000       +0.099     0          0         --     895,959
    P20    1fa1bd7   sign-off    +0.025        0.000       +0.099     0          0         --     895,951
+   P21    e7dea03   sign-off    +0.025        0.000       +0.099     0          0         --     895,951
    P16p   ff519e2   place       --            --          --         not run    not run   47.5%  --
    P17p   b552aa7   place       -4.845        -47.874     --         not run    not run   47.5%  --
    P18p   6e2a129   CTS         -0.508        -0.508      --         not run    not run   --     --

@@ -25,6 +25,11 @@ stamp, then the routed repair's second pass, the GDS, `signoff run
 signoff/brx.toml --record` and the project's own checks. The release
 commit changes only documents and run records after 1fa1bd7; its flow,
 constraints, RTL, bench and sign-off configuration are those of P20.
+The release run, P21 (`runs/P21-release-1.0.rst`), is `make signoff` and
+`make handoff` in a checkout of the tag with a clean tree, whose build
+folder held P20's stages: every stage was reused by its stamp, the verdict was again SIGNOFF OPEN with mutants alone open, and
+its recorded figures and clock report equal P20's line for line. Because a
+check is open, `signoff run signoff/brx.toml --release` was not run.
 
 ![Final layout of run P20](doc/img/brx_final_p20.png)
 
