@@ -154,7 +154,8 @@ Open:
   second pass took 34 minutes in P20. A full `make signoff` from an empty
   build folder therefore takes about nine and a half hours at eight
   threads, longer than one working session.
-- **CI time**: `.ci/run` passed in 32 min 43 s at commit 7b2966e, in
+- **CI time**: `.ci/run` passed in 29 min 29 s at commit f057b63 in a
+  clean clone on an otherwise idle machine, in 32 min 43 s at commit 7b2966e, in
   21 min 22 s at commit 4e7812d and in 27 min 18 s at commit e8dff6a (the
   last two while flow runs used eight of the fifteen cores), against the
   20-minute aim. Placement is its longest step (896 s at 4e7812d).
