@@ -104,30 +104,32 @@ CTS_BALANCE_LARGE := sky130_fd_sc_hd__clkdlybuf4s50_1
 CTS_BALANCE_LARGE_ABOVE := 0.5
 # Buffer at each bank read-data pin
 SRAM_OUTPUT_BUFFER := sky130_fd_sc_hd__buf_2
-# Hold is repaired to this margin at the fast corner
+# Hold is repaired to this margin at ff and tt, in both modes
 HOLD_SLACK_MARGIN := 0.1
-# The routed repair's second pass repairs shift-mode hold to this margin,
-# one corner a session
-ECO_SECOND_SHIFT_HOLD_MARGIN := 0.1
 
 # Routing
 MIN_CLOCK_ROUTING_LAYER := met3
+# Cells held back from setup and electrical repair after the trees. Delay
+# cells serve hold only. The small buffers, sized by the electrical repair
+# on nets without wires, drove 400 to 1,000 um in run P15.
+DELAY_CELLS := sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+WEAK_BUFFERS := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
 # On run P8a's placement, these adjustments reached no overflow after 12
 # overflow iterations; 0.45, 0.35 and 0.15 on met1 to met3 left 24 after 30.
 ROUTE_LAYER_ADJUSTMENTS := met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.1
 ROUTE_CONGESTION_ITERATIONS := 30
 DIODE_CELL := sky130_fd_sc_hd__diode_2
-# Diodes at global route, with a margin on the global route's estimate: at
-# 30%, runs P9 and P10 still left 291 nets over the limit after detailed
-# routing (hold-cell inputs on met2, scan hops on met3), and each of the
-# three rounds that mended them took a detailed route of the whole block
+# Diodes at global route, to a margin under the rule, since the detailed
+# route's wires differ from the global route's estimate
 ANTENNA_RATIO_MARGIN := 50
 ROUTE_END_ITERATION := 64
-# Antennas left after detailed routing: rounds of diodes and rerouting, the
-# ratio margin of their repair, and the reroutes allowed after a pin without
-# access point
+# Antennas left after detailed routing: rounds of diodes and rerouting, and
+# the ratio margin of their repair
 POST_ROUTE_ANTENNA_ROUNDS := 3
 POST_ROUTE_ANTENNA_MARGIN := 10
+# A pin without access point before a reroute: its changed neighbours are
+# placed again this many sites away, up to this many times
+PIN_ACCESS_PADDING := 2
 ROUTE_ACCESS_RETRIES := 3
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 

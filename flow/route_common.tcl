@@ -1,71 +1,473 @@
-# Procedures shared by the routing stages after detailed routing
-# (flow/route_finish.tcl and flow/eco.tcl)
+# Sessions, repairs and reroutes shared by the routing stages and the routed
+# repair (flow/route_global.tcl, flow/route_finish.tcl, flow/eco.tcl)
 
-# Detailed route of a routed database. A reroute can stop on a pin without
-# access point (DRT-1231) on a net that was not touched: the wires of every
-# net on the instances that the message names are removed, those nets get
-# new guides, and the route runs again, up to ROUTE_ACCESS_RETRIES times.
-# The violations left are counted from the router's report.
-proc route_again {label} {
+proc require_env {args} {
+  foreach name $args {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      stage_fail "[file tail [info script]]: $name is not set"
+    }
+  }
+}
+
+# One corner and one mode a session. With two corners loaded, a divided
+# clock's latency mixes them (run P8), and with ss, tt and ff loaded the
+# shift mode read ff hold 0.068 ns too optimistic (run P19), so every repair
+# is judged as sign-off judges it.
+proc open_session {corner mode path} {
+  read_corner_views $corner
+  read_db $path
+  set ::clock_tree_built 1
+  switch -- $mode {
+    func {
+      read_constraints $::env(SDC)
+      read_constraints $::env(SDC_SCAN)
+    }
+    shift {
+      read_constraints $::env(SDC_SHIFT)
+    }
+    default {
+      stage_fail "open_session: unknown mode $mode"
+    }
+  }
+  set_propagated_clock [all_clocks]
+  load_parasitics
+  set_dont_use $::env(DONT_USE)
+  routing_settings
+}
+
+proc routing_settings {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+  file mkdir $::env(BUILD)/route
+}
+
+proc timing_line {tag label} {
+  puts [format "%s %s setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance violations" \
+    $tag $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Slew and capacitance (the constraints set no fanout limit, and OpenSTA's
+# fanout count crashes without one)
+proc electrical_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Global route
+
+# The overflow is read from the router's final congestion table. A route
+# with overflow stops the stage and keeps its database for the congestion
+# map, since detailed routing must start from a route without overflow.
+proc routed_overflow {label command} {
+  tee -variable ::route_messages $command
+  set lines [split $::route_messages \n]
+  set final [lsearch -regexp $lines {Final congestion report}]
+  if {$final < 0} {
+    stage_fail "global route ($label): no final congestion report in its log"
+  }
+  set total [lsearch -inline -regexp [lrange $lines $final end] {^Total\s}]
+  if {![regexp {(\d+)\s*$} $total -> count]} {
+    stage_fail "global route ($label): unreadable total line '$total'"
+  }
+  puts "ROUTE-OVERFLOW $label: $count"
+  if {$count > 0} {
+    write_db $::env(BUILD)/route/${label}_congested.odb
+    stage_fail "global route ($label) left an overflow of $count, see the congestion report"
+  }
+}
+
+proc route_globally {label} {
+  file delete -force $::env(BUILD)/route/congestion_$label.rpt
+  routed_overflow $label [list global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+    -allow_congestion -congestion_report_file $::env(BUILD)/route/congestion_$label.rpt -verbose]
+}
+
+# Repairs
+
+# Electrical repair with the small buffers and the delay cells held back,
+# to a margin under the limits. The functional mode holds scan_mode and
+# scan_en constant, and repair_design leaves a constant net alone (in run
+# P12 the scan_mode net had 4 to 6 ns of slew at ss), so that case analysis
+# is lifted while it runs. The scan clock is never lifted: run P12e did, and
+# a chain of wire buffers on one branch of clk_scan undid the shift-mode
+# branch matching.
+proc repair_electrical {margin} {
+  set_dont_use [concat $::env(DONT_USE) $::env(DELAY_CELLS) $::env(WEAK_BUFFERS)]
+  set held [get_ports {scan_mode scan_en}]
+  unset_case_analysis $held
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 $held
+  unset_dont_use [concat $::env(DELAY_CELLS) $::env(WEAK_BUFFERS)]
+}
+
+# Setup repair with the delay cells held back: run P15's routed repair put a
+# clkdlybuf4s15_2 of 0.917 ns on the worst path as a buffer. Hold buffers
+# are not removed, so that a setup repair after the hold sessions keeps them.
+proc repair_setup {} {
+  set_dont_use [concat $::env(DONT_USE) $::env(DELAY_CELLS)]
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+  unset_dont_use $::env(DELAY_CELLS)
+}
+
+# Register clock pins over sign-off's clock slew limit at tt (150 ps, less
+# 10 ps of margin) get leaf buffers of their own, one for each group of
+# pins within 60 um (a bank's two clock pins stand 683 um apart), placed at
+# the group's centre. In run P12's tree 71 of 12,365 clock pins passed the
+# limit, all on nets of clkbuf_16 cells that reach registers hung far out.
+proc repair_clock_slew {limit} {
+  set clock_pins [dict create]
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend clock_pins [get_nets -of_objects $pin] $pin
+    }
+  }
+  puts "ROUTE-CLOCK-SLEW: [llength [concat {*}[dict values $clock_pins]]] clock pins over [expr {$limit * 1000}] ps on [dict size $clock_pins] nets"
+  # On global-route parasitics insert_buffer legalizes each buffer with the
+  # detailed placer, which stops with a floating-point exception (in
+  # pointOffMacro) until it has run once on the database
+  detailed_placement
   set block [ord::get_db_block]
-  set report $::env(BUILD)/route/drc_$label.rpt
-  for {set attempt 0} {$attempt <= $::env(ROUTE_ACCESS_RETRIES)} {incr attempt} {
-    file delete -force $report
-    # The router's messages are kept, since the error itself carries only
-    # its number and the pin is named in the message before it
-    set ::route_log ""
-    if {![catch {tee -variable ::route_log [list detailed_route \
-        -output_drc $report \
-        -drc_report_iter_step 4 \
-        -droute_end_iter $::env(ROUTE_END_ITERATION) \
-        -verbose 1]} message]} {
-      if {![file exists $report]} {
-        stage_fail "detailed route ($label) wrote no violation report"
-      }
-      set channel [open $report]
-      set count [regexp -all -line {^\s*violation type:} [read $channel]]
-      close $channel
-      puts "ROUTE-DRC $label: $count violations"
-      return $count
-    }
-    set errors [lsearch -all -inline -regexp [split $::route_log \n] {^\[ERROR }]
-    puts "ROUTE-RETRY $label attempt $attempt: $message: [join $errors {; }]"
-    set pins {}
-    foreach line $errors {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        lappend pins $pin
-      }
-    }
-    if {[llength $pins] == 0} {
-      stage_fail "detailed route ($label): $message"
-    }
-    global_route -start_incremental
-    set destroyed 0
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {net pins} $clock_pins {
+    set groups {}
     foreach pin $pins {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] x0 y0 members
+        if {abs($x - $x0) + abs($y - $y0) <= 60.0} {
+          lset groups $index [list $x0 $y0 [concat $members [list [list $pin $x $y]]]]
+          set placed 1
+          break
+        }
       }
-      if {$inst eq "NULL"} {
-        stage_fail "detailed route ($label): no instance $name of pin $pin"
+      if {!$placed} {
+        lappend groups [list $x $y [list [list $pin $x $y]]]
       }
+    }
+    foreach group $groups {
+      set members [lindex $group 2]
+      set group_pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        lassign $member pin x y
+        lappend group_pins $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+      insert_buffer -buffer_cell $::env(CTS_SINK_BUFFER) -net $net -load_pins $group_pins \
+        -location $location -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
+      incr count
+    }
+  }
+  return $count
+}
+
+# Changes
+
+# Cells (place and master) and the pin count of every net, before a repair
+proc cell_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [llength [$net getITerms]]
+  }
+  return [list $cells $pins]
+}
+
+# Legalizes only the new and resized cells, with every other cell held in
+# place, and returns them
+proc legalize_changed {snapshot label} {
+  set cells [lindex $snapshot 0]
+  set changed {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 1] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    stage_fail "check_placement after $label: $message"
+  }
+  return $changed
+}
+
+# Signal nets whose pins moved, changed or were added since the snapshot
+proc changed_nets {snapshot} {
+  lassign $snapshot cells pins
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] ||
+        [dict get $cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr destroyed
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
         }
       }
     }
-    if {$destroyed == 0} {
-      stage_fail "detailed route ($label): no routed net on [join $pins {, }]"
-    }
-    puts "ROUTE-RETRY $label: wires of $destroyed nets removed"
-    global_route -end_incremental
   }
-  stage_fail "detailed route ($label) still stopped after $::env(ROUTE_ACCESS_RETRIES) retries"
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]])} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
 }
+
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+proc unrouted_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Pin access
+
+# Signal nets of the cells that abut the given ones in their rows (within
+# two sites), whose wires can end on an access point that a new or moved
+# neighbour takes away. A reroute then stops on such a net's pin (DRT-1231),
+# although pin access finds a point for every pin: in run P15 the router's
+# own pin access counted no pin without one, and
+# u_beamspace.s1_re[44]_reg/RESET_B, beside a new diode, stopped it. By
+# then it has taken every wire out of the database, so its retry routes the
+# whole block (108 minutes). These nets are routed again with the changed
+# ones instead.
+proc abutting_nets {cells} {
+  set block [ord::get_db_block]
+  set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set nets [dict create]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 inst
+      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Signal pins that pin access finds no access point for, which would stop
+# the router too
+proc pins_without_access {} {
+  pin_access
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [llength [$iterm getPrefAccessPoints]] == 0} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# A pin without access point is freed before the router starts: the changed
+# cells that abut its cell in its row are legalized again with a padding of
+# PIN_ACCESS_PADDING sites, or the cell itself when none does, and their
+# nets get new guides. Pin access runs outside the global router's
+# incremental route: inside it, the router took every net for changed and
+# removed every wire.
+proc free_pin_access {changed label} {
+  set block [ord::get_db_block]
+  set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  for {set attempt 0} {$attempt <= $::env(ROUTE_ACCESS_RETRIES)} {incr attempt} {
+    set blocked [pins_without_access]
+    puts "ROUTE-ACCESS $label attempt $attempt: [llength $blocked] pins without access point"
+    if {[llength $blocked] == 0} {
+      return
+    }
+    set movers [dict create]
+    set nets [dict create]
+    foreach iterm $blocked {
+      set inst [$iterm getInst]
+      puts "ROUTE-ACCESS $label: [$inst getName]/[[$iterm getMTerm] getName]"
+      set box [$inst getBBox]
+      set found 0
+      foreach other $changed {
+        set near [$other getBBox]
+        if {[$near yMin] == [$box yMin] && [$near xMax] >= [$box xMin] - $reach &&
+            [$near xMin] <= [$box xMax] + $reach && [$other getName] ne [$inst getName]} {
+          dict set movers [$other getName] $other
+          set found 1
+        }
+      }
+      if {!$found} {
+        dict set movers [$inst getName] $inst
+      }
+      set net [$iterm getNet]
+      dict set nets [$net getName] $net
+    }
+    set before [cell_snapshot]
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $movers [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    foreach inst [dict values $movers] {
+      dpl::set_padding_inst $inst $::env(PIN_ACCESS_PADDING) $::env(PIN_ACCESS_PADDING)
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {[catch {check_placement -verbose} message]} {
+      stage_fail "check_placement after freeing pin access ($label): $message"
+    }
+    destroy_wires [dict merge $nets [changed_nets $before] [abutting_nets [dict values $movers]]]
+    global_route -end_incremental
+    puts "ROUTE-ACCESS $label: [dict size $movers] cells placed again"
+  }
+  stage_fail "pins still without access point after $::env(ROUTE_ACCESS_RETRIES) attempts ($label)"
+}
+
+# Detailed route
+
+# Detailed route of the nets without wires on a routed database. The
+# violations left are counted from the router's report. A route that stops
+# stops the stage: the router has then taken every wire out of the
+# database, and a retry would route the whole block.
+proc route_detail {label} {
+  set report $::env(BUILD)/route/drc_$label.rpt
+  file delete -force $report
+  if {[catch {detailed_route \
+      -output_drc $report \
+      -drc_report_iter_step 4 \
+      -droute_end_iter $::env(ROUTE_END_ITERATION) \
+      -verbose 1} message]} {
+    stage_fail "detailed route ($label) stopped: $message"
+  }
+  if {![file exists $report]} {
+    stage_fail "detailed route ($label) wrote no violation report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  puts "ROUTE-DRC $label: $count violations"
+  return $count
+}
+
+# Cells that earlier sessions changed without rerouting, kept in a property
+# of the block until a session routes them
+proc pending_cells {} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block changed_cells]
+  if {$property eq "NULL"} {
+    return {}
+  }
+  set cells {}
+  foreach name [$property getValue] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc set_pending_cells {cells} {
+  set block [ord::get_db_block]
+  set names [lsort -unique [lmap inst $cells {$inst getName}]]
+  set property [odb::dbStringProperty_find $block changed_cells]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $block changed_cells $names
+  } else {
+    $property setValue $names
+  }
+}
+
+# A session that does not route removes the wires of the nets whose pins
+# changed or moved, and hands its changed cells on. Returns the number of
+# nets.
+proc unroute_changed {snapshot changed} {
+  set nets [changed_nets $snapshot]
+  destroy_wires $nets
+  set_pending_cells [concat [pending_cells] $changed]
+  return [dict size $nets]
+}
+
+# Reroute after changes on a routed database, inside the incremental global
+# route that the caller opened before its changes. The nets whose pins
+# changed or moved lose their wires, and so do the nets of the cells that
+# abut the cells changed here or in earlier sessions. The global router
+# gives them new guides, pin access is checked, and the detailed router
+# routes every net without wires.
+proc reroute_changed {snapshot changed label} {
+  set moved [concat $changed [pending_cells]]
+  set nets [dict merge [changed_nets $snapshot] [abutting_nets $moved]]
+  destroy_wires $nets
+  set_pending_cells {}
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/route/congestion_$label.rpt
+  puts "ROUTE-CHANGE $label: [llength $changed] new or resized cells here and [expr {[llength $moved] - [llength $changed]}] before, [dict size $nets] nets to reroute, [unrouted_count] nets without wires"
+  free_pin_access $moved $label
+  puts "ROUTE-CHANGE $label: [unrouted_count] nets without wires after the pin access check"
+  return [route_detail $label]
+}
+
+# Antennas
 
 proc antenna_count {label} {
   set violations [check_antennas -report_file $::env(BUILD)/route/antenna_$label.rpt]
@@ -77,41 +479,29 @@ proc antenna_count {label} {
 }
 
 # Rounds of antenna repair on a routed database: diodes on the nets that
-# break the rules (the repair's global reroute of those nets gives the
-# detailed router its guides), then a detailed route. The repair's own
-# legalizer ignores the tie cells' padding (DPL-0011 in the first trial on
-# run P8's route), so the new diodes are legalized again with every routed
-# cell held, and the nets of moved diodes get new guides. Returns the count
-# left after the last round.
-proc antenna_rounds {label rounds margin} {
-  set block [ord::get_db_block]
+# break the rules (the repair gives those nets new guides), then a reroute.
+# The repair's own legalizer ignores the tie cells' padding (DPL-0011 on run
+# P8's route), so the diodes are legalized again. Returns the count left
+# after the last round.
+proc antenna_rounds {label rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     if {[antenna_count ${label}_$round] == 0} {
       return 0
     }
-    set before [dict create]
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] 1
-    }
-    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin $margin
+    set snapshot [cell_snapshot]
+    repair_antennas $::env(DIODE_CELL) -diode_only -iterations 1 -ratio_margin $::env(POST_ROUTE_ANTENNA_MARGIN)
     global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    global_route -end_incremental
-    if {[catch {check_placement -verbose} message]} {
-      stage_fail "check_placement after antenna round $label $round: $message"
-    }
-    global_connect
-    route_again antenna_${label}_$round
+    set changed [legalize_changed $snapshot "antenna round $label $round"]
+    reroute_changed $snapshot $changed antenna_${label}_$round
   }
   return [antenna_count ${label}_final]
+}
+
+# Filler cells, and the database's supply connections
+proc fill {} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  if {[catch {check_placement -verbose} message]} {
+    stage_fail "check_placement after fill: $message"
+  }
 }

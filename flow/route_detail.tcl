@@ -1,7 +1,7 @@
-# Routing, second part: detailed route of the global route on met1 to met5,
-# the clock nets on met3 and above. The router's violations left after its
-# last iteration are counted from its report and written down; the stage
-# does not stop on them, since sign-off's DRC judges the layout.
+# Detailed route of the global route on met1 to met5, the clock nets on met3
+# and above. The violations left after the router's last iteration are
+# counted from its report and written down; the stage does not stop on
+# them, since sign-off's DRC judges the layout.
 source flow/common.tcl
 
 read_design_db $::env(BUILD)/6_1_grt.odb
@@ -23,4 +23,7 @@ set report [open $::env(BUILD)/route/drc.rpt]
 set count [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "ROUTE-DRC detailed route: $count violations"
+
+set violations [check_antennas -report_file $::env(BUILD)/route/antenna_detailed.rpt]
+puts "ROUTE-ANTENNA detailed route: $violations nets"
 write_db $::env(BUILD)/6_2_route.odb

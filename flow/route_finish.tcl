@@ -1,20 +1,13 @@
-# Routing, third part: the antennas left after detailed routing, then the
-# filler cells. Each round puts diodes on the nets that break the antenna
-# rules and routes again (flow/route_common.tcl); what is left after the
-# last round is counted and written down, and sign-off's antenna check
-# judges it.
+# Antennas left after detailed routing, then the filler cells. Diodes at
+# global route leave these rare; each round puts diodes on the nets over
+# the rule and routes them again. What is left after the last round is
+# written down, and sign-off's antenna check judges it.
 source flow/common.tcl
 source flow/route_common.tcl
 
 read_design_db $::env(BUILD)/6_2_route.odb
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-file mkdir $::env(BUILD)/route
+routing_settings
 
 # The global router's maze search stopped with a heap underflow (GRT-0183)
 # while rerouting antenna nets in run P9, right after it dropped a clock
@@ -29,15 +22,9 @@ foreach net [$block getNets] {
 }
 puts "ROUTE-NDR removed from $ndr_nets routed nets"
 
-set left [antenna_rounds route $::env(POST_ROUTE_ANTENNA_ROUNDS) $::env(POST_ROUTE_ANTENNA_MARGIN)]
-puts "ROUTE-ANTENNA-LEFT $left"
+puts "ROUTE-ANTENNA-LEFT [antenna_rounds route $::env(POST_ROUTE_ANTENNA_ROUNDS)]"
 
-# Filler cells
-filler_placement $::env(FILL_CELLS)
-global_connect
-if {[catch {check_placement -verbose} message]} {
-  stage_fail "check_placement after fill: $message"
-}
+fill
 
-# The repair after routing (flow/eco.tcl) writes the final database and views
+# The routed repair (flow/eco.sh) writes the final database and views
 write_db $::env(BUILD)/6_final.odb

@@ -1,84 +1,103 @@
-# Routing, first part: global route, repair at global-route parasitics and
-# antenna repair on the global route. flow/route_detail.tcl routes it in
-# detail and flow/route_finish.tcl repairs the antennas left and fills.
+# Global route and repair on its parasitics, one session of the stage
+#
+#   ROUTE_SESSION=setup|hold|antennas [ROUTE_MODE=func|shift ROUTE_CORNER=fast|typ]
+#     ROUTE_INPUT=... ROUTE_OUTPUT=... openroad -exit flow/route_global.tcl
+#
+# Each session routes its input globally again: estimated from the guides
+# that the database keeps, the parasitics missed the routes to a thousand
+# pins and more (EST-0026). Hold is repaired here in both modes at ff and
+# tt, so that the routed repair has little left to do: in run P15 its
+# shift-mode hold cells alone cost a reroute of 3 h 23 min.
 source flow/common.tcl
+source flow/corners.tcl
+source flow/route_common.tcl
 
-read_design_db $::env(BUILD)/5_cts.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-read_constraints $::env(SDC_SCAN)
-set_propagated_clock [all_clocks]
-load_parasitics
-set_dont_use $::env(DONT_USE)
-
-# Global route
-# Lower layers are derated so that the detailed router finds room for pin
-# access; the clock nets use met3 and above.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-file mkdir $::env(BUILD)/route
-# The global route stops after a bounded number of overflow iterations and
-# writes its congestion report. Detailed routing starts only from a global
-# route without overflow: otherwise the stage stops here and keeps the
-# database and the report for the congestion map.
-# The overflow is read from the router's final congestion table, captured
-# from its log; a missing or unreadable table stops the stage.
-proc routed_overflow {label command} {
-  tee -variable ::route_messages $command
-  set lines [split $::route_messages \n]
-  set final [lsearch -regexp $lines {Final congestion report}]
-  if {$final < 0} {
-    stage_fail "global route ($label): no final congestion report in its log"
+require_env ROUTE_SESSION ROUTE_INPUT ROUTE_OUTPUT
+set session $::env(ROUTE_SESSION)
+switch -- $session {
+  setup - antennas {
+    set mode func
+    set corner slow
+    set label $session
   }
-  set total [lsearch -inline -regexp [lrange $lines $final end] {^Total\s}]
-  if {![regexp {(\d+)\s*$} $total -> count]} {
-    stage_fail "global route ($label): unreadable total line '$total'"
+  hold {
+    require_env ROUTE_MODE ROUTE_CORNER
+    set mode $::env(ROUTE_MODE)
+    set corner $::env(ROUTE_CORNER)
+    set label hold_${mode}_$corner
   }
-  puts "ROUTE-OVERFLOW $label: $count"
-  if {$count > 0} {
-    write_db $::env(BUILD)/route/${label}_congested.odb
-    stage_fail "global route ($label) left an overflow of $count, see the congestion report"
+  default {
+    stage_fail "route_global.tcl: unknown session $session"
   }
 }
-file delete -force $::env(BUILD)/route/congestion.rpt $::env(BUILD)/route/congestion_repair.rpt
-routed_overflow global [list global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-  -allow_congestion -congestion_report_file $::env(BUILD)/route/congestion.rpt -verbose]
+open_session $corner $mode $::env(ROUTE_INPUT)
 
-# Repair at global-route parasitics
+route_globally $label
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-# Hold is not repaired here: with both corners loaded, a divided clock's
-# latency mixes them, and run P8's tree stage saw 2,595 hold misses down to
-# -2.43 ns that one-corner timing of the same database did not (fast-corner
-# hold +0.113 ns). The eco stage repairs hold in a fast-corner session.
-repair_design_functional
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-detailed_placement
-if {[catch {check_placement -verbose} message]} {
-  stage_fail "check_placement after repair: $message"
-}
+timing_line ROUTE-BEFORE $label
+report_tns -digits 3
+
+set snapshot [cell_snapshot]
 global_route -start_incremental
-routed_overflow repair [list global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(BUILD)/route/congestion_repair.rpt]
+switch -- $session {
+  setup {
+    repair_electrical 0
+    repair_setup
+  }
+  hold {
+    if {$mode eq "func" && $corner eq "typ"} {
+      puts "ROUTE-CLOCK-BUFFERS $label: [repair_clock_slew 0.140] leaf buffers"
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  antennas {
+    # The hold sessions judge setup at ff and tt only
+    if {[electrical_count] > 0} {
+      repair_electrical 0
+    }
+    if {[sta::worst_slack_cmd max] < 0.0} {
+      repair_setup
+    }
+  }
+}
+set changed [legalize_changed $snapshot "the $label repair"]
+puts "ROUTE-CHANGE $label: [llength $changed] new or resized cells"
+routed_overflow ${label}_repair [list global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(BUILD)/route/congestion_${label}_repair.rpt]
 
 # Antennas
-# Diodes only: the detailed router does not keep the jumpers of a global
-# route's repair, and the jumpers' reroute of some 1,400 nets stopped a
-# global route with GRT-0232 (congestion) in run P25.
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only
-detailed_placement
-if {[catch {check_placement -verbose} message]} {
-  stage_fail "check_placement after antenna repair: $message"
+# Diodes only: the global router's jumpers (layer changes on its own route)
+# are not kept by the detailed router, and 212 of run P15's 228 nets over
+# the rule after detailed routing had no diode.
+if {$session eq "antennas"} {
+  set snapshot [cell_snapshot]
+  repair_antennas $::env(DIODE_CELL) -diode_only -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  global_route -start_incremental
+  puts "ROUTE-DIODES $label: [llength [legalize_changed $snapshot {antenna repair}]] new cells"
+  routed_overflow antennas_diodes [list global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(BUILD)/route/congestion_antennas_diodes.rpt]
+  global_connect
+
+  # The diodes load their nets: in this stage's first trial about 12,000
+  # of them left 431 slew and 38 capacitance pins over at ss
+  estimate_parasitics -global_routing
+  timing_line ROUTE-DIODES $label
+  if {[electrical_count] > 0 || [sta::worst_slack_cmd max] < 0.0} {
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    if {[electrical_count] > 0} {
+      repair_electrical 0
+    }
+    if {[sta::worst_slack_cmd max] < 0.0} {
+      repair_setup
+    }
+    puts "ROUTE-CHANGE ${label}_loaded: [llength [legalize_changed $snapshot {the repair after the diodes}]] new or resized cells"
+    routed_overflow antennas_loaded [list global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $::env(BUILD)/route/congestion_antennas_loaded.rpt]
+  }
 }
-global_connect
+
 estimate_parasitics -global_routing
+timing_line ROUTE-AFTER $label
 report_tns -digits 3
-report_wns -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-write_db $::env(BUILD)/6_1_grt.odb
+write_db $::env(ROUTE_OUTPUT)
