@@ -176,6 +176,9 @@ CTS_TAP_BRANCHES := 48
 CTS_TAP_INPUT := 0.090
 CTS_ARM_BRANCHES := 4
 CTS_ARM_REACH := 400
+# Branch drivers too far from their region's tap are grouped again within
+# this half perimeter (um) under taps of their own
+CTS_TAP_REACH := 600
 CTS_ROOT_ARMS := 24
 CTS_ROOT_ARM_CELL := sky130_fd_sc_hd__clkbuf_8
 CTS_ROOT_ARM_LOAD := 0.0813

@@ -104,7 +104,9 @@ dict for {kind items} $kinds {
 
 # Leaf drivers
 # Every register cluster gets a buffer at its centre, and a macro clock pin
-# a buffer of its own beside it.
+# a buffer of its own beside it. A cluster's estimated load stays within
+# CTS_SIZE_MARGIN of the leaf cell's slew-limited load: filled to the full
+# load, 6,098 clock pins of run P25 were over 140 ps at tt at global route.
 proc input_cap {iterm} {
   return [clock_top::pin_cap [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
 }
@@ -122,7 +124,7 @@ dict for {kind items} $kinds {
     }
   }
   set clusters [concat $clusters [clock_top::bisect_load $registers $::env(CTS_LEAF_SINKS) \
-    $::env(CTS_BUFFER_LOAD) $::env(CTS_LEAF_WIRE_CAP)]]
+    [expr {$::env(CTS_BUFFER_LOAD) * $::env(CTS_SIZE_MARGIN)}] $::env(CTS_LEAF_WIRE_CAP)]]
   foreach cluster $clusters {
     lassign [clock_top::centre $cluster] x y
     if {[llength $cluster] == 1 && [[[[lindex $cluster 0 0] getInst] getMaster] isBlock]} {
@@ -212,7 +214,7 @@ proc split_arm {tap_at arm} {
 proc tap_arms {group} {
   set xs [lsort -real [lmap item $group {lindex $item 1}]]
   set ys [lsort -real [lmap item $group {lindex $item 2}]]
-  set tap_at [clock_top::off_macros [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]]
+  set tap_at [clock_top::off_columns [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]] $group]
   set arms {}
   foreach arm [clock_top::bisect $group $::env(CTS_ARM_BRANCHES) $::env(CTS_ARM_REACH)] {
     set arms [concat $arms [split_arm $tap_at $arm]]
@@ -244,14 +246,18 @@ proc needs_repeater {tap_at arm} {
   set extra [expr {[clock_top::wire_estimate $arm] * $::env(CTS_WIRE_CAP_V)}]
   return [llength [clock_top::repeater_points $tap_at [clock_top::centre $arm] $::env(CTS_BUFFER_LOAD) [expr {$inputs + $extra}]]]
 }
+# The branch drivers of all such arms are grouped again, in x order, into
+# regions of at most CTS_TAP_REACH, so that the drivers in one channel between banks share
+# a tap in that channel rather than take one each.
 proc separate_long_arms {groups} {
   set separated {}
+  set far {}
   foreach group $groups {
     lassign [tap_arms $group] tap_at arms
     set kept {}
     foreach arm $arms {
       if {[needs_repeater $tap_at $arm]} {
-        lappend separated $arm
+        set far [concat $far $arm]
       } else {
         set kept [concat $kept $arm]
       }
@@ -260,7 +266,23 @@ proc separate_long_arms {groups} {
       lappend separated $kept
     }
   }
-  return $separated
+  # greedy, nearest first: halving would cut a channel's drivers apart
+  set clusters {}
+  foreach item [lsort -real -index 1 $far] {
+    set joined 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      set cluster [concat [lindex $clusters $i] [list $item]]
+      if {[llength $cluster] <= $::env(CTS_TAP_BRANCHES) && [clock_top::extent $cluster] <= $::env(CTS_TAP_REACH)} {
+        lset clusters $i $cluster
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list $item]
+    }
+  }
+  return [concat $separated $clusters]
 }
 proc split_heavy_taps {groups} {
   global buffer_input

@@ -157,17 +157,57 @@ puts [format "CTS-BRANCH balanced: %d delay cells, slow means %.3f to %.3f ns" $
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 
 # Trees to one latency
-# The clk_core registers' mean arrival at the slow corner is the target, and
-# the trees of the muxes' clocks are brought to it by delay cells at their
+# The trees of the muxes' clocks are brought to a clk_core latency by delay cells at their
 # mux outputs, which the tree builder has moved beside the root of each
 # tree. That includes the ring tree: it is asynchronous in the functional
 # mode, but in the shift mode clk_scan reaches it through its mux, and a
 # short ring tree would put every functional path from the ring into the
 # core on a hold check against the whole difference. A round that overshoots
 # the target by more than half a nanosecond stops the stage.
+#
+# The target of each tree is the mean arrival of the clk_core registers that
+# it exchanges data with (the captures of its registers' outputs and the
+# launches of their inputs), where there are any, and else the mean of all
+# clk_core registers: in run P25's global route, with the clk_smp tree
+# brought to the clk_core mean, the clk_core registers that take the
+# samples arrived up to 0.785 ns before the clk_smp registers.
+proc crossing_target {clock} {
+  set core [dict get [::clock_arrival::latencies] clk_core]
+  set registers [all_registers -clock $clock -cells]
+  set partners {}
+  set outputs [get_pins -of_objects $registers -filter "direction==output"]
+  if {[llength $outputs] > 0} {
+    foreach pin [all_fanout -from $outputs -endpoints_only -flat] {
+      lappend partners [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set data [get_pins -of_objects $registers -filter "direction==input && is_clock==0"]
+  if {[llength $data] > 0} {
+    foreach pin [all_fanin -to $data -startpoints_only -flat] {
+      if {[get_property $pin direction] ne "input" || [llength [get_ports -quiet [get_full_name $pin]]] == 0} {
+        lappend partners [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $core {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $partners [file dirname $name]] >= 0} {
+      set sum [expr {$sum + [lindex [dict values $corners] 0]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    puts "CTS-TARGET $clock: no clk_core register exchanges data with it, the clk_core mean is the target"
+    return [mean_clock_arrival clk_core]
+  }
+  puts [format "CTS-TARGET %s: mean of %d clk_core registers that exchange data with it, %.3f ns" $clock $count [expr {$sum / $count}]]
+  return [expr {$sum / $count}]
+}
 set roots $::env(CTS_BALANCED_TREES)
-set target [mean_clock_arrival clk_core]
 foreach {clock pin} $roots {
+  set target [crossing_target $clock]
   for {set round 0} {$round < 12} {incr round} {
     set short [expr {$target - [mean_clock_arrival $clock]}]
     if {$short < $::env(CTS_BALANCE_TOLERANCE)} {

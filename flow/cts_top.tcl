@@ -119,6 +119,64 @@ proc clock_top::off_macros {point} {
   return $point
 }
 
+# A tap stands outside the bank columns. A column is the box of the banks
+# that share one x range, the channels between them included. In run P25 the
+# taps at the centres of regions that straddle a column stood in the
+# channels, and their arms to branch drivers beside the column left the
+# channel through its mouth, where the global router found no room and
+# detoured around the column (2,332 um of route for 776 um between the
+# pins, 0.364 pF on a clkbuf_16). A point inside a column moves to the side
+# that holds more of the items it serves, 10 um beyond the column's edge,
+# unless most of the items stand inside the column.
+proc clock_top::columns {} {
+  variable macro_boxes
+  set spans {}
+  foreach box $macro_boxes {
+    set key [list [um [$box xMin]] [um [$box xMax]]]
+    if {[dict exists $spans $key]} {
+      lassign [dict get $spans $key] y0 y1
+      dict set spans $key [list [expr {min($y0, [um [$box yMin]])}] [expr {max($y1, [um [$box yMax]])}]]
+    } else {
+      dict set spans $key [list [um [$box yMin]] [um [$box yMax]]]
+    }
+  }
+  set result {}
+  dict for {key span} $spans {
+    lappend result [concat $key $span]
+  }
+  return $result
+}
+proc clock_top::off_columns {point items} {
+  lassign $point x y
+  foreach column [columns] {
+    lassign $column cx0 cx1 cy0 cy1
+    if {$x > $cx0 && $x < $cx1 && $y > $cy0 && $y < $cy1} {
+      set west 0
+      set east 0
+      foreach item $items {
+        if {[lindex $item 1] <= $cx0} {
+          incr west
+        } elseif {[lindex $item 1] >= $cx1} {
+          incr east
+        }
+      }
+      if {2 * ($west + $east) < [llength $items]} {
+        # most of them stand inside the column, in the channels
+        break
+      }
+      if {$west == $east} {
+        # the side facing the core's centre
+        set core [[ord::get_db_block] getCoreArea]
+        set middle [um [expr {([$core xMin] + [$core xMax]) / 2}]]
+        set west [expr {$cx0 > $middle}]
+        set east [expr {!$west}]
+      }
+      return [list [expr {$west > $east ? $cx0 - 10.0 : $cx1 + 10.0}] $y]
+    }
+  }
+  return [off_macros $point]
+}
+
 proc clock_top::place {inst x y} {
   lassign [off_macros [list $x $y]] x y
   set block [ord::get_db_block]

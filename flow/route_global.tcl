@@ -46,7 +46,7 @@ switch -- $session {
   }
   hold {
     if {$mode eq "func" && $corner eq "typ"} {
-      puts "ROUTE-CLOCK-BUFFERS $label: [repair_clock_slew 0.140] leaf buffers"
+      puts "ROUTE-CLOCK-BUFFERS $label: [repair_clock_slew 0.140] clock slew repairs"
     }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   }
