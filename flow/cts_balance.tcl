@@ -166,44 +166,36 @@ puts [format "CTS-BRANCH balanced: %d delay cells, slow means %.3f to %.3f ns" $
 # the target by more than half a nanosecond stops the stage.
 #
 # The target of each tree is the mean arrival of the clk_core registers that
-# it exchanges data with (the captures of its registers' outputs and the
-# launches of their inputs), where there are any, and else the mean of all
-# clk_core registers: in run P25's global route, with the clk_smp tree
+# take data from its registers, where there are any, and else the mean of
+# all clk_core registers: in run P25's global route, with the clk_smp tree
 # brought to the clk_core mean, the clk_core registers that take the
 # samples arrived up to 0.785 ns before the clk_smp registers.
 proc crossing_target {clock} {
   set core [dict get [::clock_arrival::latencies] clk_core]
-  set registers [all_registers -clock $clock -cells]
-  set partners {}
-  set outputs [get_pins -of_objects $registers -filter "direction==output"]
-  if {[llength $outputs] > 0} {
-    foreach pin [all_fanout -from $outputs -endpoints_only -flat] {
-      lappend partners [get_full_name [get_cells -of_objects $pin]]
-    }
-  }
-  set data [get_pins -of_objects $registers -filter "direction==input && is_clock==0"]
-  if {[llength $data] > 0} {
-    foreach pin [all_fanin -to $data -startpoints_only -flat] {
-      if {[get_property $pin direction] ne "input" || [llength [get_ports -quiet [get_full_name $pin]]] == 0} {
-        lappend partners [get_full_name [get_cells -of_objects $pin]]
-      }
+  set partners [dict create]
+  foreach path [find_timing_paths -from [get_clocks $clock] -to [get_clocks clk_core] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30] {
+    set pin [$path pin]
+    if {![$pin is_top_level_port]} {
+      dict set partners [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
   set sum 0.0
   set count 0
   dict for {pin corners} $core {
-    set name [get_full_name $pin]
-    if {[lsearch -exact $partners [file dirname $name]] >= 0} {
+    if {[dict exists $partners [get_full_name [get_cells -of_objects $pin]]]} {
       set sum [expr {$sum + [lindex [dict values $corners] 0]}]
       incr count
     }
   }
   if {$count == 0} {
-    puts "CTS-TARGET $clock: no clk_core register exchanges data with it, the clk_core mean is the target"
+    puts "CTS-TARGET $clock: no clk_core register takes data from it, the clk_core mean is the target"
     return [mean_clock_arrival clk_core]
   }
-  puts [format "CTS-TARGET %s: mean of %d clk_core registers that exchange data with it, %.3f ns" $clock $count [expr {$sum / $count}]]
-  return [expr {$sum / $count}]
+  # the latencies are in seconds
+  set mean [expr {$sum / $count * 1e9}]
+  puts [format "CTS-TARGET %s: mean of the %d clk_core registers that take data from it, %.3f ns" $clock $count $mean]
+  return $mean
 }
 set roots $::env(CTS_BALANCED_TREES)
 foreach {clock pin} $roots {

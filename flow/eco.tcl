@@ -181,7 +181,7 @@ if {!$needed} {
   }
 } else {
   if {$session eq "typ"} {
-    puts "ECO-CLOCK-BUFFERS $session: [repair_clock_slew 0.140] clock slew repairs"
+    puts "ECO-CLOCK-BUFFERS $session: [repair_clock_slew 0.140 0] clock slew repairs"
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }

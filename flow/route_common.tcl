@@ -114,17 +114,19 @@ proc repair_setup {} {
 }
 
 # Register clock pins over sign-off's clock slew limit at tt (150 ps, less
-# 10 ps of margin). A net driven by a buffer (a leaf driver of the tree) is
-# split in two: a copy of its driver, on the same input net, takes the half
+# 10 ps of margin). With split_leaves, a net driven by a buffer (a leaf
+# driver of the tree) is split in two: a copy of its driver, on the same input net, takes the half
 # of the net's clock pins farther from the driver, and stands at their
 # centre. Both halves keep the tree's stage count, so the branch stays
 # balanced; in run P25's tree 6,098 clock pins on 237 leaf nets were over
 # at global route, and a buffer in series ahead of each group of them would
-# have added a stage to most of clk_core. Any other net keeps the series
+# have added a stage to most of clk_core. The split edits the database
+# outside the resizer, so the caller routes and estimates the new nets
+# before any resizer command. Any other net keeps the series
 # buffer, one for each group of pins within 60 um, at the group's centre
 # (run P12's tree: 71 of 12,365 clock pins over, all on nets of clkbuf_16
 # cells that reach registers hung far out).
-proc repair_clock_slew {limit} {
+proc repair_clock_slew {limit split_leaves} {
   set clock_pins [dict create]
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
     if {[get_property $pin slew_max] > $limit} {
@@ -140,6 +142,7 @@ proc repair_clock_slew {limit} {
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   set split 0
+  set leaf_nets {}
   dict for {net_name pins} $clock_pins {
     set db_net [$block findNet $net_name]
     set driver ""
@@ -148,52 +151,8 @@ proc repair_clock_slew {limit} {
         set driver $iterm
       }
     }
-    if {$driver ne "" && [regexp {clkbuf|__buf_} [[[$driver getInst] getMaster] getName]]} {
-      set driver_inst [$driver getInst]
-      set input [[$driver_inst findITerm A] getNet]
-      set dbox [$driver_inst getBBox]
-      set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2.0}]
-      set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2.0}]
-      set loads {}
-      foreach iterm [$db_net getITerms] {
-        if {[$iterm isInputSignal]} {
-          set box [[$iterm getInst] getBBox]
-          lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-        }
-      }
-      set xs [lsort -real [lmap load $loads {lindex $load 1}]]
-      set ys [lsort -real [lmap load $loads {lindex $load 2}]]
-      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-      set sorted [lsort -real -index $axis $loads]
-      set half [expr {[llength $sorted] / 2}]
-      set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-      set far ""
-      set far_distance -1
-      foreach part $parts {
-        set cx [expr {[tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
-        set cy [expr {[tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
-        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-        if {$distance > $far_distance} {
-          set far [list $part $cx $cy]
-          set far_distance $distance
-        }
-      }
-      lassign $far part cx cy
-      set master [$driver_inst getMaster]
-      set name clock_slew_split_$split
-      set copy [odb::dbInst_create $block $master $name]
-      set out [odb::dbNet_create $block ${name}_net]
-      $out setSigType CLOCK
-      [$copy findITerm A] connect $input
-      [$copy findITerm X] connect $out
-      foreach load $part {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $out
-      }
-      $copy setLocation [expr {int($cx) - [$master getWidth] / 2}] [expr {int($cy) - [$master getHeight] / 2}]
-      $copy setPlacementStatus PLACED
-      incr split
+    if {$split_leaves && $driver ne "" && [regexp {clkbuf|__buf_} [[[$driver getInst] getMaster] getName]]} {
+      lappend leaf_nets [list $db_net $driver]
       continue
     }
     set groups {}
@@ -230,6 +189,56 @@ proc repair_clock_slew {limit} {
         -location $location -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
       incr count
     }
+  }
+  # The splits come after every series buffer: the resizer's insert_buffer
+  # stops with EST-0104 once the database has been edited outside it
+  foreach leaf $leaf_nets {
+    lassign $leaf db_net driver
+    set driver_inst [$driver getInst]
+    set input [[$driver_inst findITerm A] getNet]
+    set dbox [$driver_inst getBBox]
+    set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2.0}]
+    set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2.0}]
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set far ""
+    set far_distance -1
+    foreach part $parts {
+      set cx [expr {[tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+      set cy [expr {[tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$distance > $far_distance} {
+        set far [list $part $cx $cy]
+        set far_distance $distance
+      }
+    }
+    lassign $far part cx cy
+    set master [$driver_inst getMaster]
+    set name clock_slew_split_$split
+    set copy [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $out
+    foreach load $part {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $copy setLocation [expr {int($cx) - [$master getWidth] / 2}] [expr {int($cy) - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    incr split
   }
   puts "ROUTE-CLOCK-SPLIT: $split leaf nets split between two drivers, $count series buffers"
   return [expr {$split + $count}]

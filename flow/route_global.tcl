@@ -46,7 +46,19 @@ switch -- $session {
   }
   hold {
     if {$mode eq "func" && $corner eq "typ"} {
-      puts "ROUTE-CLOCK-BUFFERS $label: [repair_clock_slew 0.140] clock slew repairs"
+      set repairs [repair_clock_slew 0.140 1]
+      puts "ROUTE-CLOCK-BUFFERS $label: $repairs clock slew repairs"
+      if {$repairs > 0} {
+        # The split leaf nets are edited in the database, outside the
+        # resizer, so they are routed and their parasitics estimated before
+        # the hold repair (which otherwise stops with EST-0104)
+        legalize_changed $snapshot "the clock slew repair"
+        routed_overflow ${label}_clock [list global_route -end_incremental -allow_congestion -verbose \
+          -congestion_report_file $::env(BUILD)/route/congestion_${label}_clock.rpt]
+        estimate_parasitics -global_routing
+        timing_line ROUTE-CLOCK-SPLIT $label
+        global_route -start_incremental
+      }
     }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   }
