@@ -115,10 +115,13 @@ proc repair_setup {} {
 
 # Register clock pins over sign-off's clock slew limit at tt (150 ps, less
 # 10 ps of margin). With split_leaves, a net driven by a buffer (a leaf
-# driver of the tree) is split in two: a copy of its driver, on the same input net, takes the half
-# of the net's clock pins farther from the driver, and stands at their
-# centre. Both halves keep the tree's stage count, so the branch stays
-# balanced; in run P25's tree 6,098 clock pins on 237 leaf nets were over
+# driver of the tree) is split in two: a copy of its driver, on the same
+# input net and beside it, takes one half of the net's clock pins, cut along
+# the longer side of their box. Both halves keep the tree's stage count and
+# the input net keeps its length, so the branch stays balanced (a first
+# version put the copy at its half's centre: the input net of one copy grew
+# by 481 um and its clock gate clone, sized for three leaf inputs, took
+# 1.720 ns); in run P25's tree 6,098 clock pins on 237 leaf nets were over
 # at global route, and a buffer in series ahead of each group of them would
 # have added a stage to most of clk_core. The split edits the database
 # outside the resizer, so the caller routes and estimates the new nets
@@ -210,20 +213,7 @@ proc repair_clock_slew {limit split_leaves} {
     set ys [lsort -real [lmap load $loads {lindex $load 2}]]
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
     set sorted [lsort -real -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-    set far ""
-    set far_distance -1
-    foreach part $parts {
-      set cx [expr {[tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
-      set cy [expr {[tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
-      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-      if {$distance > $far_distance} {
-        set far [list $part $cx $cy]
-        set far_distance $distance
-      }
-    }
-    lassign $far part cx cy
+    set part [lrange $sorted [expr {[llength $sorted] / 2}] end]
     set master [$driver_inst getMaster]
     set name clock_slew_split_$split
     set copy [odb::dbInst_create $block $master $name]
@@ -236,7 +226,7 @@ proc repair_clock_slew {limit split_leaves} {
       $iterm disconnect
       $iterm connect $out
     }
-    $copy setLocation [expr {int($cx) - [$master getWidth] / 2}] [expr {int($cy) - [$master getHeight] / 2}]
+    $copy setLocation [expr {int($dx) - [$master getWidth] / 2}] [expr {int($dy) - [$master getHeight] / 2}]
     $copy setPlacementStatus PLACED
     incr split
   }
