@@ -31,7 +31,10 @@ the ring fence, cut corridor rows and padded dechirp tables (main's old tree
 stage). P25a and P25 carry the gated clk_mem RTL through the designed tree
 to global route, P25a on release 1.0's floorplan while the tree script was
 being corrected, P25 with the flow of commit 31f5a18 on six threads; their
-CTS hold is the fast-corner functional hold after the tree's hold session. The sign-off rows are
+CTS hold is the fast-corner functional hold after the tree's hold session. P26a is the tree of commit
+6815426 without its leaf margin and crossing target on P25's stitched
+database; its GRT row is global route's first session after its setup
+repair, and its hold the ff functional session's. The sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
 shift hold at tt), DRC the kit deck's markers. Area is the
@@ -88,4 +91,6 @@ folder under the run's name.
    P25a   d9babae   GRT         -0.247        -0.247      --         0          not run   --     --
    P25    31f5a18   CTS         -0.236        --          +0.101     not run    not run   47.6%  --
    P25    31f5a18   GRT         -0.302        -12.961     --         0          not run   --     --
+   P26a   6815426   CTS         -0.275        --          +0.101     not run    not run   --     --
+   P26a   6815426   GRT         -0.076        --          +0.100     0          not run   --     --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
