@@ -628,7 +628,7 @@ Trunk              clkbuf_16 repeaters from the mux to the root group, spaced
 Root group         one clkbuf_8 for each tap, side by side, each driving its
                    own arm; every arm gets the same number of repeaters
 Tap                a group of at most 12 cells at the centre of a region of
-                   branch drivers, one cell for each arm of up to six branch
+                   branch drivers, one cell for each arm of up to four branch
                    drivers close together
 Branch driver      a buffer for ungated registers, or a clone of the clock
                    gate for gated ones (Doppler, search, each bank and the
@@ -639,9 +639,16 @@ Leaf driver        a buffer at the centre of a register cluster of up to 45
 
 Every register is reached through the same kinds of stages, and the script
 finds every object by query. Regions are first cut in even halves and then
-refined so that each branch driver belongs to the nearest tap; an arm that
-would be too long for one stage gets a tap of its own instead of a
-repeater, and a tap that would need more than 12 cells is split. The root
+refined so that each branch driver belongs to the nearest tap; the branch
+drivers on arms that would be too long for one stage are grouped again, in
+x order, into regions of at most 600 um half perimeter with taps of their
+own instead of repeaters, and a tap that would need more than 12 cells is
+split. A tap never stands inside a bank column (the banks of one x range
+with the channels between them) when most of its branch drivers stand
+outside it: it moves to their side, 10 um from the column's edge. A tap in
+a channel sent its arms round the whole bank at global route, since the
+channel's mouth is full of the bank's own nets (run P26: 2,332 um of route
+for 776 um between the pins). The root
 group stands where the trunk's and the longest root arm's repeaters add up
 to the fewest stages. Every clone of a gate takes its gate's enable and
 test enable. Each driver below the trunk is then sized to its load: the
@@ -662,10 +669,18 @@ the tree is spaced and timed for the rule wire's capacitance all the same.
 The clk_smp divider flops only generate a clock: they are clocked on the
 mux's own net, ahead of the trunk, so that their clock-to-output and the
 clk_smp mux fit within 4.0 ns, and the clk_smp tree (built by the tree
-builder from its mux) is then delayed to the clk_core registers' mean
-arrival. ``adc_clk`` is the clk_smp mux output, driven to the west edge.
-The ring tree starts at its own mux beside the east pins and is brought to
-the same mean arrival, because in the shift mode clk_scan reaches it too.
+builder from its mux) is then delayed to the mean arrival of the clk_core
+registers that take its samples. ``adc_clk`` is the clk_smp mux output,
+driven to the west edge. The ring tree starts at its own mux beside the
+east pins and is brought to the mean arrival of the clk_core registers
+that take its data, because in the shift mode clk_scan reaches it too.
+
+A leaf whose register clock pins read over 140 ps at tt on global-route
+parasitics is split between its driver and a copy of it, side by side on
+the same input net, each taking half of the pins. The split keeps the
+stage count of every path, where a buffer in series would add one (run
+P26: 6,098 clock pins on 237 leaves were over when the leaves were filled
+to the full load).
 
 ======================================  ==========================================
 Target                                  Value
@@ -866,8 +881,10 @@ Sinks     Pins (pF)     Wire left (um)    Diameter (um)
 
 The flow clusters by load rather than by a fixed count: a cluster is
 halved until its pins and its estimated wire (the bounding box's half
-perimeter, or 0.35 x sqrt(N) times it where that is longer) fit the
-clkbuf_16's 0.133 pF at 0.18 fF/um, with at most 45 sinks. The estimate is
+perimeter, or 0.35 x sqrt(N) times it where that is longer) fit 85% of the
+clkbuf_16's 0.133 pF at 0.18 fF/um, with at most 45 sinks. Filled to the
+full load, the leaves read 10 to 30% more at global route and passed the
+slew limit (run P26). The estimate is
 pessimistic: the leaf nets on run P20's latest paths were 0.059 to 0.064 pF
 against the 0.109 pF that it gives for 25 sinks within 60 um.
 
