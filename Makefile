@@ -166,8 +166,11 @@ ROUTE_GLOBAL_STEPS = ROUTE_SESSION=setup ROUTE_INPUT=$(BUILD)/5_cts.odb ROUTE_OU
     $(call ROUTE_GLOBAL_SESSION,6,antennas)
 ROUTE_DETAIL_INPUTS = $(BUILD)/6_1_grt.odb flow/common.tcl flow/route_detail.tcl
 ROUTE_DETAIL_STEPS = $(OPENROAD) -log $(LOGS)/6_2_route_detail.log flow/route_detail.tcl > /dev/null
-ROUTE_FINISH_INPUTS = $(BUILD)/6_2_route.odb flow/common.tcl flow/route_common.tcl flow/route_finish.tcl
-ROUTE_FINISH_STEPS = $(OPENROAD) -log $(LOGS)/6_3_route_finish.log flow/route_finish.tcl > /dev/null
+ROUTE_FINISH_INPUTS = $(BUILD)/6_2_route.odb flow/common.tcl flow/route_common.tcl flow/route_finish.tcl \
+  flow/route_retry.sh
+ROUTE_FINISH_STEPS = mkdir -p $(BUILD)/route && rm -f $(BUILD)/route/access_pins_finish.txt \
+  && flow/route_retry.sh $(LOGS)/6_3_route_finish.log $(BUILD)/route/access_pins_finish.txt $(ROUTE_ACCESS_RETRIES) \
+    $(OPENROAD) -log $(LOGS)/6_3_route_finish.log flow/route_finish.tcl > /dev/null
 route-global: cts
 	$(call stage,6_1_route_global,$(ROUTE_GLOBAL_INPUTS),$(BUILD)/6_1_grt.odb,ROUTE_GLOBAL_STEPS,ROUTE_GLOBAL_SETTINGS)
 route-detail: route-global
@@ -178,7 +181,7 @@ route: route-detail
 # Repair on the routed database with extracted parasitics, in sessions
 # (flow/eco.sh), then the final database, DEF and netlist
 ECO_INPUTS = $(BUILD)/6_final.odb $(SDC) $(SDC_SCAN) $(SDC_SHIFT) flow/common.tcl flow/corners.tcl \
-  flow/route_common.tcl flow/extract.tcl flow/scan_clock.tcl flow/eco.tcl flow/eco.sh
+  flow/route_common.tcl flow/extract.tcl flow/scan_clock.tcl flow/eco.tcl flow/eco.sh flow/route_retry.sh
 ECO_STEPS = ECO_SETTING_NAMES='$(ECO_SETTINGS)' flow/eco.sh
 eco: route
 	$(call stage,7_eco,$(ECO_INPUTS),$(BUILD)/final.odb,ECO_STEPS,ECO_SETTINGS)

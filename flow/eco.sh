@@ -55,7 +55,7 @@ extract() {
 # The scripts and settings that every session reads
 settings_key=$( {
   sha256sum $SDC $SDC_SCAN $SDC_SHIFT flow/common.tcl flow/corners.tcl flow/route_common.tcl \
-    flow/scan_clock.tcl flow/extract.tcl flow/eco.tcl | cut -d' ' -f1
+    flow/scan_clock.tcl flow/extract.tcl flow/eco.tcl flow/route_retry.sh | cut -d' ' -f1
   for name in ${ECO_SETTING_NAMES:?}; do
     eval "printf '%s=%s\\n' $name \"\${$name-}\""
   done
@@ -81,8 +81,14 @@ for entry in tidy:0 fast:0 typ:0 shift_fast:0 shift_typ:1 check:1; do
     rm -f "$output.key"
     start=$(date +%s)
     spef=$(extract "$input" "$corner")
+    # a detailed route that stops on pins without access point runs the
+    # session again from its input with those pins freed (flow/route_retry.sh)
+    pins=$BUILD/route/access_pins_eco_$session.txt
+    mkdir -p "$BUILD/route"
+    rm -f "$pins"
     ECO_SESSION=$session ECO_ROUTE=$route ECO_INPUT=$input ECO_OUTPUT=$output ECO_SPEF=$spef \
-      openroad_run "$log" flow/eco.tcl
+      flow/route_retry.sh "$log" "$pins" "${ROUTE_ACCESS_RETRIES:?}" \
+      openroad -no_init -no_splash -threads "$THREADS" -exit -log "$log" flow/eco.tcl > /dev/null
     echo "$key" > "$output.key"
     echo "ECO-TIME $session: $(( $(date +%s) - start )) s" | tee -a "$log"
   fi

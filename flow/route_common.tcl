@@ -389,11 +389,50 @@ proc pins_without_access {} {
 # nets get new guides. Pin access runs outside the global router's
 # incremental route: inside it, the router took every net for changed and
 # removed every wire.
+#
+# The detailed router can still stop on a pin that pin access found
+# (DRT-1231, run P27's first antenna round: two register reset pins beside
+# new diodes). The stage then runs again from its input, and the pins that
+# stopped it, listed in the file ROUTE_ACCESS_PINS, are freed in the same
+# way at the first attempt.
+proc stopped_pins {} {
+  if {![info exists ::env(ROUTE_ACCESS_PINS)] || ![file exists $::env(ROUTE_ACCESS_PINS)]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set channel [open $::env(ROUTE_ACCESS_PINS)]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set slash [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      stage_fail "ROUTE_ACCESS_PINS names no cell in '$line'"
+    }
+    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      stage_fail "ROUTE_ACCESS_PINS names no pin in '$line'"
+    }
+    lappend pins $iterm
+  }
+  close $channel
+  return $pins
+}
 proc free_pin_access {changed label} {
   set block [ord::get_db_block]
   set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set stopped [stopped_pins]
+  if {[llength $stopped]} {
+    puts "ROUTE-ACCESS $label: [llength $stopped] pins on which an earlier detailed route stopped"
+  }
   for {set attempt 0} {$attempt <= $::env(ROUTE_ACCESS_RETRIES)} {incr attempt} {
     set blocked [pins_without_access]
+    if {$attempt == 0} {
+      set blocked [concat $blocked $stopped]
+    }
     puts "ROUTE-ACCESS $label attempt $attempt: [llength $blocked] pins without access point"
     if {[llength $blocked] == 0} {
       return
