@@ -184,7 +184,10 @@ writes during a burst reach only the next one.
        fast-corner figure met. Run P25, with clk_mem gated in the RTL and
        the designed top of the tree (rows Q1 to Q5), on the tree stage's
        database: clk_core 4.185 ns, clk_mem 4.161 ns, clk_smp 3.904 ns at
-       ss, with every skew met. Open until a final database of this flow.
+       ss, with every skew met. Run P27, this flow's first final database
+       (extracted): clk_core 4.681 ns, clk_mem 4.902 ns and clk_smp 4.075
+       ns at ss, skew 0.723 ns on clk_core and 0.983 ns on clk_mem, every
+       fast-corner figure met. Open: insertion misses at ss.
    * - C2
      - A reset that fell inside the divider flops' setup window could leave
        one metastable and send a runt edge to the SRAM clocks or, through
@@ -328,11 +331,15 @@ writes during a burst reach only the next one.
        minimum-spaced neighbours an arm can carry about 0.21 pF, over the
        slew limit, and the arrival moves with crosstalk.
      - high
-     - Not fixed. Getting the rule onto the arms (routing the clock nets
-       first, or spacing without width) or spans from an extracted
-       default-rule wire.
-     - Run P25's global route: a tap arm read 0.362 pF, 0.612 ns. Clock
-       slew at tt after detailed route (not run). Open.
+     - Partly fixed. The long arms were detours round the bank columns from
+       taps that stood in the channels between banks (run P26: 2,332 um of
+       route for 776 um between the pins); taps now stay outside a column
+       when most of their branch drivers do. The rule is still not on the
+       arms.
+     - Run P25's global route: a tap arm read 0.362 pF, 0.612 ns; run P26a:
+       the worst 0.319 pF, 55 of 186 top-of-tree nets still over 1.6 times
+       their pins' span. Sign-off's clock slew at tt in run P27: 136.9 ps.
+       Open.
    * - V3
      - Sizing to the next cell's 85% point leaves 0.05 to 0.1 ns per stage,
        and only branches more than 0.3 ns early get a buffer, so the 0.3 ns
@@ -341,7 +348,11 @@ writes during a burst reach only the next one.
      - Not fixed. An ungated branch driver as a gate clone with its enable
        tied high, and finer balancing steps.
      - Ratio-path skew at ss and ff (run P25: within 0.26 ns at the tree
-       stage, 0.673 ns at global route). Open.
+       stage, 0.673 ns at global route; run P27's final database: clk_core
+       to clk_mem up to 0.617 ns at ss, over the 0.6 ns limit, with a
+       balancing clkbuf_8 of 0.379 ns on the branch of the latest clk_core
+       register, early at the placement estimate and latest once routed).
+       Open.
    * - V4
      - The clk_smp branch (flop clock-to-output and a mux) is balanced at ss
        alone, and does not scale with the buffer chain to ff.

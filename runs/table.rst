@@ -34,7 +34,11 @@ being corrected, P25 with the flow of commit 31f5a18 on six threads; their
 CTS hold is the fast-corner functional hold after the tree's hold session. P26a is the tree of commit
 6815426 without its leaf margin and crossing target on P25's stitched
 database; its GRT row is global route's first session after its setup
-repair, and its hold the ff functional session's. The sign-off rows are
+repair, and its hold the ff functional session's. P27 is ``make signoff`` from an
+empty build folder in one session, its final stages at commit fc581a6
+(the tree stage at b1d2666, the detailed route at 5dd731a, each reused by
+its stamp); its GRT row is global route's last session, and its hold
+the ff functional session's. The sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
 shift hold at tt), DRC the kit deck's markers. Area is the
@@ -93,4 +97,6 @@ folder under the run's name.
    P25    31f5a18   GRT         -0.302        -12.961     --         0          not run   --     --
    P26a   6815426   CTS         -0.275        --          +0.101     not run    not run   --     --
    P26a   6815426   GRT         -0.076        --          +0.100     0          not run   --     --
+   P27    fc581a6   GRT         -0.015        --          +0.100     0          not run   --     --
+   P27    fc581a6   sign-off    -0.399        -1.010      -0.013     0          0         --     888,548
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
