@@ -130,7 +130,14 @@ shift hold                      +0.267       +0.029       **-0.013**
   against a mean of 6.265 ns. Their clk_scan path passes three repeaters
   and four clkdlybuf4s50_1 cells (3.26 ns at ss) that the tree stage's
   shift-mode balancing put ahead of the clk_smp mux's scan input; the
-  functional figures of the same registers are met.
+  functional figures of the same registers are met. At the tree stage
+  the branch read 3.383 ns against the core registers' 6.380 ns (mean,
+  ss), and the four cells brought it to 6.544 ns; at sign-off the core
+  mean is 6.265 ns, and the second clk_scan repeater on the way to the
+  clk_smp mux alone takes 1.370 ns (0.226 pF of load). The tree stage
+  estimates every clock net with the rule wire's resistance, though only
+  the trunk has the rule; whether that explains the 1.3 ns is not yet
+  checked.
 * IR drop: VPWR 0.273% (4.91 mV), VGND 0.277% (4.98 mV). Power 107.30 mW
   (banks 56.70, clock 20.87, leakage 0.14 mW).
 * 50,260 synthesized cells, 71,738 placed (fill aside), cell area
