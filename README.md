@@ -201,7 +201,9 @@ shift-mode hold at ss, ff and tt one corner a session), `route-global`
 at ss, hold at ff and tt in both modes with register clock pins over
 140 ps at tt split between two leaf drivers, then setup and antenna diodes
 at ss), `route-detail`, `route` (antenna rounds and fill, with pin access
-checked before every reroute), `eco` (one pass of repair sessions on the
+checked before every reroute; a detailed route that stops on a pin
+without access point reruns its session from its input with that pin
+freed), `eco` (one pass of repair sessions on the
 routed database, each on sign-off's extraction of its input for its
 corner: a tidy session at ss with repeaters on the scan clock's long
 wires, electrical repair and setup; ff and tt hold, the tt session also
