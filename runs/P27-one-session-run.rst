@@ -182,3 +182,32 @@ clk_ring's skew by 0.27 ns and the run from an empty build folder from
 about 9.5 h to 4 h 41 min of stages; clk_mem's skew and one clk_core to
 clk_mem crossing, setup at ss, hold at ff, one net's capacitance and the
 shift-mode port skew are worse. Release 1.1 was therefore not tagged.
+
+What the figures point to
+-------------------------
+
+Each item is a cause read from this run's logs and reports; none has been
+tried yet.
+
+* The routed repair leaves the nets of its first four sessions unrouted
+  until the shift session at tt, so one reroute of 1,859 nets took over an
+  hour, and the last session repairs on the estimate of its own new nets
+  and is never judged on extracted wires. Routing each session's changes
+  in that session, and extracting once more after the last reroute, would
+  show setup and the one overloaded net before sign-off does.
+* The tree stage estimates every clock net with the rule wire's
+  resistance and capacitance, but only the trunk gets the rule. The tap
+  arms, the clk_scan repeaters and the shift-mode balancing all rest on
+  that estimate, and each came out slower once routed.
+* Balancing is decided at the placement estimate only; two of the latest
+  paths carry a balancing cell put on a branch that the route then made
+  the latest. A second balancing on global-route parasitics, or none below
+  about 0.2 ns, would avoid it.
+* The bank leaves hold registers spread along a bank's edge (995 um of
+  wire on one split leaf), and the split at global route kept the copy
+  beside the driver; those leaves need clustering by the bank's pins at
+  the tree stage.
+* Every stop on a pin without access point was a scan flop's reset pin
+  next to cells placed by the repair just before; the pins named by a stop
+  are also freed again in every later antenna round of the session, where
+  they need not be.
