@@ -172,10 +172,11 @@ Open:
   detailed router stopped (DRT-1231) on register reset pins that the pin
   access check had passed, five times in all; each stop reran its session
   from its input (three times in the antenna stage, 3,440 s in all).
-- **CI time**: `.ci/run` passed in 24 min 53 s at commit 8463f23, in
-  27 min 55 s at commit 5d4d519 and in 29 min 29 s at commit f057b63 on an
-  otherwise idle machine, against the 20-minute aim. Placement is its
-  longest step (924 s in P27).
+- **CI time**: `.ci/run` passed in 28 min 25 s at commit d86d728 in a
+  clean clone on an otherwise idle machine (placement 1,159 s there, beside
+  the tests), in 24 min 53 s at commit 8463f23 and in 29 min 29 s at
+  commit f057b63, against the 20-minute aim. Placement is its longest
+  step.
 
 ## Building and testing
 
