@@ -5,16 +5,21 @@
 #
 #   flow/eco.sh        (from make eco, with the flow's settings exported)
 #
-# Sessions and what they repair (flow/eco.tcl):
+# Sessions and what they repair (flow/eco.tcl), with whether each routes:
 #   tidy        ss, functional: repeaters on clk_scan, slew and capacitance,
-#               drivers of load pins still over slew, setup
-#   fast, typ   ff and tt, functional: hold; the tt session also the
-#               clock slew at register clock pins
-#   shift_fast, shift_typ   ff and tt, shift mode: hold; the last routes
+#               drivers of load pins still over slew, setup; routes
+#   typ, fast   tt and ff, functional: hold; typ also the clock slew at
+#               register clock pins, ahead of the hold sessions
+#   shift_typ, shift_fast   tt and ff, shift mode: hold; the last routes
 #               every net that the sessions before it left without wires
-#   check       ss, functional: as tidy, on the rerouted wires
+#   check       ss, functional: as tidy, on the extracted wires of the
+#               session before; three of them, so that the last reroute is
+#               judged on its own wires
+#   fast, shift_fast   ff hold again in both modes on the final wires
 # Hold was repaired at global route in the same modes and corners, so these
-# sessions mend what the detailed route's wires changed.
+# sessions mend what the detailed route's wires changed. In run P27 the
+# first four sessions left 1,859 nets for one late reroute (3,846 s), whose
+# wires read setup 1.06 ns worse than the estimate that tidy had repaired on.
 # Each session reads the parasitics extracted from its input with sign-off's
 # rule set for its corner (slow: max RC, fast: min RC, typ: nominal). An
 # extraction of a database already extracted with the same rules is taken
@@ -63,7 +68,7 @@ settings_key=$( {
 
 input=$BUILD/6_final.odb
 step=1
-for entry in tidy:0 fast:0 typ:0 shift_fast:0 shift_typ:1 check:1; do
+for entry in tidy:1 typ:0 fast:0 shift_typ:0 shift_fast:1 check:1 check:1 check:1 fast:1 shift_fast:1; do
   session=${entry%:*}
   route=${entry#*:}
   case $session in
@@ -100,4 +105,4 @@ done
 cp "$input" "$BUILD/final.odb"
 echo 'source flow/common.tcl; read_design_db $::env(BUILD)/final.odb; write_def $::env(BUILD)/final.def; write_verilog $::env(BUILD)/final.v' \
   > "$BUILD/write_final.tcl"
-openroad -no_init -no_splash -threads "$THREADS" -exit "$BUILD/write_final.tcl" > "$logs/7_9_final_views.log" 2>&1
+openroad -no_init -no_splash -threads "$THREADS" -exit "$BUILD/write_final.tcl" > "$logs/7_final_views.log" 2>&1

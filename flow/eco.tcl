@@ -1,20 +1,19 @@
 # Repair on the routed database, one session of flow/eco.sh
 #
-#   ECO_SESSION=tidy ECO_ROUTE=0 ECO_INPUT=... ECO_SPEF=... ECO_OUTPUT=... openroad -exit flow/eco.tcl
+#   ECO_SESSION=tidy ECO_ROUTE=1 ECO_INPUT=... ECO_SPEF=... ECO_OUTPUT=... openroad -exit flow/eco.tcl
 #
 # Sessions, each with one corner and one mode loaded:
 #   tidy, check   ss, functional: repeaters on clk_scan, slew and
 #                 capacitance, drivers of load pins still over slew, setup
-#   fast, typ     ff or tt, functional: hold (typ also the clock slew)
-#   shift_fast, shift_typ   ff or tt, shift mode: hold
+#   typ, fast     tt or ff, functional: hold (typ also the clock slew)
+#   shift_typ, shift_fast   tt or ff, shift mode: hold
 # Each reads the parasitics that flow/extract.tcl extracted from its input
 # with sign-off's rule set for the corner, in a session of its own, since
 # extraction drops the router's patches. A session with nothing to repair
 # copies its input. A session with ECO_ROUTE=0 writes the nets that it
 # changes without wires, with new guides, for the next one, whose timing
 # sees pin loads only on them. One with ECO_ROUTE=1 routes them all in
-# detail, because each detailed route of the block costs its first passes
-# (about 10 minutes) however few nets it routes.
+# detail.
 source flow/common.tcl
 source flow/corners.tcl
 source flow/route_common.tcl
@@ -185,6 +184,41 @@ if {!$needed} {
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
+
+# Nets still over a limit on their own extracted wires
+# repair_design rebuffers a routed net on its estimate, which misses a
+# detour: in run P27 line[784]_reg/Q kept 414 fF on a 390 um span after
+# this session's repair. Such a net loses its wires and is routed again.
+proc detoured_nets {} {
+  set nets [dict create]
+  foreach check {-max_capacitance -max_slew} {
+    tee -variable text "report_check_types $check -violators -digits 3"
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0} {
+        continue
+      }
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] ne "CLOCK" && [$db_net getWire] ne "NULL"} {
+        dict set nets [$db_net getName] $db_net
+      }
+    }
+  }
+  return $nets
+}
+if {$corner eq "slow"} {
+  set detoured [detoured_nets]
+  destroy_wires $detoured
+  puts "ECO-DETOUR $session: [dict size $detoured] routed nets still over a limit, routed again"
+}
+
 set changed [legalize_changed $snapshot "the $session repair"]
 
 if {!$route} {

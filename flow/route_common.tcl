@@ -14,6 +14,7 @@ proc require_env {args} {
 # shift mode read ff hold 0.068 ns too optimistic (run P19), so every repair
 # is judged as sign-off judges it.
 proc open_session {corner mode path} {
+  set ::session_mode $mode
   read_corner_views $corner
   read_db $path
   set ::clock_tree_built 1
@@ -80,10 +81,24 @@ proc routed_overflow {label command} {
   }
 }
 
+# The router takes its clock nets from the timer. In the functional mode
+# clk_scan is held at 0, so its repeater chains to the clock muxes' scan
+# inputs went as signal nets (run P27: 932 um of met1 guides on one of them,
+# 1.37 ns at ss in the shift mode). A clock without registers is put on the
+# port while the router runs, so that those nets take the clock layers.
 proc route_globally {label} {
   file delete -force $::env(BUILD)/route/congestion_$label.rpt
+  set scan_clock [expr {$::session_mode eq "func"}]
+  if {$scan_clock} {
+    unset_case_analysis [get_ports clk_scan]
+    create_clock -name clk_scan_route -period 40.0 [get_ports clk_scan]
+  }
   routed_overflow $label [list global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
     -allow_congestion -congestion_report_file $::env(BUILD)/route/congestion_$label.rpt -verbose]
+  if {$scan_clock} {
+    delete_clock [get_clocks clk_scan_route]
+    set_case_analysis 0 [get_ports clk_scan]
+  }
 }
 
 # Repairs
@@ -107,9 +122,12 @@ proc repair_electrical {margin} {
 # Setup repair with the delay cells held back: run P15's routed repair put a
 # clkdlybuf4s15_2 of 0.917 ns on the worst path as a buffer. Hold buffers
 # are not removed, so that a setup repair after the hold sessions keeps them.
-proc repair_setup {} {
+proc repair_setup {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::env(SETUP_SLACK_MARGIN)
+  }
   set_dont_use [concat $::env(DONT_USE) $::env(DELAY_CELLS)]
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal
   unset_dont_use $::env(DELAY_CELLS)
 }
 

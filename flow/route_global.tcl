@@ -41,8 +41,8 @@ set snapshot [cell_snapshot]
 global_route -start_incremental
 switch -- $session {
   setup {
-    repair_electrical 0
-    repair_setup
+    repair_electrical $::env(ROUTE_ELECTRICAL_MARGIN)
+    repair_setup $::env(ROUTE_SETUP_MARGIN)
   }
   hold {
     if {$mode eq "func" && $corner eq "typ"} {
@@ -65,10 +65,10 @@ switch -- $session {
   antennas {
     # The hold sessions judge setup at ff and tt only
     if {[electrical_count] > 0} {
-      repair_electrical 0
+      repair_electrical $::env(ROUTE_ELECTRICAL_MARGIN)
     }
-    if {[sta::worst_slack_cmd max] < 0.0} {
-      repair_setup
+    if {[sta::worst_slack_cmd max] < $::env(ROUTE_SETUP_MARGIN) * 1e-9} {
+      repair_setup $::env(ROUTE_SETUP_MARGIN)
     }
   }
 }
@@ -94,14 +94,14 @@ if {$session eq "antennas"} {
   # of them left 431 slew and 38 capacitance pins over at ss
   estimate_parasitics -global_routing
   timing_line ROUTE-DIODES $label
-  if {[electrical_count] > 0 || [sta::worst_slack_cmd max] < 0.0} {
+  if {[electrical_count] > 0 || [sta::worst_slack_cmd max] < $::env(ROUTE_SETUP_MARGIN) * 1e-9} {
     set snapshot [cell_snapshot]
     global_route -start_incremental
     if {[electrical_count] > 0} {
-      repair_electrical 0
+      repair_electrical $::env(ROUTE_ELECTRICAL_MARGIN)
     }
-    if {[sta::worst_slack_cmd max] < 0.0} {
-      repair_setup
+    if {[sta::worst_slack_cmd max] < $::env(ROUTE_SETUP_MARGIN) * 1e-9} {
+      repair_setup $::env(ROUTE_SETUP_MARGIN)
     }
     puts "ROUTE-CHANGE ${label}_loaded: [llength [legalize_changed $snapshot {the repair after the diodes}]] new or resized cells"
     routed_overflow antennas_loaded [list global_route -end_incremental -allow_congestion -verbose \
