@@ -913,7 +913,10 @@ by placement after global placement. A lockup latch is inserted where a
 chain passes from one clock branch to another, and no chain ends on the
 first stage of a synchronizer. In shift mode every flop runs on clk_scan and
 both resets are held inactive. A scan shift simulation pushes a pattern
-through every chain.
+through every chain. It gives every flop 1 ns from clock to output and the
+clock network no delay, so it checks the order and length of each chain and
+that the lockup latches and clock gates pass the pattern in shift. The
+timing of each hop is left to sign-off's shift-mode setup and hold.
 
 The flow stitches the chains on the placed database. Flops are grouped by
 clock branch in this order: the core tree, the clk_smp divider flops with

@@ -131,7 +131,7 @@ def run(command, log_path, timeout):
     return time.time() - start
 
 
-def simulate(netlist, work, cycles, seed, unit_delay, timeout):
+def simulate(netlist, work, cycles, seed, timeout):
     cells = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "verilog")
     for name in ("primitives.v", "sky130_fd_sc_hd.v"):
         if not os.path.isfile(os.path.join(cells, name)):
@@ -148,8 +148,11 @@ def simulate(netlist, work, cycles, seed, unit_delay, timeout):
         if os.path.exists(stale):
             os.remove(stale)
 
-    delay = "#1" if unit_delay else ""
-    build_seconds = run(["iverilog", "-g2012", "-DFUNCTIONAL", f"-DUNIT_DELAY={delay}", "-s", "scan_shift_tb",
+    # Flops take 1 ns from clock to output while the clock network has no
+    # delay, so every clock edge settles before a flop output moves. At zero
+    # delay a hop's outcome would follow the number of cells on its two clock
+    # paths rather than their delay.
+    build_seconds = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "scan_shift_tb",
                          "-o", program, os.path.join(cells, "primitives.v"), os.path.join(cells, "sky130_fd_sc_hd.v"),
                          stub, netlist, TESTBENCH], os.path.join(work, "build.log"), timeout)
     run_log = os.path.join(work, "run.log")
@@ -184,7 +187,7 @@ def measure(stream_in, stream_out):
     return None
 
 
-def check(netlist, chain_list, work, extra, seed, unit_delay, timeout):
+def check(netlist, chain_list, work, extra, seed, timeout):
     """Runs the check and returns (passed, {chain: measured delay})."""
     os.makedirs(work, exist_ok=True)
     chains = read_chains(chain_list)
@@ -195,7 +198,7 @@ def check(netlist, chain_list, work, extra, seed, unit_delay, timeout):
 
     longest = max(chain["declared_flops"] for chain in chains.values())
     cycles = longest + extra
-    inputs, outputs, build_seconds, run_seconds = simulate(netlist, work, cycles, seed, unit_delay, timeout)
+    inputs, outputs, build_seconds, run_seconds = simulate(netlist, work, cycles, seed, timeout)
     print(f"simulation: {cycles} shift cycles at 40 ns, Icarus build {build_seconds:.0f} s, run {run_seconds:.0f} s")
 
     print(f"{'chain':>5} {'flops':>6} {'lockups':>7} {'expected':>8} {'measured':>9}  result")
@@ -289,7 +292,7 @@ def selftest(arguments):
     def launch(case):
         label, netlist, chain_list, case_work, _, _ = case
         command = [sys.executable, script, netlist, chain_list, "--work", case_work, "--extra", str(arguments.extra),
-                   "--timeout", str(arguments.timeout)] + (["--unit-delay"] if arguments.unit_delay else [])
+                   "--timeout", str(arguments.timeout)]
         return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
 
     with ThreadPoolExecutor(max_workers=2) as pool:
@@ -320,7 +323,6 @@ def main():
     parser.add_argument("--extra", type=int, default=48, help="shift cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool")
-    parser.add_argument("--unit-delay", action="store_true", help="1 ns per cell instead of zero delay")
     parser.add_argument("--selftest", action="store_true", help="show that broken inputs fail")
     arguments = parser.parse_args()
     arguments.netlist = os.path.abspath(arguments.netlist)
@@ -336,7 +338,7 @@ def main():
             print(f"self-test time {time.time() - start:.0f} s")
             return status
         passed, _ = check(arguments.netlist, arguments.chains, arguments.work, arguments.extra, arguments.seed,
-                          arguments.unit_delay, arguments.timeout)
+                          arguments.timeout)
     except CheckError as error:
         print(f"FAIL {error}")
         print("SCAN-SHIFT FAIL")
