@@ -118,12 +118,11 @@ WEAK_BUFFERS := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__c
 # overflow iterations; 0.45, 0.35 and 0.15 on met1 to met3 left 24 after 30.
 ROUTE_LAYER_ADJUSTMENTS := met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.1
 ROUTE_CONGESTION_ITERATIONS := 30
-# Setup repair at global route to a margin: in run P27 the extracted wires
-# read setup 0.46 ns worse at ss than the global route's estimate. A 20%
-# electrical margin there resized 8,878 cells, and the setup repair after it
-# stopped on an out-of-range delay (RSZ-1008, run P28's first attempt), so
-# the electrical margin stays with the routed repair.
+# Setup and electrical repair at global route to a margin: in run P27 the
+# extracted wires read setup 0.46 ns worse at ss than the global route's
+# estimate, and slews up to 30% higher
 ROUTE_SETUP_MARGIN := 0.3
+ROUTE_ELECTRICAL_MARGIN := 20
 DIODE_CELL := sky130_fd_sc_hd__diode_2
 # Diodes at global route, to a margin under the rule, since the detailed
 # route's wires differ from the global route's estimate

@@ -85,18 +85,22 @@ proc routed_overflow {label command} {
 # clk_scan is held at 0, so its repeater chains to the clock muxes' scan
 # inputs went as signal nets (run P27: 932 um of met1 guides on one of them,
 # 1.37 ns at ss in the shift mode). A clock without registers is put on the
-# port while the router runs, so that those nets take the clock layers.
+# port while the router runs, so that those nets take the clock layers, and
+# the port is held at 0 again after it. The clock is not deleted: after
+# delete_clock the next repair read arrival times out of range (RSZ-1008 in
+# run P28's first attempts).
 proc route_globally {label} {
   file delete -force $::env(BUILD)/route/congestion_$label.rpt
   set scan_clock [expr {$::session_mode eq "func"}]
   if {$scan_clock} {
     unset_case_analysis [get_ports clk_scan]
-    create_clock -name clk_scan_route -period 40.0 [get_ports clk_scan]
+    if {[llength [get_clocks -quiet clk_scan_route]] == 0} {
+      create_clock -name clk_scan_route -period 40.0 [get_ports clk_scan]
+    }
   }
   routed_overflow $label [list global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
     -allow_congestion -congestion_report_file $::env(BUILD)/route/congestion_$label.rpt -verbose]
   if {$scan_clock} {
-    delete_clock [get_clocks clk_scan_route]
     set_case_analysis 0 [get_ports clk_scan]
   }
 }

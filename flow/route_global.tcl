@@ -41,7 +41,7 @@ set snapshot [cell_snapshot]
 global_route -start_incremental
 switch -- $session {
   setup {
-    repair_electrical 0
+    repair_electrical $::env(ROUTE_ELECTRICAL_MARGIN)
     repair_setup $::env(ROUTE_SETUP_MARGIN)
   }
   hold {
@@ -65,7 +65,7 @@ switch -- $session {
   antennas {
     # The hold sessions judge setup at ff and tt only
     if {[electrical_count] > 0} {
-      repair_electrical 0
+      repair_electrical $::env(ROUTE_ELECTRICAL_MARGIN)
     }
     if {[sta::worst_slack_cmd max] < $::env(ROUTE_SETUP_MARGIN) * 1e-9} {
       repair_setup $::env(ROUTE_SETUP_MARGIN)
@@ -98,7 +98,7 @@ if {$session eq "antennas"} {
     set snapshot [cell_snapshot]
     global_route -start_incremental
     if {[electrical_count] > 0} {
-      repair_electrical 0
+      repair_electrical $::env(ROUTE_ELECTRICAL_MARGIN)
     }
     if {[sta::worst_slack_cmd max] < $::env(ROUTE_SETUP_MARGIN) * 1e-9} {
       repair_setup $::env(ROUTE_SETUP_MARGIN)
