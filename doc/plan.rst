@@ -462,6 +462,8 @@ With the chosen 10 lanes the same terms give 72, 1,280, 650 and 692
 cycles for the lanes, Doppler, pass 1 and pass 2, about 2,830 cycles in
 all, and the testbench measures 2,817 cycles from sample 1023 to the last
 report word accepted (the largest over the workload and dense runs). The
+dense run must give exactly that figure, so a change in the timing of any
+step fails the bench until the figure here is measured again. The
 dense case gives 146 to 182 candidates a burst, well short of the worst
 case of 320 at 10 lanes, which pass 2 handles without stalling (see
 *Peak search*).

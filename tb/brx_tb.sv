@@ -10,6 +10,12 @@ module brx_tb;
   localparam int MAX_WRITES = 512;
   localparam int MAX_RECORDS = 64;
   localparam int LATENCY_LIMIT = 6000;
+
+  // Largest latency that the specification gives for the workload and dense
+  // cases, set by the dense case. The dense run must give exactly this
+  // figure, so that a change in the timing of any step after capture fails
+  // here until the specification's figure is measured again.
+  localparam int LATENCY_STATED = 2817;
   localparam int LIST_TIMEOUT = 14000;
   localparam int BURST_SPACING = 11250;
   localparam logic [15:0] SEED_DEFAULT = 16'hACE1;
@@ -1081,15 +1087,16 @@ module brx_tb;
     return rec_done[tag] - (rec_launch[tag] + 4 * 1024);
   endfunction
 
-  task automatic print_latency(input int first_tag, input int last_tag);
-    int worst = -1;
+  task automatic print_latency(input int first_tag, input int last_tag, output int worst);
     int lat;
+    worst = -1;
     for (int t = first_tag; t <= last_tag; t++) begin
       lat = latency_of(t);
       $display("INFO case %s burst %0d: last word %0d cycles after sample 1023 was captured",
                rec_case[t], rec_burst[t], lat);
       if (lat < 0) begin
         fail($sformatf("no latency for case %s burst %0d", rec_case[t], rec_burst[t]));
+        worst = -1;
         return;
       end
       if (lat > worst)
@@ -1228,6 +1235,7 @@ module brx_tb;
   task automatic test_workload();
     int slot;
     int tag;
+    int worst;
     int first_tag;
     int first_edge;
     int edge_cycle;
@@ -1248,7 +1256,9 @@ module brx_tb;
       wait_lists(LIST_TIMEOUT, $sformatf("workload burst %0d", b + 1));
     end
     check_status("after the workload");
-    print_latency(first_tag, records - 1);
+    print_latency(first_tag, records - 1, worst);
+    check(worst >= 0 && worst <= LATENCY_STATED,
+          $sformatf("workload latency %0d cycles, at most the stated %0d", worst, LATENCY_STATED));
   endtask
 
   task automatic test_peaks();
@@ -1348,10 +1358,13 @@ module brx_tb;
   task automatic test_dense();
     int slot;
     int first_tag;
+    int worst;
     load_case("dense", slot);
     first_tag = records;
     run_case(slot);
-    print_latency(first_tag, records - 1);
+    print_latency(first_tag, records - 1, worst);
+    check(worst == LATENCY_STATED,
+          $sformatf("dense latency %0d cycles, exactly the stated %0d expected", worst, LATENCY_STATED));
   endtask
 
   task automatic test_ringburst();
@@ -1639,6 +1652,7 @@ module brx_tb;
     wait_lists(LIST_TIMEOUT, "burst strobed during a ring reset");
     check_status("after a burst strobed during a ring reset");
     ring_releases_and_strobes();
+    resets_released_apart();
   endtask
 
   // One reset of the given kind at its minimum length: 0 core, 1 ring, 2 both.
@@ -1754,6 +1768,7 @@ module brx_tb;
     end
     run_case_burst(work, 0, $urandom % 4, tag);
     check_status("after the last burst");
+    core_resets_at_unit_starts();
   endtask
 
   task automatic test_phases();
@@ -2190,45 +2205,113 @@ module brx_tb;
     check_all_registers("after cut frames");
   endtask
 
+  // A core reset alone in clk_core phase q, about point cycles after the
+  // strobe of a burst, held for the minimum of eight cycles. The interrupted
+  // burst runs with threshold 0 at its maximum, which the reset must return
+  // to 0, and the burst strobed at R3 after the release must give the
+  // default-settings list exactly.
+  task automatic core_reset_episode(input int defaults, input int point, input int q);
+    int tag;
+    real offset;
+    ring_write(8'h08, 16'hFFFF);
+    wait_cycles(12);
+    start_burst(defaults, 0, cycle + 3, 1, tag);
+    wait_cycles(point - 8);
+    while (tb_phase != (q + 3) % 4)
+      @(tracked);
+    @(posedge clk_core);
+    offset = ($urandom % 12000) / 1000.0 + 0.5;
+    #(offset);
+    assert_core_reset();
+    $display("INFO core reset %0.3f ns into phase %0d, %0d cycles after the strobe", offset, q,
+             cycle - rec_strobe[tag]);
+    wait_cycles(8);
+    release_core_reset();
+    wait_cycles(2);
+    start_burst(defaults, 0, cycle + 1, 0, tag);
+    wait_lists(LIST_TIMEOUT, $sformatf("default-settings burst strobed at R3 after a core reset at cycle %0d", point));
+    check(rec_strobe[tag] >= 0 && rec_done[tag] >= 0 && rec_errors[tag] == 0,
+          $sformatf("core reset in phase %0d at cycle %0d of a burst, then a burst at R3", q, point));
+    wait_phase_known();
+  endtask
+
   // Core resets alone, one in each clk_core phase at each of four points of a
-  // burst (capture, two in the Doppler transform, peak search), each held for
-  // the minimum of eight cycles. The interrupted burst runs with threshold 0
-  // at its maximum, which the reset must return to 0, and the burst strobed
-  // at R3 after the release must give the default-settings list exactly.
+  // burst (capture, two in the Doppler transform, peak search)
   task automatic core_resets_through_burst();
     int defaults;
-    int tag;
-    int point;
-    int q;
     int points [4] = '{2000, 4500, 5200, 6300};
-    real offset;
     load_case("defaults", defaults);
-    for (int episode = 0; episode < 8; episode++) begin
-      point = points[episode / 2];
-      q = episode % 4;
-      ring_write(8'h08, 16'hFFFF);
-      wait_cycles(12);
-      start_burst(defaults, 0, cycle + 3, 1, tag);
-      wait_cycles(point - 8);
-      while (tb_phase != (q + 3) % 4)
-        @(tracked);
-      @(posedge clk_core);
-      offset = ($urandom % 12000) / 1000.0 + 0.5;
-      #(offset);
-      assert_core_reset();
-      $display("INFO core reset %0.3f ns into phase %0d, %0d cycles after the strobe", offset, q,
-               cycle - rec_strobe[tag]);
-      wait_cycles(8);
-      release_core_reset();
-      wait_cycles(2);
-      start_burst(defaults, 0, cycle + 1, 0, tag);
-      wait_lists(LIST_TIMEOUT, $sformatf("default-settings burst strobed at R3 after core reset %0d", episode));
-      check(rec_strobe[tag] >= 0 && rec_done[tag] >= 0 && rec_errors[tag] == 0,
-            $sformatf("core reset in phase %0d at cycle %0d of a burst, then a burst at R3", q, point));
-      wait_phase_known();
-    end
+    for (int episode = 0; episode < 8; episode++)
+      core_reset_episode(defaults, points[episode / 2], episode % 4);
     check_all_registers("after core resets through a burst");
     check_status("after core resets through a burst");
+  endtask
+
+  // Core resets alone in every clk_core phase where the datapath has just
+  // filled with burst data: once every lane has started its first segment
+  // (lane k at sample 2k), and once the Doppler engines have pushed their
+  // first points through the whole pipeline. Nothing that the interrupted
+  // burst left in the datapath may reach the next burst, whose list must
+  // come out exactly.
+  task automatic core_resets_at_unit_starts();
+    int defaults;
+    int lanes_started;
+    int doppler_filled;
+    load_case("defaults", defaults);
+    lanes_started = 4 * 2 * slot_lanes[defaults] + 24;
+    doppler_filled = 4 * slot_nsamp[defaults] + 200;
+    for (int q = 0; q < 4; q++) begin
+      core_reset_episode(defaults, lanes_started, q);
+      core_reset_episode(defaults, doppler_filled, q);
+    end
+    check_all_registers("after core resets at the start of the lanes and the Doppler transform");
+    check_status("after core resets at the start of the lanes and the Doppler transform");
+  endtask
+
+  // Both resets asserted together and released apart. The configuration
+  // leaves reset with the later of the two, so the first write that the ring
+  // takes after that release must reach the core. With the ring released
+  // last, in each clk_core phase, the write is in the first frame that the
+  // node takes. With the core released last, its beat 3 is sampled at the
+  // third clk_ring edge, the first at which the ring side takes writes. The
+  // write disables bursts, and a strobe sampled more than 10 clk_core cycles
+  // after its beat 3 must then be ignored without a flag.
+  task automatic resets_released_apart();
+    real offset;
+    for (int q = 0; q < 4; q++) begin
+      for (int ring_last = 1; ring_last >= 0; ring_last--) begin
+        @(negedge clk_ring);
+        assert_core_reset();
+        assert_ring_reset();
+        ring_idle(3);
+        if (ring_last) begin
+          release_core_reset();
+          wait_phase_known();
+          ring_idle(q);
+          @(tracked);
+          while (tb_phase != (q + 3) % 4)
+            @(tracked);
+          @(posedge clk_core);
+          offset = ($urandom % 12000) / 1000.0 + 0.5;
+          #(offset);
+          rst_ring_n = 1'b1;
+          repeat (2) @(posedge clk_ring);
+          ring_write(ADDR_CONTROL, 16'h0000);
+        end else begin
+          release_ring_reset();
+          ring_idle(q + 1);
+          write_across_core_release(ADDR_CONTROL, 16'h0000, 3);
+        end
+        stray_strobe();
+        wait_cycles(20);
+        ring_check(ADDR_CONTROL, $sformatf("%s released last: first write taken", ring_last ? "ring" : "core"));
+        check_status($sformatf("%s released last%s: strobe after the first write, which disabled bursts",
+                               ring_last ? "ring" : "core",
+                               ring_last ? $sformatf(" in phase %0d", q) : ""));
+        ring_write(ADDR_CONTROL, 16'h0001);
+        wait_phase_known();
+      end
+    end
   endtask
 
   // Ring resets alone with the core idle, each held for at least two clk_ring
@@ -2346,7 +2429,7 @@ module brx_tb;
       "ringburst": budget = 60000;
       "reset_core": budget = 180000;
       "reset_ring": budget = 110000;
-      "reset_min": budget = 80000;
+      "reset_min": budget = 160000;
       "phases": budget = 50000;
       "seed0": budget = 50000;
       "divider": budget = 170000;
