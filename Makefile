@@ -76,7 +76,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth kit floorplan place scan scan-netlist cts route-global route-detail route eco gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff picture check check-selftest early ci ci-tests ci-flow
+.PHONY: synth kit floorplan place scan scan-netlist cts route-global route-detail route eco gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff picture check check-selftest early ci ci-tests ci-flow ci-scan-sim ci-scan-sim-selftest
 
 # Synthesis
 SYNTH_INPUTS = flow/synth.tcl design.json $(wildcard rtl/*.sv)
@@ -239,8 +239,9 @@ check-selftest:
 	  || { echo "check-selftest: the check did not name the register moved beyond the reach"; exit 1; }
 	@echo "check-selftest: the floorplan check failed on the upright bank, the missing chains and the far register, as it must"
 
+EARLY_CORES ?= $(THREADS)
 early:
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_scan.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_scan.odb -j $(EARLY_CORES)
 
 # Picture of the routed block
 picture: route
@@ -375,18 +376,26 @@ ci:
 	$(MAKE) --no-print-directory --output-sync=target -j2 ci-tests ci-flow
 
 ci-tests:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-tests
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-tests
 
 # The flow's part places with the flow's own settings. Without timing it was
 # slower, not faster: the electrical repair then ran after the scan enable net
 # was joined and took 37 minutes, against 15 for the whole timing-driven stage.
+# The checks of the stitched design then run side by side in four jobs within
+# the flow's eight threads: the early sign-off run on four, the shift
+# self-test's two simulations on two, the shift simulation on one, and the
+# four-state simulations and the floorplan check with its self-test one after
+# another on the last.
 ci-flow:
 	$(MAKE) --no-print-directory scan-netlist
-	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/4_scan.v
-	$(MAKE) --no-print-directory four-state SIM_NETLIST=$(BUILD)/4_scan.v
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check
-	$(MAKE) --no-print-directory check-selftest
+	$(MAKE) --no-print-directory --output-sync=target -j4 SIM_NETLIST=$(BUILD)/4_scan.v EARLY_CORES=4 \
+	  early ci-scan-sim-selftest ci-scan-sim four-state check check-selftest
+
+ci-scan-sim:
+	python3 scripts/scan_shift_sim.py --work $(BUILD)/scansim $(SIM_NETLIST) $(BUILD)/scan/chains.txt
+
+ci-scan-sim-selftest:
+	python3 scripts/scan_shift_sim.py --selftest --work $(BUILD)/scansim-selftest $(SIM_NETLIST) $(BUILD)/scan/chains.txt
 
 # Print the flow's settings as shell assignments, for a stage run by hand
 env:
