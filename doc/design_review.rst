@@ -187,7 +187,10 @@ writes during a burst reach only the next one.
        ss, with every skew met. Run P27, this flow's first final database
        (extracted): clk_core 4.681 ns, clk_mem 4.902 ns and clk_smp 4.075
        ns at ss, skew 0.723 ns on clk_core and 0.983 ns on clk_mem, every
-       fast-corner figure met. Open: insertion misses at ss.
+       fast-corner figure met. Run P28, release 1.1 (extracted): clk_core
+       4.772 ns, clk_mem 4.866 ns and clk_smp 4.142 ns at ss, skew 0.810 ns
+       on clk_core and 0.936 ns on clk_mem, every ratio-path skew and every
+       fast-corner figure met. Open: insertion and the two skews miss at ss.
    * - C2
      - A reset that fell inside the divider flops' setup window could leave
        one metastable and send a runt edge to the SRAM clocks or, through
@@ -216,8 +219,10 @@ writes during a burst reach only the next one.
        list checks with the assertions removed. An RTL simulation has no
        metastability, and the crossings check does not judge reset-domain
        crossings, so what a metastable flop would send is argued from the
-       structure above, not tested. Met in the RTL; the netlist-level checks
-       follow the first sign-off run of the gated structure.
+       structure above, not tested. Runs P27 and P28 signed off the gated
+       structure: gate simulation of the final netlist passes every run,
+       and P28 meets setup and hold on every clk_mem path at ss, tt and ff.
+       Met in the RTL and the netlist; the metastable case stays argued.
    * - C3
      - In the shift mode clk_scan enters the divided clocks' muxes directly,
        so the divided branches lose the delay that they are matched on in
@@ -240,7 +245,10 @@ writes during a burst reach only the next one.
        three corners in one session, which read ff hold too optimistic
        (run P19). Run P20, with shift hold repaired one corner a session:
        +0.268, +0.138 and +0.099 ns at ss, tt and ff, and the scan shift
-       simulation of its final netlist passes. Met.
+       simulation of its final netlist passes. Run P27: port skew 1.603 ns,
+       clk_scan's chains to the muxes routed on met1 and met2 as signal
+       nets; run P28, with those chains routed as clock nets: port skew
+       0.930 ns, shift hold +0.382, +0.097 and +0.025 ns. Met.
    * - Q1
      - One clkbuf_16 at the root driving an H-tree to four quarter centres
        carries about 0.58 pF, and one tap driving eight matched arms about

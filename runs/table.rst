@@ -38,7 +38,10 @@ repair, and its hold the ff functional session's. P27 is ``make signoff`` from a
 empty build folder in one session, its final stages at commit fc581a6
 (the tree stage at b1d2666, the detailed route at 5dd731a, each reused by
 its stamp); its GRT row is global route's last session, and its hold
-the ff functional session's. The sign-off rows are
+the ff functional session's. P28 is the same for release 1.1, its stages
+at 562535f (to the tree) and 2600200 (global route on) and its checks at
+1e64d22; its sign-off WNS is the latch ``scan_lockup_1_0``, which borrows
+time (the worst register path is +0.027 ns). The sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
 shift hold at tt), DRC the kit deck's markers. Area is the
@@ -99,4 +102,6 @@ folder under the run's name.
    P26a   6815426   GRT         -0.076        --          +0.100     0          not run   --     --
    P27    fc581a6   GRT         -0.015        --          +0.100     0          not run   --     --
    P27    fc581a6   sign-off    -0.399        -1.010      -0.013     0          0         --     888,548
+   P28    2600200   GRT         0.000         --          +0.100     0          not run   --     --
+   P28    1e64d22   sign-off    0.000         0.000       +0.025     0          0         --     888,432
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
