@@ -71,6 +71,8 @@ PLACE_TIMING_DRIVEN := 1
 PLACE_REPAIR_TIMING := 0
 # Sites of padding on each side of the dechirp sine and cosine table cells
 DECHIRP_TABLE_PADDING := 3
+# Nets with more pins than this get their buffer trees before global placement
+PLACE_PRESPLIT_FANOUT := 2000
 TIE_CELL := sky130_fd_sc_hd__conb_1
 PORT_BUFFER := sky130_fd_sc_hd__buf_4
 SETUP_SLACK_MARGIN := 0.0
@@ -135,6 +137,8 @@ POST_ROUTE_ANTENNA_MARGIN := 10
 # A pin without access point before a reroute: its changed neighbours are
 # placed again this many sites away, up to this many times
 PIN_ACCESS_PADDING := 2
+# Sites kept free beside each cell that a repair places on a routed database
+ROUTED_CHANGE_PADDING := 1
 ROUTE_ACCESS_RETRIES := 3
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 

@@ -219,7 +219,7 @@ if {$corner eq "slow"} {
   puts "ECO-DETOUR $session: [dict size $detoured] routed nets still over a limit, routed again"
 }
 
-set changed [legalize_changed $snapshot "the $session repair"]
+set changed [legalize_changed $snapshot "the $session repair" $::env(ROUTED_CHANGE_PADDING)]
 
 if {!$route} {
   set count [unroute_changed $snapshot $changed]

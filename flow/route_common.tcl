@@ -273,8 +273,12 @@ proc cell_snapshot {} {
 }
 
 # Legalizes only the new and resized cells, with every other cell held in
-# place, and returns them
-proc legalize_changed {snapshot label} {
+# place, and returns them. On a routed database they keep padding sites
+# from their neighbours: each of the eight detailed routes of runs P27 and
+# P28 that stopped on a pin without access point (DRT-1231) stopped on a
+# register's RESET_B beside a cell placed just before, although the pin
+# access check had found a point for it.
+proc legalize_changed {snapshot label {padding 0}} {
   set cells [lindex $snapshot 0]
   set changed {}
   set locked {}
@@ -287,6 +291,9 @@ proc legalize_changed {snapshot label} {
       }
     } elseif {![[$inst getMaster] isBlock]} {
       lappend changed $inst
+      if {$padding > 0} {
+        dpl::set_padding_inst $inst $padding $padding
+      }
     }
   }
   detailed_placement
@@ -614,7 +621,7 @@ proc antenna_rounds {label rounds} {
     set snapshot [cell_snapshot]
     repair_antennas $::env(DIODE_CELL) -diode_only -iterations 1 -ratio_margin $::env(POST_ROUTE_ANTENNA_MARGIN)
     global_route -start_incremental
-    set changed [legalize_changed $snapshot "antenna round $label $round"]
+    set changed [legalize_changed $snapshot "antenna round $label $round" $::env(ROUTED_CHANGE_PADDING)]
     reroute_changed $snapshot $changed antenna_${label}_$round
   }
   return [antenna_count ${label}_final]
