@@ -170,3 +170,15 @@ What is left
   beside a newly placed cell. Padding every cell that a routed repair
   places would avoid the stops (about 28 minutes here); it was written
   after this run and has not run yet.
+
+Hand-off
+--------
+
+``make handoff RUN=P28`` in the clone, checked out at tag ``v1.1`` with a
+clean tree (commit 2c15624), reused every stage by its stamp and built every
+view from the final database (sha256 75e87f24cc0fd05b): GDS, LEF (SIZE
+2988.84 BY 2310.24, 159 edge pins, met5 strap ends, keep-out clear below
+met5), Liberty at ss, tt and ff one corner a session, both netlists, SPEF
+at each corner and the SDC of both modes. The adc_clk offset it printed
+is 0.690 ns at ss, 0.413 ns at tt and 0.280 ns at ff (release 1.0: 1.501,
+0.890 and 0.597 ns).

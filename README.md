@@ -45,6 +45,13 @@ What release 1.1 changes since release 1.0:
   (commit ad3ae5a), and the bench checks the dense latency, resets
   released apart and core resets at each unit's start (commit 6a8c9f2).
 
+The head of `main` changes two things since release 1.1, neither run
+through routing yet: nets over 2,000 pins (the core reset) get their
+buffer trees before timing-driven placement, which took placement in CI
+from about 19 minutes to about 4, and every cell that a repair places on a
+routed database keeps one site free on each side, against the stops on
+pins without access point (commit 7927d9b).
+
 ![Final layout of run P28](doc/img/brx_final_p28.png)
 
 *Final database of run P28 (written by `flow/picture.tcl` on `final.odb`
@@ -126,6 +133,10 @@ Closed:
 - The flow from synthesis to GDS and sign-off in one session from an empty
   build folder (run P28), with a stamp for each stage that follows the
   content of its inputs and settings and the thread count pinned at 8.
+- CI time: `.ci/run` passed in 8 min 43 s in a clean clone on an
+  otherwise idle machine, on the scripts, tests and settings of commit
+  7927d9b (placement 264 s, against 1,159 s at commit d86d728, whose run took
+  28 min 25 s).
 - Hand-off views from `make handoff` (GDS, LEF abstract, Liberty at ss, tt
   and ff written one corner a session, netlists with and without supplies,
   SPEF at each corner, SDC of both modes, manifest), built for release 1.1
@@ -165,11 +176,9 @@ Open:
   beside diodes it had just placed, although the pin access check passed
   them; each stop reran the stage from its input (about 28 minutes in
   all).
-- **CI time**: `.ci/run` passed in 28 min 25 s at commit d86d728 in a
-  clean clone on an otherwise idle machine, against the 20-minute aim.
-  930 s of placement's 1,120 s go to the timing-driven placement's repair
-  of the core reset net (11,396 pins). The checks after stitching now run
-  side by side (commit 1e64d22).
+- **Post-release flow changes not yet routed**: the reset buffer trees
+  before placement and the padding of repair cells on routed databases
+  (commit 7927d9b) have run through CI's placement and stitching only.
 
 ## Building and testing
 
