@@ -71,8 +71,6 @@ PLACE_TIMING_DRIVEN := 1
 PLACE_REPAIR_TIMING := 0
 # Sites of padding on each side of the dechirp sine and cosine table cells
 DECHIRP_TABLE_PADDING := 3
-# Nets with more pins than this get their buffer trees before global placement
-PLACE_PRESPLIT_FANOUT := 2000
 TIE_CELL := sky130_fd_sc_hd__conb_1
 PORT_BUFFER := sky130_fd_sc_hd__buf_4
 SETUP_SLACK_MARGIN := 0.0

@@ -76,28 +76,6 @@ foreach inst $ring_cells {
 }
 $ring_region removeGroup $ring_group
 
-# Reset buffer trees
-# The core reset leaves one gate for 11,396 pins. Every repair step of the
-# timing-driven placement estimated that net again, which took 930 of the
-# stage's 1,120 s in a CI run at four threads, so each net over
-# PLACE_PRESPLIT_FANOUT pins gets its buffer tree first, with every other
-# net held. Clock nets wait for the tree stage.
-set wide {}
-set others {}
-foreach net [get_nets *] {
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] eq "SIGNAL" && [llength [$db_net getITerms]] > $::env(PLACE_PRESPLIT_FANOUT)
-      && [llength [get_pins -quiet -of_objects $net -filter "is_clock==1"]] == 0} {
-    lappend wide [get_full_name $net]
-  } else {
-    lappend others $net
-  }
-}
-puts "PLACE-PRESPLIT [llength $wide] nets over $::env(PLACE_PRESPLIT_FANOUT) pins: $wide"
-set_dont_touch $others
-repair_design -buffer_gain 4.0
-unset_dont_touch $others
-
 # Global placement
 # Each timing-driven step runs a virtual repair_design, which takes minutes on
 # this block, so the nets are weighted at only a few overflow points.

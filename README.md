@@ -45,12 +45,10 @@ What release 1.1 changes since release 1.0:
   (commit ad3ae5a), and the bench checks the dense latency, resets
   released apart and core resets at each unit's start (commit 6a8c9f2).
 
-The head of `main` changes two things since release 1.1, neither run
-through routing yet: nets over 2,000 pins (the core reset) get their
-buffer trees before timing-driven placement, which took placement in CI
-from about 19 minutes to about 4, and every cell that a repair places on a
-routed database keeps one site free on each side, against the stops on
-pins without access point (commit 7927d9b).
+The head of `main` changes one thing since release 1.1, not yet run
+through routing: every cell that a repair places on a routed database
+keeps one site free on each side, against the stops on pins without
+access point.
 
 ![Final layout of run P28](doc/img/brx_final_p28.png)
 
@@ -133,14 +131,6 @@ Closed:
 - The flow from synthesis to GDS and sign-off in one session from an empty
   build folder (run P28), with a stamp for each stage that follows the
   content of its inputs and settings and the thread count pinned at 8.
-- CI time: `.ci/run` passed in 8 min 43 s in a clean clone on an
-  otherwise idle machine, on the scripts, tests and settings of commit
-  7927d9b (placement 264 s, against 1,159 s at commit d86d728, whose run took
-  28 min 25 s).
-- Hand-off views from `make handoff` (GDS, LEF abstract, Liberty at ss, tt
-  and ff written one corner a session, netlists with and without supplies,
-  SPEF at each corner, SDC of both modes, manifest), built for release 1.1
-  from P28's final database at the tag.
 
 Open:
 - **Sign-off**: SIGNOFF OPEN on mutants alone.
@@ -176,9 +166,17 @@ Open:
   beside diodes it had just placed, although the pin access check passed
   them; each stop reran the stage from its input (about 28 minutes in
   all).
-- **Post-release flow changes not yet routed**: the reset buffer trees
-  before placement and the padding of repair cells on routed databases
-  (commit 7927d9b) have run through CI's placement and stitching only.
+- **Padding of repair cells on routed databases**: on the head since
+  release 1.1, not yet run through routing.
+- **CI time**: `.ci/run` passed in 28 min 25 s at commit d86d728 in a
+  clean clone on an otherwise idle machine, against the 20-minute aim.
+  930 s of placement's 1,120 s (CI at four threads) go to the
+  timing-driven placement's repair of the core reset net (11,396 pins).
+  With that net buffered before placement CI took 8 min 43 s, but the tree
+  stage then read clk_core 0.39 ns later and stopped in its clk_smp
+  balancing (probe P29a, `runs/P29a-reset-tree-placement.rst`), so the
+  change was taken back out. The checks after stitching now run side by
+  side (commit 1e64d22).
 
 ## Building and testing
 
