@@ -141,6 +141,8 @@ Open:
   reason): one holds the configuration reset synchronizer's first stage
   at 1, whose early release the ring side's later release hides, and four
   remove the reset of datapath registers that are loaded before any use.
+  With five times the tools' time-outs (`patience = 5`, not kept) the
+  prover still left all five undecided.
 - **Insertion delay and domain skew** at the slow corner, after four
   designed attempts: P8 (restructured trees, 6.82 ns), P13 (clk_mem gated
   off the clk_core tree, 7.84 ns at the tree), P14 (clones of the large
@@ -158,7 +160,12 @@ Open:
   repair. Every fast-corner figure is met.
 - **Hold margin at ff**: +0.029 ns functional and +0.025 ns in the shift
   mode (release 1.0: +0.099 ns). The routed repair repairs only a negative
-  slack at ff, and its last ff sessions read +0.027 and +0.023 ns.
+  slack at ff, and its last ff sessions read +0.027 and +0.023 ns. The
+  chains are stitched by clock gate before the tree stage clones the
+  gates, so 2,336 hops pass between two clones of one gate without a
+  lockup latch (counted on run P27's netlist); their hold rests on the
+  hold repair alone, and the scan shift simulation, with flops at 1 ns
+  from clock to output, does not judge it.
 - **Cell count**: 50,260 against the first estimate of 39,000, with `LANES`
   at its minimum of 10 (`doc/plan.rst`, *Cell budget*); 71,248 placed.
 - **Routing stops on pins without access point**: in run P28 the
