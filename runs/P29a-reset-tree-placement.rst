@@ -37,4 +37,5 @@ cell (about 1.1 ns at ss) for any shortfall over 0.5 ns, so a shortfall
 between 0.5 and about 0.9 ns overshoots by more than the 0.5 ns that stops
 the stage; P28 was short by 0.223 ns and did not meet it. The change was
 taken back out of the flow, so the head's placement is release 1.1's, and
-CI stays at about 25 minutes (measured at the head after the change was taken out, see the README).
+``.ci/run`` at the head without it (commit 093ecee) passed in 1,151 s
+(19 min 11 s) on an otherwise idle machine, placement 895 s.

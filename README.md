@@ -131,6 +131,15 @@ Closed:
 - The flow from synthesis to GDS and sign-off in one session from an empty
   build folder (run P28), with a stamp for each stage that follows the
   content of its inputs and settings and the thread count pinned at 8.
+- CI time: `.ci/run` passed in 19 min 11 s at commit 093ecee in a clean
+  clone on an otherwise idle machine (placement 895 s), with the checks
+  after stitching side by side (commit 1e64d22); 28 min 25 s at commit
+  d86d728. 930 s of placement's 1,120 s in a CI run at four threads go to
+  the timing-driven placement's repair of the core reset net (11,396
+  pins). Buffering that net before placement took CI to 8 min 43 s, but
+  the tree stage then read clk_core 0.39 ns later and stopped in its
+  clk_smp balancing (probe P29a, `runs/P29a-reset-tree-placement.rst`), so
+  that change was taken back out.
 
 Open:
 - **Sign-off**: SIGNOFF OPEN on mutants alone.
@@ -175,16 +184,6 @@ Open:
   all).
 - **Padding of repair cells on routed databases**: on the head since
   release 1.1, not yet run through routing.
-- **CI time**: `.ci/run` passed in 28 min 25 s at commit d86d728 in a
-  clean clone on an otherwise idle machine, against the 20-minute aim.
-  930 s of placement's 1,120 s (CI at four threads) go to the
-  timing-driven placement's repair of the core reset net (11,396 pins).
-  With that net buffered before placement CI took 8 min 43 s, but the tree
-  stage then read clk_core 0.39 ns later and stopped in its clk_smp
-  balancing (probe P29a, `runs/P29a-reset-tree-placement.rst`), so the
-  change was taken back out. The checks after stitching now run side by
-  side (commit 1e64d22).
-
 ## Building and testing
 
 The test command, which `.ci/run` calls, is
