@@ -10,7 +10,9 @@ C1 to C3 from the review of the revised clock structure that followed run
 P10, which missed the insertion and skew targets, and Q1 to Q5 from the
 review of the designed top of the tree that followed run P20. V1 to V8
 come from a second reading of the plan's clock sections alone, after run
-P25.
+P25, and W1 to W10 from a reading of the revised clocking section (balance
+on routed parasitics) against the requirements alone, after run P28 and
+before the first routed run of that revision (P30).
 
 Tests are named by the testbench plusargs that run them. All twelve
 testbench runs pass on the RTL, and the RTL assertions (phase counter in
@@ -410,3 +412,87 @@ writes during a burst reach only the next one.
        clock pins, behind 101 clk_mem gates (the nine of the RTL and 92
        clones). Met in the report; sign-off's
        SDC check not run on this structure.
+   * - W1
+     - The latest clk_core register cannot arrive within 3.5 ns: the
+       budget at the slew limit gives 3.56 and 3.64 ns at full reach, and
+       the balance only adds delay below the latest bare branch.
+     - high
+     - None in this revision. The target stays listed as missed, with the
+       best figure and its cause (stage count above the gates).
+     - Clock report at ss on the final database. Open.
+   * - W2
+     - Putting clk_smp's partners 0.3 ns early either makes every other
+       branch later or leaves the partners' branches as the earliest of
+       clk_core, with the domain skew at risk.
+     - medium
+     - The partners' branches arrive bare 0.5 ns before the latest bare
+       branch at global route, so they are left short rather than the
+       others made later. The balance judges the whole window each round.
+     - Probe P30's clock session at global route (spread of all clk_core
+       and clk_mem sinks 0.584 ns, partners 4.241 to 4.483 ns against a
+       target of 4.750 ns), then the clock report on the final database.
+   * - W3
+     - In the shift mode the divider is bypassed, so clk_smp arrives
+       earlier than the balance, made in the functional mode, assumes.
+     - medium
+     - Shift-mode hold is repaired at ff and tt at global route and on the
+       routed database, one corner a session.
+     - Sign-off's shift-mode hold at ff.
+   * - W4
+     - The ring's delay cells are chosen against clk_core from its pin, but
+       in the shift mode the ring and the core both take clk_scan over
+       different routes.
+     - medium
+     - As W3; the cells keep the ring tree near the core registers that
+       take its data, which is what the shift-mode hold of those paths
+       needs (plan, *Clock structure*).
+     - Sign-off's shift-mode hold at ff.
+   * - W5
+     - The ladder's steps are coarse against a band of 0.17 ns, and a late
+       branch can oscillate between rounds.
+     - medium
+     - Steps between 0.26 and 0.95 ns (measured) are 0.03 to 0.15 ns apart,
+       two-cell chains fill in above, each branch's own measured ratio
+       corrects its next choice, and a change must gain 0.08 ns (0.05 ns
+       late) on the measured error.
+     - Probe P30's clock session: four rounds, the last with no change.
+   * - W6
+     - Three split leaves under one gate clone put six clkbuf_16 inputs on
+       it, over the sdlclkp_4's load, and the copies then stay beside
+       their drivers.
+     - medium
+     - A copy moves only as far as its input net's driver carries; no
+       larger gate exists. Listed.
+     - Sign-off's clock slew check and the clock report's leaf stages.
+       Open.
+   * - W7
+     - Balance is decided at ss only, and delay cells scale from ss to ff
+       unlike clock buffers.
+     - low
+     - The skew target holds at each corner, and ff reads about half the
+       ss skew (run P28: 0.305 and 0.349 ns).
+     - Clock report at ff on the final database.
+   * - W8
+     - The routed balance's last reroute is not measured before the routed
+       repair, and a leaf near the slew limit can grow past it.
+     - low
+     - The routed repair's tt session repairs clock slew at register pins
+       on its own extracted wires, and the clock report reads the final
+       database.
+     - Clock report and sign-off's clock slew on the final database.
+   * - W9
+     - The root cells are clkbuf_8 while the budget's spans are a
+       clkbuf_16's.
+     - low
+     - The root arms are spaced for the clkbuf_8's own load, and a root
+       cell over it at global route is resized to clkbuf_16 (seven in
+       probe P30).
+     - Probe P30's clock session log (CLOCK-ARM lines).
+   * - W10
+     - The reference of the adc_data input delays is not stated.
+     - low
+     - The constraints count them from the mean clk_smp arrival at the
+       capture registers; the adc_clk offset from that mean is given per
+       corner in the integration guide.
+     - Sign-off's port budgets on adc_data and the hand-off's offset
+       figure.

@@ -657,9 +657,11 @@ test enable. Each driver below the trunk is then sized to its load: the
 smallest buffer (clkbuf_16, 8, 4 or 2) or gate (sdlclkp_4 or 2) that carries
 its net within 85% of the slew-limited load. Each size at its limit takes
 about the same delay at ss, so a lightly loaded branch is not early, and
-the branches are balanced by construction. A branch driver whose registers
-still arrive more than 0.3 ns before the latest branch's gets a clkbuf_8
-ahead of its input (about 0.2 ns at ss). The trunk takes a non-default
+the branches are balanced by construction. The tree stage then gives each
+branch driver whose registers arrive more than 0.3 ns before the latest
+branch's a clkbuf_8 ahead of its input (about 0.2 ns at ss), on the
+placement estimate. That balance is provisional: global route and detailed
+route move the arrivals (see *Balance on routed parasitics*). The trunk takes a non-default
 rule of double width and spacing on met4 and met5. The plan puts every wire
 from the pin to the branch drivers on it, but the global router stopped
 both times that the arms had it too: with GRT-0183 (heap underflow in its
@@ -670,19 +672,65 @@ the tree is spaced and timed for the rule wire's capacitance all the same.
 
 The clk_smp divider flops only generate a clock: they are clocked on the
 mux's own net, ahead of the trunk, so that their clock-to-output and the
-clk_smp mux fit within 4.0 ns, and the clk_smp tree (built by the tree
-builder from its mux) is then delayed to the mean arrival of the clk_core
-registers that take its samples. ``adc_clk`` is the clk_smp mux output,
-driven to the west edge. The ring tree starts at its own mux beside the
-east pins and is brought to the mean arrival of the clk_core registers
-that take its data, because in the shift mode clk_scan reaches it too.
+clk_smp mux fit within 4.0 ns. The clk_smp tree (built by the tree builder
+from its mux) is then delayed toward the mean arrival of the clk_core
+registers that take its samples, but never beyond its insertion limit.
+``adc_clk`` is the clk_smp mux output, driven to the west edge.
+
+The ring tree starts at its own mux beside the east pins and is brought to
+the mean arrival of the clk_core registers that take its data, by clock
+delay cells at its mux output (two clkdlybuf4s50, about 1.7 ns at ss).
+clk_ring has no phase relation to clk_core in the functional mode, so the
+delay costs nothing there; but in the shift mode clk_scan reaches the ring
+through its mux, and a ring tree 1.7 ns shorter than the core tree would put
+every hop and every path from the ring into the core on a hold check
+against that whole difference at ff.
 
 A leaf whose register clock pins read over 140 ps at tt on global-route
-parasitics is split between its driver and a copy of it, side by side on
-the same input net, each taking half of the pins. The split keeps the
-stage count of every path, where a buffer in series would add one (run
-P26: 6,098 clock pins on 237 leaves were over when the leaves were filled
-to the full load).
+parasitics is split between its driver and a copy of it, on the same input
+net, each taking half of the pins. The split keeps the stage count of every
+path, where a buffer in series would add one (run P26: 6,098 clock pins on
+237 leaves were over when the leaves were filled to the full load). The
+copy moves from beside its driver toward the centre of the pins that it
+takes, as far as its input net's driver carries the longer input wire
+within its slew-limited load: run P28's latest clk_mem sink sat behind a
+copy beside its driver, on 1,004 um of wire, 0.483 ns at ss. The split
+runs before the balance below, so that the balance measures the split
+tree, and once more after it, since a delay cell's slower output edge
+reaches the leaves.
+
+Balance on routed parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage decides its balancing cells on the placement estimate, and
+routing moves the arrivals: in run P28 the balancing cells sat on the
+latest branches as well as on the earliest, and skew read 0.742 ns on
+clk_core and 0.767 ns on clk_mem at global route. Balance is therefore
+decided again twice, each time at the slow corner alone, with the gated
+registers and the banks timed on clk_core from its port:
+
+- At global route, ahead of every data repair: every balancing chain is
+  taken out, each branch's latest sink is measured bare, and the latest
+  bare branch, less 30 ps, sets the target. Each branch driver whose latest
+  sink arrives more than 0.12 ns before the target, or more than 0.05 ns
+  after it, gets the chain that comes nearest its shortfall, from a ladder
+  of one or two cells (clkbuf_8 and clkdlybuf4s15, s18, s25 and s50, 0.30
+  to 0.95 ns at ss from the Liberty, scaled by what the session measures for
+  each and by what the branch's own chain gave). A net at the top of the
+  tree over its driver's slew-limited load on its global-route parasitics
+  gets the larger size that carries it, where there is one. Rounds repeat,
+  each routed and estimated again, until no branch changes or four rounds
+  have run.
+- On the routed database, ahead of the routed repair: two rounds of the
+  same correction, each on the extracted wires of its input with
+  sign-off's rules, with only the changed nets routed again.
+
+The branches that hold the clk_core registers taking clk_smp's samples
+are put 0.3 ns before the latest branch's target, at the early end of the
+clk_core window, and the clk_smp tree is brought to their mean, within
+3.95 ns for its latest sink. With every branch at one target, the first
+trial read clk_smp at 3.847 ns against its partners' 4.560 to 4.783 ns.
+The ring tree is brought to its partners' mean in the same rounds.
 
 ======================================  ==========================================
 Target                                  Value

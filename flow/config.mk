@@ -118,6 +118,25 @@ WEAK_BUFFERS := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__c
 # overflow iterations; 0.45, 0.35 and 0.15 on met1 to met3 left 24 after 30.
 ROUTE_LAYER_ADJUSTMENTS := met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.1
 ROUTE_CONGESTION_ITERATIONS := 30
+# Clock balance on global-route and extracted parasitics
+# (flow/clock_balance.tcl). The ladder gives each cell's delay at ss from
+# the kit's slow Liberty, rising, at 0.25 ns input slew and 10 fF of load;
+# a session scales it by what it measures. A branch within the tolerance of
+# the target keeps its chain, and a shortfall under the minimum gets none.
+# clk_smp's latest sink stays within its limit (the specification's 4.0 ns
+# for its insertion, less a margin).
+CLOCK_BALANCE_CELLS := sky130_fd_sc_hd__clkbuf_8 0.30 sky130_fd_sc_hd__clkdlybuf4s18_2 0.44 \
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.47 sky130_fd_sc_hd__clkdlybuf4s18_1 0.50 sky130_fd_sc_hd__clkdlybuf4s25_2 0.59 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.63 sky130_fd_sc_hd__clkdlybuf4s50_1 0.95
+CLOCK_BALANCE_TREES := clk_smp u_clocks.u_smp_mux.u_cell clk_ring u_clocks.u_ring_mux.u_cell
+CLOCK_BALANCE_LIMITS := clk_smp 3.95
+CLOCK_BALANCE_PARTNER_LEAD := 0.3
+CLOCK_BALANCE_GUARD := 0.03
+CLOCK_BALANCE_TOLERANCE := 0.12
+CLOCK_BALANCE_LATE_TOLERANCE := 0.05
+CLOCK_BALANCE_GAIN := 0.08
+CLOCK_BALANCE_MIN := 0.15
+CLOCK_BALANCE_ROUNDS := 4
 # Setup and electrical repair at global route to a margin: in run P27 the
 # extracted wires read setup 0.46 ns worse at ss than the global route's
 # estimate, and slews up to 30% higher

@@ -6,6 +6,8 @@
 #   flow/eco.sh        (from make eco, with the flow's settings exported)
 #
 # Sessions and what they repair (flow/eco.tcl), with whether each routes:
+#   clock       ss, functional: clock balance on the extracted wires, one
+#               round a session, two sessions; routes
 #   tidy        ss, functional: repeaters on clk_scan, slew and capacitance,
 #               drivers of load pins still over slew, setup; routes
 #   typ, fast   tt and ff, functional: hold; typ also the clock slew at
@@ -60,7 +62,7 @@ extract() {
 # The scripts and settings that every session reads
 settings_key=$( {
   sha256sum $SDC $SDC_SCAN $SDC_SHIFT flow/common.tcl flow/corners.tcl flow/route_common.tcl \
-    flow/scan_clock.tcl flow/extract.tcl flow/eco.tcl flow/route_retry.sh | cut -d' ' -f1
+    flow/scan_clock.tcl flow/extract.tcl flow/eco.tcl flow/route_retry.sh flow/clock_balance.tcl | cut -d' ' -f1
   for name in ${ECO_SETTING_NAMES:?}; do
     eval "printf '%s=%s\\n' $name \"\${$name-}\""
   done
@@ -68,11 +70,11 @@ settings_key=$( {
 
 input=$BUILD/6_final.odb
 step=1
-for entry in tidy:1 typ:0 fast:0 shift_typ:0 shift_fast:1 check:1 check:1 check:1 fast:1 shift_fast:1; do
+for entry in clock:1 clock:1 tidy:1 typ:0 fast:0 shift_typ:0 shift_fast:1 check:1 check:1 check:1 fast:1 shift_fast:1; do
   session=${entry%:*}
   route=${entry#*:}
   case $session in
-    tidy|check) corner=slow ;;
+    tidy|check|clock) corner=slow ;;
     fast|shift_fast) corner=fast ;;
     typ|shift_typ) corner=typ ;;
   esac

@@ -7,6 +7,8 @@
 #                 capacitance, drivers of load pins still over slew, setup
 #   typ, fast     tt or ff, functional: hold (typ also the clock slew)
 #   shift_typ, shift_fast   tt or ff, shift mode: hold
+#   clock         ss, functional: one round of clock balance on the
+#                 extracted wires (flow/clock_balance.tcl)
 # Each reads the parasitics that flow/extract.tcl extracted from its input
 # with sign-off's rule set for the corner, in a session of its own, since
 # extraction drops the router's patches. A session with nothing to repair
@@ -18,6 +20,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/route_common.tcl
 source flow/scan_clock.tcl
+source flow/clock_balance.tcl
 
 require_env ECO_SESSION ECO_INPUT ECO_OUTPUT ECO_ROUTE ECO_SPEF
 set session $::env(ECO_SESSION)
@@ -26,7 +29,7 @@ if {$route ne "0" && $route ne "1"} {
   stage_fail "eco.tcl: ECO_ROUTE is '$route', not 0 or 1"
 }
 switch -- $session {
-  tidy - check { set corner slow; set mode func }
+  tidy - check - clock { set corner slow; set mode func }
   fast { set corner fast; set mode func }
   typ { set corner typ; set mode func }
   shift_fast { set corner fast; set mode shift }
@@ -39,6 +42,45 @@ if {![file readable $::env(ECO_SPEF)]} {
 }
 read_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
+
+# Clock balance: each branch's chain is measured on the extracted wires of
+# the session's input, corrected in one round, and the changed nets are
+# routed; the next session judges the round on its own extraction.
+# clk_mem's definition is dropped, so that the gated registers and the
+# banks are timed on clk_core from its port.
+if {$session eq "clock"} {
+  timing_line ECO-BEFORE $session
+  delete_generated_clock [get_clocks clk_mem]
+  set_propagated_clock [all_clocks]
+  set latencies [clock_balance::latencies]
+  set measured [clock_balance::measure_branches [clock_balance::branches] $latencies]
+  clock_balance::summary eco_before $measured
+  clock_balance::tree_report eco_before $latencies
+  set scale [clock_balance::learn $measured]
+  set antennas_before [antenna_count eco_${session}_input]
+  set snapshot [cell_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  lassign [clock_balance::branch_round eco $measured $scale $latencies] changes target
+  incr changes [clock_balance::tree_round eco $latencies $scale]
+  set changed [legalize_changed $snapshot "the clock balance" $::env(ROUTED_CHANGE_PADDING)]
+  if {$changes == 0 && [unrouted_count] == 0} {
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/route/congestion_eco_$session.rpt
+    puts "ECO-NONE $session: no branch or tree to change"
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+    exit 0
+  }
+  reroute_changed $snapshot $changed eco_$session
+  set antennas_after [antenna_count eco_${session}_rerouted]
+  if {$antennas_after > $antennas_before} {
+    set antennas_after [antenna_rounds eco_$session $::env(POST_ROUTE_ANTENNA_ROUNDS)]
+  }
+  puts "ECO-ANTENNA-LEFT $session: $antennas_after (input: $antennas_before)"
+  fill
+  write_db $::env(ECO_OUTPUT)
+  puts "ECO-CLOCK $session: $changes branches and trees changed"
+  exit 0
+}
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]

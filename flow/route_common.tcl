@@ -63,8 +63,19 @@ proc electrical_count {} {
 # The overflow is read from the router's final congestion table. A route
 # with overflow stops the stage and keeps its database for the congestion
 # map, since detailed routing must start from a route without overflow.
-proc routed_overflow {label command} {
+proc routed_overflow {label command {again 0}} {
   tee -variable ::route_messages $command
+  if {$again && [route_overflow_count $label] > 0} {
+    # an incremental route can leave an overflow that a full route with its
+    # congestion iterations clears
+    puts "ROUTE-OVERFLOW $label: [route_overflow_count $label] after the incremental route, routed again in full"
+    route_globally ${label}_again
+    return
+  }
+  route_overflow_count $label 1
+}
+
+proc route_overflow_count {label {strict 0}} {
   set lines [split $::route_messages \n]
   set final [lsearch -regexp $lines {Final congestion report}]
   if {$final < 0} {
@@ -74,11 +85,15 @@ proc routed_overflow {label command} {
   if {![regexp {(\d+)\s*$} $total -> count]} {
     stage_fail "global route ($label): unreadable total line '$total'"
   }
+  if {!$strict} {
+    return $count
+  }
   puts "ROUTE-OVERFLOW $label: $count"
   if {$count > 0} {
     write_db $::env(BUILD)/route/${label}_congested.odb
     stage_fail "global route ($label) left an overflow of $count, see the congestion report"
   }
+  return $count
 }
 
 # The router takes its clock nets from the timer. In the functional mode
@@ -145,7 +160,10 @@ proc repair_setup {{margin ""}} {
 # by 481 um and its clock gate clone, sized for three leaf inputs, took
 # 1.720 ns); in run P25's tree 6,098 clock pins on 237 leaf nets were over
 # at global route, and a buffer in series ahead of each group of them would
-# have added a stage to most of clk_core. The split edits the database
+# have added a stage to most of clk_core. The copy then moves toward the
+# centre of its pins as far as the input net's driver allows (run P28's
+# latest clk_mem sink sat behind a copy beside its driver, on 1,004 um of
+# wire, 0.483 ns at ss, and a series buffer). The split edits the database
 # outside the resizer, so the caller routes and estimates the new nets
 # before any resizer command. Any other net keeps the series
 # buffer, one for each group of pins within 60 um, at the group's centre
@@ -237,7 +255,12 @@ proc repair_clock_slew {limit split_leaves} {
     set sorted [lsort -real -index $axis $loads]
     set part [lrange $sorted [expr {[llength $sorted] / 2}] end]
     set master [$driver_inst getMaster]
-    set name clock_slew_split_$split
+    # names stay unique across the sessions that split
+    set index $split
+    while {[$block findInst clock_slew_split_$index] ne "NULL" || [$block findNet clock_slew_split_${index}_net] ne "NULL"} {
+      incr index 1000
+    }
+    set name clock_slew_split_$index
     set copy [odb::dbInst_create $block $master $name]
     set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
@@ -248,12 +271,57 @@ proc repair_clock_slew {limit split_leaves} {
       $iterm disconnect
       $iterm connect $out
     }
-    $copy setLocation [expr {int($dx) - [$master getWidth] / 2}] [expr {int($dy) - [$master getHeight] / 2}]
+    # The copy stands toward the centre of the pins that it takes, as far
+    # as its input net's driver carries the longer input wire
+    set cx 0.0
+    set cy 0.0
+    foreach load $part {
+      set cx [expr {$cx + [lindex $load 1]}]
+      set cy [expr {$cy + [lindex $load 2]}]
+    }
+    set cx [expr {$cx / [llength $part]}]
+    set cy [expr {$cy / [llength $part]}]
+    set reach [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
+    set fraction [expr {$reach > 0.0 ? min(1.0, [input_headroom $input [$copy getMaster]] / ($reach * $::env(CTS_LEAF_WIRE_CAP))) : 0.0}]
+    set px [expr {$dx + $fraction * ($cx - $dx)}]
+    set py [expr {$dy + $fraction * ($cy - $dy)}]
+    puts [format "ROUTE-CLOCK-SPLIT %s: %d pins, copy %.0f um from its driver toward their centre (%.0f um)" \
+      [$db_net getName] [llength $part] [expr {$fraction * $reach}] $reach]
+    $copy setLocation [expr {int($px) - [$master getWidth] / 2}] [expr {int($py) - [$master getHeight] / 2}]
     $copy setPlacementStatus PLACED
     incr split
   }
   puts "ROUTE-CLOCK-SPLIT: $split leaf nets split between two drivers, $count series buffers"
   return [expr {$split + $count}]
+}
+
+# Load in pF that a net's driver can still take within its slew-limited
+# load (CTS_BUFFER_SIZES, CTS_GATE_SIZES), with one more input of the given
+# master on it; 0 for a driver not in those tables
+proc input_headroom {net master} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return 0.0
+  }
+  set limits [dict create {*}$::env(CTS_BUFFER_SIZES) {*}$::env(CTS_GATE_SIZES)]
+  set driver_master [[[$driver getInst] getMaster] getName]
+  if {![dict exists $limits $driver_master]} {
+    return 0.0
+  }
+  set name [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set load [expr {[[get_nets -of_objects [get_pins $name]] capacitance [sta::cmd_scene] max] * 1e12}]
+  set input 0.0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] eq "A"} {
+      set input [get_property [lindex [get_lib_pins */[$master getName]/A] 0] capacitance]
+    }
+  }
+  return [expr {max(0.0, [dict get $limits $driver_master] - $load - $input)}]
 }
 
 # Changes

@@ -1,6 +1,6 @@
 # Global route and repair on its parasitics, one session of the stage
 #
-#   ROUTE_SESSION=setup|hold|antennas [ROUTE_MODE=func|shift ROUTE_CORNER=fast|typ]
+#   ROUTE_SESSION=clock_slew|clock|setup|hold|antennas [ROUTE_MODE=func|shift ROUTE_CORNER=fast|typ]
 #     ROUTE_INPUT=... ROUTE_OUTPUT=... openroad -exit flow/route_global.tcl
 #
 # Each session routes its input globally again: estimated from the guides
@@ -11,13 +11,19 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/route_common.tcl
+source flow/clock_balance.tcl
 
 require_env ROUTE_SESSION ROUTE_INPUT ROUTE_OUTPUT
 set session $::env(ROUTE_SESSION)
 switch -- $session {
-  setup - antennas {
+  clock - setup - antennas {
     set mode func
     set corner slow
+    set label $session
+  }
+  clock_slew {
+    set mode func
+    set corner typ
     set label $session
   }
   hold {
@@ -37,6 +43,38 @@ estimate_parasitics -global_routing
 timing_line ROUTE-BEFORE $label
 report_tns -digits 3
 
+# Register clock pins over the slew limit at tt: leaf nets are split between
+# their driver and a copy. The session runs ahead of the clock balance, so
+# that the balance measures the split tree, and again after it, since a
+# delay cell's slower output edge reaches the leaves. The hold sessions no
+# longer split: after this stage's first trial put the clock balance ahead
+# of them, the hold repair after a split stopped with EST-0104.
+if {$session eq "clock_slew"} {
+  set snapshot [cell_snapshot]
+  global_route -start_incremental
+  set repairs [repair_clock_slew 0.140 1]
+  puts "ROUTE-CLOCK-BUFFERS $label: $repairs clock slew repairs"
+  legalize_changed $snapshot "the clock slew repair"
+  routed_overflow ${label}_repair [list global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(BUILD)/route/congestion_${label}_repair.rpt] 1
+  estimate_parasitics -global_routing
+  timing_line ROUTE-AFTER $label
+  write_db $::env(ROUTE_OUTPUT)
+  exit 0
+}
+
+# Clock balance on the global route's parasitics (flow/clock_balance.tcl),
+# ahead of every data repair. clk_mem's definition is dropped in this
+# session, so that the gated registers and the banks are timed on clk_core
+# from its port, with the rest of the tree.
+if {$session eq "clock"} {
+  delete_generated_clock [get_clocks clk_mem]
+  set_propagated_clock [all_clocks]
+  clock_balance::global_route_session $::env(CLOCK_BALANCE_ROUNDS)
+  write_db $::env(ROUTE_OUTPUT)
+  exit 0
+}
+
 set snapshot [cell_snapshot]
 global_route -start_incremental
 switch -- $session {
@@ -45,21 +83,6 @@ switch -- $session {
     repair_setup $::env(ROUTE_SETUP_MARGIN)
   }
   hold {
-    if {$mode eq "func" && $corner eq "typ"} {
-      set repairs [repair_clock_slew 0.140 1]
-      puts "ROUTE-CLOCK-BUFFERS $label: $repairs clock slew repairs"
-      if {$repairs > 0} {
-        # The split leaf nets are edited in the database, outside the
-        # resizer, so they are routed and their parasitics estimated before
-        # the hold repair (which otherwise stops with EST-0104)
-        legalize_changed $snapshot "the clock slew repair"
-        routed_overflow ${label}_clock [list global_route -end_incremental -allow_congestion -verbose \
-          -congestion_report_file $::env(BUILD)/route/congestion_${label}_clock.rpt]
-        estimate_parasitics -global_routing
-        timing_line ROUTE-CLOCK-SPLIT $label
-        global_route -start_incremental
-      }
-    }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   }
   antennas {
@@ -75,7 +98,7 @@ switch -- $session {
 set changed [legalize_changed $snapshot "the $label repair"]
 puts "ROUTE-CHANGE $label: [llength $changed] new or resized cells"
 routed_overflow ${label}_repair [list global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(BUILD)/route/congestion_${label}_repair.rpt]
+  -congestion_report_file $::env(BUILD)/route/congestion_${label}_repair.rpt] 1
 
 # Antennas
 # Diodes only: the global router's jumpers (layer changes on its own route)
@@ -87,7 +110,7 @@ if {$session eq "antennas"} {
   global_route -start_incremental
   puts "ROUTE-DIODES $label: [llength [legalize_changed $snapshot {antenna repair}]] new cells"
   routed_overflow antennas_diodes [list global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $::env(BUILD)/route/congestion_antennas_diodes.rpt]
+    -congestion_report_file $::env(BUILD)/route/congestion_antennas_diodes.rpt] 1
   global_connect
 
   # The diodes load their nets: in this stage's first trial about 12,000
@@ -105,7 +128,7 @@ if {$session eq "antennas"} {
     }
     puts "ROUTE-CHANGE ${label}_loaded: [llength [legalize_changed $snapshot {the repair after the diodes}]] new or resized cells"
     routed_overflow antennas_loaded [list global_route -end_incremental -allow_congestion -verbose \
-      -congestion_report_file $::env(BUILD)/route/congestion_antennas_loaded.rpt]
+      -congestion_report_file $::env(BUILD)/route/congestion_antennas_loaded.rpt] 1
   }
 }
 
