@@ -382,11 +382,22 @@ proc clock_balance::summary {label measured} {
 }
 
 # The clk_core registers that take data from a clock's registers
+# The clk_core registers that exchange data with a clock's registers, in
+# either direction. Probe P30's global route counted only those that take
+# data from clk_smp, and the launch of the core reset's synchronizer into
+# the clk_smp registers read -0.568 ns of ratio-path skew.
 proc clock_balance::partners {clock} {
   set partners [dict create]
   foreach path [find_timing_paths -from [get_clocks $clock] -to [get_clocks clk_core] -path_delay max \
       -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30] {
     set pin [$path pin]
+    if {![$pin is_top_level_port]} {
+      dict set partners [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -from [get_clocks clk_core] -to [get_clocks $clock] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30] {
+    set pin [get_property $path startpoint]
     if {![$pin is_top_level_port]} {
       dict set partners [get_full_name [get_cells -of_objects $pin]] 1
     }
@@ -454,10 +465,23 @@ proc clock_balance::learn {measured {bare {}}} {
     dict set sums $cells [expr {([dict exists $sums $cells] ? [dict get $sums $cells] : 0.0) + $delay / $nominal}]
     dict incr counts $cells
   }
+  # a cell seen on fewer than five chains takes the mean of all of them:
+  # in probe P30's first trials, figures from one or two chains (0.80 for
+  # the clkdlybuf4s50, 1.11 for the clkdlybuf4s18_2) sent the next round's
+  # changes 0.1 ns past the target
   set scale [dict create]
+  set total [tcl::mathop::+ 0.0 {*}[dict values $sums]]
+  set chains [tcl::mathop::+ 0 {*}[dict values $counts]]
   dict for {cell sum} $sums {
-    dict set scale $cell [expr {$sum / [dict get $counts $cell]}]
-    puts [format "CLOCK-BALANCE-CELL %s: %d chains, measured %.2f of nominal" $cell [dict get $counts $cell] [dict get $scale $cell]]
+    set count [dict get $counts $cell]
+    dict set scale $cell [expr {$count >= 5 ? $sum / $count : $total / $chains}]
+    puts [format "CLOCK-BALANCE-CELL %s: %d chains, measured %.2f of nominal, taken as %.2f" $cell $count \
+      [expr {$sum / $count}] [dict get $scale $cell]]
+  }
+  foreach {cell delay} $::env(CLOCK_BALANCE_CELLS) {
+    if {![dict exists $scale $cell] && $chains > 0} {
+      dict set scale $cell [expr {$total / $chains}]
+    }
   }
   return $scale
 }

@@ -575,7 +575,9 @@ proc free_pin_access {changed label} {
       stage_fail "check_placement after freeing pin access ($label): $message"
     }
     destroy_wires [dict merge $nets [changed_nets $before] [abutting_nets [dict values $movers]]]
-    global_route -end_incremental
+    # without a report file of its own, a congested route wrote its report
+    # under a garbled name in the working folder
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/route/congestion_${label}_access_$attempt.rpt
     puts "ROUTE-ACCESS $label: [dict size $movers] cells placed again"
   }
   stage_fail "pins still without access point after $::env(ROUTE_ACCESS_RETRIES) attempts ($label)"
