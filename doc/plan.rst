@@ -718,19 +718,22 @@ registers and the banks timed on clk_core from its port:
   to 0.95 ns at ss from the Liberty, scaled by what the session measures for
   each and by what the branch's own chain gave). A net at the top of the
   tree over its driver's slew-limited load on its global-route parasitics
-  gets the larger size that carries it, where there is one. Rounds repeat,
+  gets the larger size that carries it, where there is one, and the
+  clk_smp and ring muxes, which drive their trees' first nets once the
+  chains are out, become mux2_8 like the core mux. Rounds repeat,
   each routed and estimated again, until no branch changes or four rounds
   have run.
 - On the routed database, ahead of the routed repair: two rounds of the
   same correction, each on the extracted wires of its input with
   sign-off's rules, with only the changed nets routed again.
 
-The branches that hold the clk_core registers taking clk_smp's samples
-are put 0.3 ns before the latest branch's target, at the early end of the
-clk_core window, and the clk_smp tree is brought to their mean, within
-3.95 ns for its latest sink. With every branch at one target, the first
-trial read clk_smp at 3.847 ns against its partners' 4.560 to 4.783 ns.
-The ring tree is brought to its partners' mean in the same rounds.
+The branches that hold the clk_core registers exchanging data with
+clk_smp are put 0.3 ns (the ratio-path aim) after clk_smp's latest sink,
+but no more than 0.4 ns before the latest branch's target, and the clk_smp
+tree is brought to their mean, within 3.95 ns for its latest sink. With
+every branch at one target, the first trial read clk_smp at 3.847 ns
+against its partners' 4.560 to 4.783 ns. A shortfall under 0.1 ns gets no
+chain. The ring tree is brought to its partners' mean in the same rounds.
 
 ======================================  ==========================================
 Target                                  Value

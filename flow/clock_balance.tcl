@@ -719,21 +719,36 @@ proc clock_balance::size_arms {} {
       incr over
     }
   }
+  # The muxes of the balanced trees drive their trees' first net once the
+  # chains are out: probe P30's clk_smp mux2_2 took 0.563 ns at ss there,
+  # on 0.039 pF
+  foreach {clock mux_name} $::env(CLOCK_BALANCE_TREES) {
+    set mux [tree_mux $mux_name]
+    set master [[$mux getMaster] getName]
+    if {$master ne $::env(CTS_MUX_CELL)} {
+      $mux swapMaster [$db findMaster $::env(CTS_MUX_CELL)]
+      puts "CLOCK-ARM $mux_name: $master resized to $::env(CTS_MUX_CELL)"
+      incr resized
+    }
+  }
   puts "CLOCK-ARM: $resized drivers resized, $over nets over the largest size's load left"
   return $resized
 }
 
 # Branches that hold a limited tree's partners: the clk_core registers that
-# take data from clk_smp stand CLOCK_BALANCE_PARTNER_LEAD before the latest
-# branch's target, at the early end of the clk_core window, and the clk_smp
-# tree is then brought to their mean within its insertion limit. With every
+# exchange data with clk_smp stand 0.3 ns (the ratio-path aim) after
+# clk_smp's latest sink, but no more than CLOCK_BALANCE_PARTNER_LEAD before
+# the latest branch's target, and the clk_smp tree is then brought to their
+# mean within its insertion limit. With every
 # branch at one target (this stage's first trial, at global route) clk_smp
 # read 3.847 ns against its partners' 4.560 to 4.783 ns.
 proc clock_balance::early_targets {latencies latest_target} {
   set early [dict create]
   foreach {clock limit} $::env(CLOCK_BALANCE_LIMITS) {
     set partners [partners $clock]
-    set target [expr {$latest_target - $::env(CLOCK_BALANCE_PARTNER_LEAD)}]
+    lassign [tree_figures $latencies $clock] mean latest
+    # the ratio-path aim after the tree's latest sink, within the lead
+    set target [expr {max($latest_target - $::env(CLOCK_BALANCE_PARTNER_LEAD), min($latest_target, $latest + 0.3))}]
     foreach branch [branches] {
       lassign $branch name iterm
       set output [[$iterm getInst] findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "X" : "GCLK"}]]

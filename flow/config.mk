@@ -130,12 +130,12 @@ CLOCK_BALANCE_CELLS := sky130_fd_sc_hd__clkbuf_8 0.30 sky130_fd_sc_hd__clkdlybuf
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.63 sky130_fd_sc_hd__clkdlybuf4s50_1 0.95
 CLOCK_BALANCE_TREES := clk_smp u_clocks.u_smp_mux.u_cell clk_ring u_clocks.u_ring_mux.u_cell
 CLOCK_BALANCE_LIMITS := clk_smp 3.95
-CLOCK_BALANCE_PARTNER_LEAD := 0.3
+CLOCK_BALANCE_PARTNER_LEAD := 0.4
 CLOCK_BALANCE_GUARD := 0.03
 CLOCK_BALANCE_TOLERANCE := 0.12
 CLOCK_BALANCE_LATE_TOLERANCE := 0.05
 CLOCK_BALANCE_GAIN := 0.08
-CLOCK_BALANCE_MIN := 0.15
+CLOCK_BALANCE_MIN := 0.1
 CLOCK_BALANCE_ROUNDS := 4
 # Setup and electrical repair at global route to a margin: in run P27 the
 # extracted wires read setup 0.46 ns worse at ss than the global route's
