@@ -83,6 +83,36 @@ the target). The core to smp figure comes from the core reset
 synchronizer, which launches into the clk_smp registers and was not among
 the partners the session put early.
 
+What sets the target
+--------------------
+
+The latest bare branches, which set the target for all others, hang on tap
+and root arms that are over their driver's load once routed.
+``scripts/clock_arms.tcl`` on P30's tree-stage database (global route made
+in its own session) counts 29 such nets over the clkbuf_16's 0.133 pF, 23
+of them reaching a single branch driver, most of them the bank gates'
+clones in the channels between banks; 18 were over the tree stage's own
+85% already on its placement estimate. Their guides run up to 2.8 times
+the half perimeter of their pins, round the bank columns:
+
+.. code-block:: text
+
+   ARM clk_tap_15_arm_2                 pins  2 hpwl   765.0 guides  1725.0 placement_pF 0.1259 grt_pF 0.3177
+   ARM clk_root_arm_20_repeater_1       pins  2 hpwl   676.5 guides  1925.1 placement_pF 0.0914 grt_pF 0.2658
+   ARM clk_tap_15_arm_3                 pins  2 hpwl   705.8 guides  1462.8 placement_pF 0.1216 grt_pF 0.2501
+   ARM clk_tap_16_arm_4                 pins  2 hpwl   501.9 guides  1221.3 placement_pF 0.0941 grt_pF 0.2162
+   ARM clk_tap_11_arm_9                 pins  2 hpwl   984.6 guides  1345.5 placement_pF 0.1488 grt_pF 0.2131
+   ARM clk_tap_4_arm_0                  pins  2 hpwl   925.7 guides  1110.9 placement_pF 0.1395 grt_pF 0.2107
+   ARM clk_tap_16_arm_9                 pins  2 hpwl   582.8 guides  1124.7 placement_pF 0.1048 grt_pF 0.2004
+   ARM clk_root_arm_16_repeater_0       pins  2 hpwl   927.1 guides  1014.3 placement_pF 0.1349 grt_pF 0.2
+   ARM clk_tap_5_arm_3                  pins  2 hpwl   544.1 guides  1090.2 placement_pF 0.1013 grt_pF 0.193
+   ARM clk_root_arm_18_repeater_1       pins  2 hpwl   818.1 guides   931.5 placement_pF 0.1119 grt_pF 0.179
+
+A copy beside the driver (the third trial) doubles such a wire, and a
+repeater adds a stage to the branch that sets the target. The fix belongs
+to the tree stage, which places these taps and estimates their arms; it is
+not made here.
+
 Changes after P30's global route
 --------------------------------
 
@@ -99,20 +129,43 @@ not in its routed figures:
 - The partners stand 0.3 ns after clk_smp's latest sink, no more than
   0.45 ns before the target, rather than a fixed 0.3 ns before it.
 
-Routed balance on run P28's final database
-------------------------------------------
+Routed balance on run P28's final database (P30e)
+-------------------------------------------------
 
 Before P30 reached routing, the routed session ran twice on P28's final
-database at four threads, each on its own extraction at ss:
+database at four threads, each on its own extraction at ss, with the
+scripts of commit 9623dcf:
 
-========================================  =====================  =====================
-                                          Round 1                Round 2
-========================================  =====================  =====================
-Spread of clk_core and clk_mem sinks in   3.933 to 4.813 (0.879)  4.167 to 4.779 (0.612)
-Branches and trees changed                325                    57
-Cells out, in                             421, 536               97, 99
-Nets rerouted                             1,715                  340
-Router violations                         0                      0
-Antenna nets after the reroute, left      6, 0                   1, 0
-Time at four threads                      31 min                 --
-========================================  =====================  =====================
+========================================  ========================  ========================
+                                          Round 1                   Round 2
+========================================  ========================  ========================
+Spread at the round's input (ns)          3.933 to 4.813 (0.879)    4.167 to 4.779 (0.612)
+Branches and trees changed                325                       57
+Cells out, in                             421, 536                  97, 99
+Nets rerouted                             1,715                     340
+Router violations                         0                         0
+Antenna nets after the reroute, left      6, 0                      1, 0
+Time at four threads                      31 min                    --
+========================================  ========================  ========================
+
+``make clock-report`` on the result (extracted with sign-off's rules,
+``runs/P30e-clock-report.txt``), against P28's final database, at ss:
+
+==============================  ========================  ========================
+                                P28                       P30e
+==============================  ========================  ========================
+clk_core insertion / skew       4.772 / 0.810             4.777 / **0.612**
+clk_mem insertion / skew        4.866 / 0.936             4.742 / 0.507
+clk_smp insertion               4.142                     **3.987**
+clk_ring skew                   0.483                     0.472
+core to mem, mem to core        -0.423 to 0.587,          -0.344 to 0.418,
+                                -0.529 to 0.570           -0.166 to 0.371
+core to smp, smp to core        -0.183 to -0.168,         **-0.607 to -0.592**,
+                                -0.093 to 0.252           0.183 to 0.406
+==============================  ========================  ========================
+
+clk_mem's skew and clk_smp's insertion now meet their targets; clk_core's
+skew is 0.012 ns over, and the core to smp skew 0.007 ns over, both from
+the core reset synchronizer, which the scripts of 9623dcf did not count
+among clk_smp's partners (commit 911975b does).
+
