@@ -110,8 +110,15 @@ the half perimeter of their pins, round the bank columns:
 
 A copy beside the driver (the third trial) doubles such a wire, and a
 repeater adds a stage to the branch that sets the target. The fix belongs
-to the tree stage, which places these taps and estimates their arms; it is
-not made here.
+to the tree stage, which places these taps and estimates their arms. One
+attempt there (probe P32t, the tree session alone on P28's stitched
+database, not kept) measured each arm round the banks, through the nearest
+bank corner with clear legs, for the nearest-tap assignment and the test
+for an arm too long for one stage. The far branch drivers then got taps of
+their own: 28 taps instead of 21, more than the 24 root cells allowed, and
+with the limit raised the root group's inputs needed a fourth trunk
+repeater, one more stage for every register (``CTS-ROOT at (1520, 1372):
+4 trunk repeaters``, against three). The change was taken back out.
 
 Changes after P30's global route
 --------------------------------
@@ -128,6 +135,31 @@ not in its routed figures:
   latest sink read 3.847 ns instead of 4.070 ns in the clock session.
 - The partners stand 0.3 ns after clk_smp's latest sink, no more than
   0.45 ns before the target, rather than a fixed 0.3 ns before it.
+
+Global route at the head (P31g)
+-------------------------------
+
+P31g is the global-route stage of commit e762419 (the changes above) on
+the same tree database, in a clean clone with eight threads, 888 s.
+``runs/P31g-grt-clock-report.txt``, at ss:
+
+==============================  ========================  ========================
+                                P30                       P31g
+==============================  ========================  ========================
+clk_core insertion / skew       4.830 / 0.640             4.830 / **0.655**
+clk_mem insertion / skew        4.867 / 0.455             4.847 / 0.435
+clk_smp insertion               4.147                     **3.869**
+clk_ring skew                   0.560                     0.555
+core to mem, mem to core        -0.385 to 0.466,          -0.359 to 0.543,
+                                -0.260 to 0.269           -0.412 to 0.252
+core to smp, smp to core        -0.568 to -0.551,         -0.519 to -0.503,
+                                0.052 to 0.392            0.318 to 0.491
+==============================  ========================  ========================
+
+Every ratio-path skew now passes at global route, and clk_smp's insertion
+meets its target; clk_core's skew is 0.055 ns over, which the routed
+rounds are there to correct. P31 carries this database on through routing
+(``make signoff`` in the same clone, started after P30's global route).
 
 Routed balance on run P28's final database (P30e)
 -------------------------------------------------

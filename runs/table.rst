@@ -41,7 +41,10 @@ its stamp); its GRT row is global route's last session, and its hold
 the ff functional session's. P28 is the same for release 1.1, its stages
 at 562535f (to the tree) and 2600200 (global route on) and its checks at
 1e64d22; its sign-off WNS is the latch ``scan_lockup_1_0``, which borrows
-time (the worst register path is +0.027 ns). The sign-off rows are
+time (the worst register path is +0.027 ns). P30 and P31g carry P28's
+tree database through global route with the clock balance of commits
+9623dcf and e762419, each in a clean clone; their GRT rows are read as
+P28's. The sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
 shift hold at tt), DRC the kit deck's markers. Area is the
@@ -104,4 +107,6 @@ folder under the run's name.
    P27    fc581a6   sign-off    -0.399        -1.010      -0.013     0          0         --     888,548
    P28    2600200   GRT         0.000         --          +0.100     0          not run   --     --
    P28    1e64d22   sign-off    0.000         0.000       +0.025     0          0         --     888,432
+   P30    9623dcf   GRT         0.000         --          +0.100     0          not run   --     --
+   P31g   e762419   GRT         0.000         --          +0.100     0          not run   --     --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========

@@ -45,10 +45,23 @@ What release 1.1 changes since release 1.0:
   (commit ad3ae5a), and the bench checks the dense latency, resets
   released apart and core resets at each unit's start (commit 6a8c9f2).
 
-The head of `main` changes one thing since release 1.1, not yet run
-through routing: every cell that a repair places on a routed database
-keeps one site free on each side, against the stops on pins without
-access point.
+The head of `main` adds two things since release 1.1, neither of them in a
+release yet:
+- The clock balance is decided again where the wires are known
+  (`flow/clock_balance.tcl`, commits 9623dcf to bf5895f). At global route
+  every balancing chain of the tree stage is taken out, each branch is
+  measured bare, and each gets the chain of clock buffers or delay cells
+  that brings its latest register to the latest bare branch's; the routed
+  repair starts with two more rounds on extracted wires. The leaf splits
+  run in a session of their own before and after the balance.
+- Every cell that a repair places on a routed database keeps one site free
+  on each side, against the stops on pins without access point.
+
+Probe P30 runs the first of them through routing from release 1.1's tree
+database (`runs/P30-clock-balance.rst`). On release 1.1's own final
+database, two routed rounds alone (probe P30e) bring clk_mem's skew from
+0.936 to 0.507 ns and clk_smp's insertion from 4.142 to 3.987 ns at ss,
+both now within target, and clk_core's skew from 0.810 to 0.612 ns.
 
 ![Final layout of run P28](doc/img/brx_final_p28.png)
 
@@ -206,14 +219,15 @@ against 15 for the whole timing-driven stage,
 Single stages are `make synth`, `floorplan`, `place`, `scan`, `cts` (the
 designed top of the clk_core tree, balancing, repair, hold, and
 shift-mode hold at ss, ff and tt one corner a session), `route-global`
-(six sessions of one corner and one mode each: setup and electrical repair
-at ss to a margin, hold at ff and tt in both modes with register clock pins over
-140 ps at tt split between two leaf drivers, then setup and antenna diodes
-at ss), `route-detail`, `route` (antenna rounds and fill, with pin access
+(sessions of one corner and one mode each: register clock pins over 140 ps
+at tt split between two leaf drivers, the clock balance at ss, the split
+again, setup and electrical repair at ss to a margin, hold at ff and tt in
+both modes, then setup and antenna diodes at ss), `route-detail`, `route` (antenna rounds and fill, with pin access
 checked before every reroute; a detailed route that stops on a pin
 without access point reruns its session from its input with that pin
 freed), `eco` (repair sessions on the routed database, each on sign-off's
-extraction of its input for its corner: a tidy session at ss with
+extraction of its input for its corner: two clock balance rounds at ss,
+each routed; a tidy session at ss with
 repeaters on the scan clock's long wires, electrical repair and setup,
 routed at once; tt hold with the clock slew, ff hold, shift-mode hold at
 tt and ff, routed together; three check sessions at ss that judge each
