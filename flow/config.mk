@@ -154,8 +154,11 @@ POST_ROUTE_ANTENNA_MARGIN := 10
 # A pin without access point before a reroute: its changed neighbours are
 # placed again this many sites away, up to this many times
 PIN_ACCESS_PADDING := 2
-# Sites kept free beside each cell that a repair places on a routed database
-ROUTED_CHANGE_PADDING := 1
+# Sites kept free beside each cell that a repair places on a routed database.
+# With one site, run P30's antenna stage still stopped three times on
+# register reset pins beside new diodes (DRT-1231); each pin freed with the
+# retry's two sites routed at the next attempt.
+ROUTED_CHANGE_PADDING := 2
 ROUTE_ACCESS_RETRIES := 3
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
