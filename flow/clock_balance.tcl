@@ -198,11 +198,25 @@ proc clock_balance::strip_up {iterm} {
   return [llength $cells]
 }
 
+# New cells are numbered on from the highest number in the database when
+# the session starts, so that none takes the name of a cell taken out in the
+# same session: the legalizer holds every cell whose name and master the
+# snapshot knows, and in run P30's first routed session 18 such cells were
+# left off the site grid (DPL-0033)
+proc clock_balance::start_names {} {
+  variable serial
+  set serial 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_balance_(\d+)$} [$inst getName] -> index] && $index >= $serial} {
+      set serial [expr {$index + 1}]
+    }
+  }
+}
+
 proc clock_balance::new_cell {master x y} {
   variable serial
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  # names stay unique across the sessions that balance
   while {[$block findInst clock_balance_$serial] ne "NULL" || [$block findNet clock_balanced_$serial] ne "NULL"} {
     incr serial
   }
@@ -612,6 +626,7 @@ proc clock_balance::tree_round {label latencies scale} {
 # The global route's clock session: every chain out, then rounds of
 # balance, each routed and estimated again before the next is measured
 proc clock_balance::global_route_session {rounds} {
+  start_names
   set snapshot [cell_snapshot]
   global_route -start_incremental
   set removed [strip_all]

@@ -57,6 +57,7 @@ if {$session eq "clock"} {
   clock_balance::summary eco_before $measured
   clock_balance::tree_report eco_before $latencies
   set scale [clock_balance::learn $measured]
+  clock_balance::start_names
   set antennas_before [antenna_count eco_${session}_input]
   set snapshot [cell_snapshot]
   remove_fillers

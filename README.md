@@ -54,8 +54,8 @@ release yet:
   that brings its latest register to the latest bare branch's; the routed
   repair starts with two more rounds on extracted wires. The leaf splits
   run in a session of their own before and after the balance.
-- Every cell that a repair places on a routed database keeps one site free
-  on each side, against the stops on pins without access point.
+- Every cell that a repair places on a routed database keeps two sites
+  free on each side, against the stops on pins without access point.
 
 Probe P30 runs the first of them through routing from release 1.1's tree
 database (`runs/P30-clock-balance.rst`). On release 1.1's own final
@@ -190,13 +190,14 @@ Open:
   from clock to output, does not judge it.
 - **Cell count**: 50,260 against the first estimate of 39,000, with `LANES`
   at its minimum of 10 (`doc/plan.rst`, *Cell budget*); 71,248 placed.
-- **Routing stops on pins without access point**: in run P28 the
-  antenna stage stopped three times (DRT-1231) on register reset pins
+- **Routing stops on pins without access point**: in runs P28 and P30 the
+  antenna stage stopped three times each (DRT-1231) on register reset pins
   beside diodes it had just placed, although the pin access check passed
-  them; each stop reran the stage from its input (about 28 minutes in
-  all).
-- **Padding of repair cells on routed databases**: on the head since
-  release 1.1, not yet run through routing.
+  them; each stop reran the stage from its input (about 10 minutes each).
+  P30 kept one free site beside every cell placed on a routed database;
+  the head keeps two, the padding with which every freed pin routed at the
+  next attempt (commit 2f33b43), not yet run through routing.
+
 ## Building and testing
 
 The test command, which `.ci/run` calls, is
