@@ -419,7 +419,8 @@ writes during a burst reach only the next one.
      - high
      - None in this revision. The target stays listed as missed, with the
        best figure and its cause (stage count above the gates).
-     - Clock report at ss on the final database. Open.
+     - Clock report at ss (run P30 after its routed clock sessions:
+       4.799 ns). Open.
    * - W2
      - Putting clk_smp's partners 0.3 ns early either makes every other
        branch later or leaves the partners' branches as the earliest of
@@ -430,7 +431,9 @@ writes during a burst reach only the next one.
        others made later. The balance judges the whole window each round.
      - Probe P30's clock session at global route (spread of all clk_core
        and clk_mem sinks 0.584 ns, partners 4.241 to 4.483 ns against a
-       target of 4.750 ns), then the clock report on the final database.
+       target of 4.750 ns). After P30's routed clock sessions the finding
+       holds: clk_core's skew is 0.727 ns, from a partner branch left bare
+       at 4.073 ns to a branch at 4.800 ns. Open.
    * - W3
      - In the shift mode the divider is bypassed, so clk_smp arrives
        earlier than the balance, made in the functional mode, assumes.
@@ -455,7 +458,11 @@ writes during a burst reach only the next one.
        two-cell chains fill in above, each branch's own measured ratio
        corrects its next choice, and a change must gain 0.08 ns (0.05 ns
        late) on the measured error.
-     - Probe P30's clock session: four rounds, the last with no change.
+     - Probe P30's clock session at global route: four rounds, the last
+       with no change. On the routed database the finding holds: P30's
+       first routed session changed 203 branches on pin-to-pin delays and
+       took the spread from 0.618 to 0.738 ns; the second brought clk_mem
+       to 0.500 ns. Open.
    * - W6
      - Three split leaves under one gate clone put six clkbuf_16 inputs on
        it, over the sdlclkp_4's load, and the copies then stay beside

@@ -120,11 +120,101 @@ with the limit raised the root group's inputs needed a fourth trunk
 repeater, one more stage for every register (``CTS-ROOT at (1520, 1372):
 4 trunk repeaters``, against three). The change was taken back out.
 
+Detailed route and antenna rounds
+---------------------------------
+
+Detailed route took 1,668 s with no violation left. The antenna stage
+(3,024 s) stopped three times on a pin without access point (DRT-1231),
+each on a register's RESET_B beside a diode it had just placed, with one
+free site beside it; each retry freed the named pins with two sites and
+started the stage again from its input, and the fourth attempt passed:
+
+.. code-block:: text
+
+   route_retry: DRT-1231 on 1 pins, attempt 1 from the session's input
+   route_retry: DRT-1231 on 2 pins, attempt 2 from the session's input
+   route_retry: DRT-1231 on 1 pins, attempt 3 from the session's input
+   6_3_route_finish: done in 3024 s
+
+The routed repair's first clock session then stopped in check_placement
+(DPL-0033, 18 new balancing cells off the site grid). It numbered its new
+cells from 0, so a cell could take the name of one it had just taken out,
+with the same master, and the legalizer, which holds every cell that its
+snapshot knows by name and master, left those 5 um beside their branch
+drivers. Commit 880a94d numbers new cells on from the highest in the
+database. The routed repair and sign-off were then run again from P30's
+final routed database with that commit (``make -o route-global -o
+route-detail -o route signoff`` in the same clone), so P30's figures below
+come from global route and detailed route at 9623dcf and the routed repair
+and checks at 880a94d.
+
+Routed clock sessions
+---------------------
+
+The routed repair's two clock sessions (commit 880a94d), each on its own
+extraction at ss. The spread is that of all clk_core and clk_mem sinks,
+each timed on clk_core from its port, at the session's input:
+
+========================================  ========================  ========================
+                                          Session 1                 Session 2
+========================================  ========================  ========================
+Spread at the session's input (ns)        4.073 to 4.691 (0.618)    4.073 to 4.810 (0.738)
+Target                                    4.627                     4.641
+Branches and trees changed                203                       51
+Cells out, in                             246, 362                  91, 91
+Nets rerouted                             964                       243
+Router violations, antennas left          0, 0                      0, 0
+Time at eight threads                     1,535 s                   895 s
+========================================  ========================  ========================
+
+The first session made the spread worse. On the routed database a chain's
+effect is judged by its delay from pin to pin, which leaves out the slower
+edge that a delay cell hands to its branch driver, and with 0.12 ns of
+tolerance 203 of 338 branches were changed on that estimate; the late ones
+overshot by up to 0.18 ns. ``make clock-report`` on the database after the
+second session (``runs/P30-clock-report-balanced.txt``), at ss:
+
+==============================  ======================  ======================  ======================
+                                P28 (final)             P30e                    P30 (after session 2)
+==============================  ======================  ======================  ======================
+clk_core insertion / skew       4.772 / 0.810           4.777 / 0.612           4.799 / **0.727**
+clk_mem insertion / skew        4.866 / 0.936           4.742 / 0.507           4.758 / 0.500
+clk_smp insertion               4.142                   3.987                   **4.005**
+clk_ring skew                   0.483                   0.472                   0.546
+core to mem, mem to core        -0.423 to 0.587,        -0.344 to 0.418,        -0.408 to 0.432,
+                                -0.529 to 0.570         -0.166 to 0.371         -0.238 to 0.185
+core to smp, smp to core        -0.183 to -0.168,       -0.607 to -0.592,       -0.336 to -0.321,
+                                -0.093 to 0.252         0.183 to 0.406          0.075 to 0.388
+==============================  ======================  ======================  ======================
+
+Every fast-corner figure passes (clk_core skew 0.270 ns, clk_mem 0.192
+ns). Every ratio-path skew passes at both corners, and clk_mem's skew is
+met. clk_core's skew runs from the clk_smp partner branch
+``clk_branch_buffer_4``, left bare at 4.073 ns (its shortfall to the
+partners' 4.306 ns target was 0.17 ns, and the smallest chain, a clkbuf_8
+read at its pin-to-pin delay, did not gain the 0.08 ns that a change must
+gain), to a Doppler branch at 4.800 ns behind a 0.877 ns clkdlybuf4s50.
+clk_smp misses its 4.0 ns by 5 ps with no balancing cell at all: P30's
+global route predates the tree muxes' mux2_8, which took 0.22 ns off it at
+global route (P31g).
+
+What this points at, for the next run:
+
+- The partners' early target must respect the domain window: their
+  earliest sink, not their branch's latest, is what clk_core's skew sees.
+- On the routed database the bare arrival of a branch with a chain is
+  known only from its pin-to-pin delay; the session should change only
+  the branches that are late or far early, or carry the global route's
+  bare arrivals in the database.
+
 Changes after P30's global route
 --------------------------------
 
-These came after P30 was started, on its global-route databases, and are
-not in its routed figures:
+These came after P30's global route was made, judged on its global-route
+databases. Those that act in the routed repair (the partners, the cell
+figures and the partners' place after clk_smp, with a 0.1 ns minimum) are
+in P30's routed repair at 880a94d; the mux sizing acts at global route
+only, and is not in P30:
 
 - Partners in both directions (commit 911975b): the session finds nine
   partner branches instead of seven.

@@ -57,11 +57,15 @@ release yet:
 - Every cell that a repair places on a routed database keeps two sites
   free on each side, against the stops on pins without access point.
 
-Probe P30 runs the first of them through routing from release 1.1's tree
-database (`runs/P30-clock-balance.rst`). On release 1.1's own final
-database, two routed rounds alone (probe P30e) bring clk_mem's skew from
-0.936 to 0.507 ns and clk_smp's insertion from 4.142 to 3.987 ns at ss,
-both now within target, and clk_core's skew from 0.810 to 0.612 ns.
+Run P30 takes release 1.1's tree database through global and detailed
+route with the balance (commit 9623dcf) and through the routed repair with
+commit 880a94d (`runs/P30-clock-balance.rst`). After its two routed clock
+sessions the clock report reads, at ss: clk_mem skew 0.500 ns (release
+1.1: 0.936), clk_core skew 0.727 ns (0.810), clk_smp insertion 4.005 ns
+(4.142), every ratio-path skew within 0.6 ns, and clk_core and clk_mem
+insertion 4.799 and 4.758 ns. On release 1.1's own final database, two
+routed rounds alone (probe P30e) read clk_mem 0.507 ns, clk_core 0.612 ns
+and clk_smp 3.987 ns.
 
 ![Final layout of run P28](doc/img/brx_final_p28.png)
 
@@ -145,7 +149,9 @@ Closed:
   build folder (run P28), with a stamp for each stage that follows the
   content of its inputs and settings and the thread count pinned at 8.
 - CI time: `.ci/run` passed in 19 min 11 s at commit 093ecee in a clean
-  clone on an otherwise idle machine (placement 895 s), with the checks
+  clone on an otherwise idle machine (placement 895 s), and in 1,058 s at
+  commit 880a94d in a clean clone beside run P30's routed repair (at the
+  lowest priority), with the checks
   after stitching side by side (commit 1e64d22); 28 min 25 s at commit
   d86d728. 930 s of placement's 1,120 s in a CI run at four threads go to
   the timing-driven placement's repair of the core reset net (11,396
@@ -169,17 +175,21 @@ Open:
   designed attempts: P8 (restructured trees, 6.82 ns), P13 (clk_mem gated
   off the clk_core tree, 7.84 ns at the tree), P14 (clones of the large
   clock gates, 7.06 ns) and the designed top of the tree (runs P25 to
-  P28). Best insertion: P27's 4.681 ns on clk_core, P28's 4.866 ns on
-  clk_mem and P27's 4.075 ns on clk_smp at ss, against 3.5 and 4.0 ns.
-  Best skew: release 1.0's 0.683 ns on clk_core and 0.627 ns on clk_mem;
-  release 1.1 has 0.810 and 0.936 ns. What limits it: eleven or twelve
-  stages from the pin to the latest register at 0.3 to 0.6 ns each, tap
-  arms that the router takes round the bank columns (1,644 um on P28's
-  latest clk_core path), balancing cells chosen at the placement estimate
-  that end up on the latest branches once routed (0.415 ns there), and the
-  bank leaves, whose registers line a bank's edge, split at global route
-  into a copy with a 1 mm net and then given a series buffer in the routed
-  repair. Every fast-corner figure is met.
+  P28), and then the balance on routed parasitics (run P30, probe P30e).
+  Best insertion: P27's 4.681 ns on clk_core, P30e's 4.742 ns on clk_mem
+  and P30e's 3.987 ns on clk_smp at ss, against 3.5 and 4.0 ns. Best skew:
+  P30e's 0.612 ns on clk_core and P30's 0.500 ns on clk_mem (within
+  target, but on no signed-off database yet). What limits it: eleven or
+  twelve stages from the pin to the latest register at 0.3 to 0.6 ns each;
+  tap and root arms over their driver's load once routed (29 nets at
+  global route, 23 of them to one far branch driver, most of them bank gate
+  clones in the channels, their guides up to 2.8 times their pins' half
+  perimeter), which set the target for every other branch; and in P30 the
+  routed balance's first round, which judges a chain by its pin-to-pin
+  delay and overshot, and clk_smp's partner branches, put early and left
+  0.17 ns short. A tree stage that measured the arms round the banks made
+  28 taps and a fourth trunk repeater, and was taken back out (probe
+  P32t). Every fast-corner figure is met.
 - **Hold margin at ff**: +0.029 ns functional and +0.025 ns in the shift
   mode (release 1.0: +0.099 ns). The routed repair repairs only a negative
   slack at ff, and its last ff sessions read +0.027 and +0.023 ns. The
