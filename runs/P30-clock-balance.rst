@@ -198,6 +198,48 @@ clk_smp misses its 4.0 ns by 5 ps with no balancing cell at all: P30's
 global route predates the tree muxes' mux2_8, which took 0.22 ns off it at
 global route (P31g).
 
+The routed repair's other sessions then ran as in release 1.1. Its last
+check session read, on its own extracted wires at ss, setup WNS 0.000 ns
+with no slew or capacitance pin over, and its last ff sessions read hold
++0.030 ns in both modes with nothing to repair.
+
+=============================  ============  ==========
+Stage                          Commit        Time (s)
+=============================  ============  ==========
+global route                   9623dcf       891
+detailed route                 9623dcf       1,668
+antenna rounds and fill        9623dcf       3,024 (three DRT-1231 reruns)
+routed repair                  880a94d       5,881 (clock sessions 2,430)
+GDS                            880a94d       11
+=============================  ============  ==========
+
+Sign-off
+--------
+
+``signoff run signoff/brx.toml -j 8 --record`` on P30's final database
+(checks at 880a94d), worst slack in ns (``runs/P30-worst-paths.txt``):
+
+==============================  ===========  ===========  ===========
+WNS (ns)                        ss           tt           ff
+==============================  ===========  ===========  ===========
+func setup                      0.000        +1.973       +3.338
+func hold                       +0.327       +0.109       +0.031
+shift setup                     +9.994       +10.275      +10.483
+shift hold                      +0.327       +0.109       +0.031
+==============================  ===========  ===========  ===========
+
+The ss setup figure is the lockup latch ``scan_lockup_1_0``, which borrows
+time, as in P28; the worst register path is +0.025 ns in the Doppler 1
+dechirp (``u_dechirp.angle[2]_reg`` to ``u_multiply.im_carry_q[13]_reg``).
+The verdict is **SIGNOFF OPEN**: 27 checks pass and mutants is open on its
+pending row, as in P28. No slew, capacitance or fanout pin is over; DRC,
+LVS, antennas and routing pass; IR drop is 0.27% on VPWR (4.94 mV) and
+0.28% on VGND (4.99 mV); power is 107.75 mW (P28: 107.18 mW); cell area
+890,871 um2 (P28: 888,432 um2). Sign-off took about 25 minutes. The make
+run's own checks after it (scan shift and four-state simulations, clock
+report, floorplan and routed checks) were still running when this record
+was written and are not reported here.
+
 What this points at, for the next run:
 
 - The partners' early target must respect the domain window: their

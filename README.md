@@ -63,17 +63,24 @@ commit 880a94d (`runs/P30-clock-balance.rst`). After its two routed clock
 sessions the clock report reads, at ss: clk_mem skew 0.500 ns (release
 1.1: 0.936), clk_core skew 0.727 ns (0.810), clk_smp insertion 4.005 ns
 (4.142), every ratio-path skew within 0.6 ns, and clk_core and clk_mem
-insertion 4.799 and 4.758 ns. On release 1.1's own final database, two
+insertion 4.799 and 4.758 ns. Its sign-off (checks at 880a94d) reads
+setup met at every corner (ss: the borrowing lockup latch at 0.000 ns, the
+worst register path +0.025 ns), hold +0.327 / +0.109 / +0.031 ns at ss /
+tt / ff in both modes, no electrical miss, IR drop 0.27% and 0.28%,
+clean DRC, LVS and antennas, 107.75 mW, and SIGNOFF OPEN on mutants alone
+(27 checks pass). The make run's own checks after sign-off were not
+waited for. On release 1.1's own final database, two
 routed rounds alone (probe P30e) read clk_mem 0.507 ns, clk_core 0.612 ns
 and clk_smp 3.987 ns.
 
-![Final layout of run P28](doc/img/brx_final_p28.png)
+![Final layout of run P30](doc/img/brx_final_p30.png)
 
-*Final database of run P28 (written by `flow/picture.tcl` on `final.odb`
+*Final database of run P30 (written by `flow/picture.tcl` on `final.odb`
 and scaled to 800 pixels, supply nets and filler cells hidden): banks 0 to
 3 in the west column, 4 to 7 in the east one, the logic in the corridor
 between them, the ring node fenced at the east ports, the PLL keep-out at
-the south-west corner. Release 1.0's final database is in
+the south-west corner. Release 1.1's final database (run P28) is in
+`doc/img/brx_final_p28.png` and release 1.0's in
 `doc/img/brx_final_p20.png`; earlier pictures: P27's in
 `doc/img/brx_final_p27.png`, P15's in `doc/img/brx_final_p15.png`, P12e's
 in `doc/img/brx_final_p12e.png`, P12's route in `doc/img/brx_route_p12.png`,
@@ -207,6 +214,13 @@ Open:
   P30 kept one free site beside every cell placed on a routed database;
   the head keeps two, the padding with which every freed pin routed at the
   next attempt (commit 2f33b43), not yet run through routing.
+
+- **Stray congestion reports**: the router writes a congestion report
+  under a garbled file name into the working folder during some
+  incremental routes (three during P30's routed repair, always the same
+  congested spot by the trunk); the calls that name no report file were
+  given one (commit 911975b), but these three came from a call not yet
+  found. They hold no result and are not committed.
 
 ## Building and testing
 
