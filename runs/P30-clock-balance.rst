@@ -213,6 +213,29 @@ routed repair                  880a94d       5,881 (clock sessions 2,430)
 GDS                            880a94d       11
 =============================  ============  ==========
 
+Final database
+--------------
+
+``make signoff``'s clock report on the final database
+(``runs/P30-clock-report.txt``) reads worse than the database after the
+clock sessions, at ss: clk_core 4.989 ns of insertion and **0.931 ns** of
+skew, clk_mem 4.922 and **0.662 ns**, clk_smp 4.005 ns, clk_ring skew 0.545
+ns. Every ratio-path skew still passes (core to mem -0.408 to 0.590 ns,
+core to smp -0.342 to -0.327 ns, smp to core 0.062 to 0.391 ns), and every
+fast-corner figure passes (clk_core skew 0.292 ns, clk_mem 0.246 ns). The
+latest clk_core sink now sits behind a series clock slew buffer that the
+routed repair's tt session added after the clock sessions:
+
+.. code-block:: text
+
+   leaf driver          clk_leaf_buffer_221 ...  4.663
+   slew repair          clock_slew_buffer_118550 ...  4.989
+
+So the clock slew repair on the routed database must come before the
+routed clock sessions (or split as at global route instead of adding a
+buffer in series); as run, it undid the balance on the branches it
+touched.
+
 Sign-off
 --------
 
@@ -236,9 +259,13 @@ pending row, as in P28. No slew, capacitance or fanout pin is over; DRC,
 LVS, antennas and routing pass; IR drop is 0.27% on VPWR (4.94 mV) and
 0.28% on VGND (4.99 mV); power is 107.75 mW (P28: 107.18 mW); cell area
 890,871 um2 (P28: 888,432 um2). Sign-off took about 25 minutes. The make
-run's own checks after it (scan shift and four-state simulations, clock
-report, floorplan and routed checks) were still running when this record
-was written and are not reported here.
+run's own checks after it: the four-state simulation and the floorplan and
+routed checks pass, each with its self-test; the clock report fails on
+insertion and on clk_core's and clk_mem's skew at ss; the scan shift
+simulation failed to start, since the seeded build folder lacked the scan
+stage's chain list (``FAIL no chain list``), and was run again with P28's
+list, which the same scan stage wrote: it passes (``SCAN-SHIFT PASS``;
+its self-test was still running when this record was written).
 
 What this points at, for the next run:
 

@@ -63,13 +63,16 @@ commit 880a94d (`runs/P30-clock-balance.rst`). After its two routed clock
 sessions the clock report reads, at ss: clk_mem skew 0.500 ns (release
 1.1: 0.936), clk_core skew 0.727 ns (0.810), clk_smp insertion 4.005 ns
 (4.142), every ratio-path skew within 0.6 ns, and clk_core and clk_mem
-insertion 4.799 and 4.758 ns. Its sign-off (checks at 880a94d) reads
+insertion 4.799 and 4.758 ns. The routed repair's later tt session then
+put series clock slew buffers on some leaves, and the final database reads
+clk_core 4.989 / 0.931 ns and clk_mem 4.922 / 0.662 ns
+(`runs/P30-clock-report.txt`), with every ratio-path skew still within
+0.6 ns; that repair has to come before the routed balance. Its sign-off (checks at 880a94d) reads
 setup met at every corner (ss: the borrowing lockup latch at 0.000 ns, the
 worst register path +0.025 ns), hold +0.327 / +0.109 / +0.031 ns at ss /
 tt / ff in both modes, no electrical miss, IR drop 0.27% and 0.28%,
 clean DRC, LVS and antennas, 107.75 mW, and SIGNOFF OPEN on mutants alone
-(27 checks pass). The make run's own checks after sign-off were not
-waited for. On release 1.1's own final database, two
+(27 checks pass). The make run's own checks pass except the clock report. On release 1.1's own final database, two
 routed rounds alone (probe P30e) read clk_mem 0.507 ns, clk_core 0.612 ns
 and clk_smp 3.987 ns.
 
