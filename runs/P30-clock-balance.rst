@@ -264,8 +264,8 @@ routed checks pass, each with its self-test; the clock report fails on
 insertion and on clk_core's and clk_mem's skew at ss; the scan shift
 simulation failed to start, since the seeded build folder lacked the scan
 stage's chain list (``FAIL no chain list``), and was run again with P28's
-list, which the same scan stage wrote: it passes (``SCAN-SHIFT PASS``;
-its self-test was still running when this record was written).
+list, which the same scan stage wrote: it passes (``SCAN-SHIFT PASS``),
+and so does its self-test.
 
 What this points at, for the next run:
 
