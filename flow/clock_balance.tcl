@@ -513,6 +513,13 @@ proc clock_balance::branch_round {label measured scale latencies {bare {}}} {
   }
   set latest_target [expr {[tcl::mathfunc::max {*}[dict values $bare]] - $::env(CLOCK_BALANCE_GUARD)}]
   set early [early_targets $latencies $latest_target]
+  # on the routed database (label eco) only branches further off change
+  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  set late_tolerance $::env(CLOCK_BALANCE_LATE_TOLERANCE)
+  if {$label eq "eco"} {
+    set tolerance $::env(CLOCK_BALANCE_ROUTED_TOLERANCE)
+    set late_tolerance $::env(CLOCK_BALANCE_ROUTED_LATE_TOLERANCE)
+  }
   set changes 0
   set removed 0
   set added 0
@@ -530,7 +537,7 @@ proc clock_balance::branch_round {label measured scale latencies {bare {}}} {
     # the smaller tolerance
     set late [expr {[lindex $entry 1] > $target}]
     set now_error [expr {abs($target - [lindex $entry 1])}]
-    if {$now_error <= ($late ? $::env(CLOCK_BALANCE_LATE_TOLERANCE) : $::env(CLOCK_BALANCE_TOLERANCE))} {
+    if {$now_error <= ($late ? $late_tolerance : $tolerance)} {
       continue
     }
     set want [expr {$target - [dict get $bare $name]}]
@@ -751,9 +758,9 @@ proc clock_balance::size_arms {} {
 }
 
 # Branches that hold a limited tree's partners: the clk_core registers that
-# exchange data with clk_smp stand 0.3 ns (the ratio-path aim) after
-# clk_smp's latest sink, but no more than CLOCK_BALANCE_PARTNER_LEAD before
-# the latest branch's target, and the clk_smp tree is then brought to their
+# exchange data with clk_smp stand CLOCK_BALANCE_PARTNER_AIM (the ratio-path
+# aim) after clk_smp's latest sink, but no more than
+# CLOCK_BALANCE_PARTNER_LEAD before the latest branch's target, and the clk_smp tree is then brought to their
 # mean within its insertion limit. With every
 # branch at one target (this stage's first trial, at global route) clk_smp
 # read 3.847 ns against its partners' 4.560 to 4.783 ns.
@@ -763,7 +770,7 @@ proc clock_balance::early_targets {latencies latest_target} {
     set partners [partners $clock]
     lassign [tree_figures $latencies $clock] mean latest
     # the ratio-path aim after the tree's latest sink, within the lead
-    set target [expr {max($latest_target - $::env(CLOCK_BALANCE_PARTNER_LEAD), min($latest_target, $latest + 0.3))}]
+    set target [expr {max($latest_target - $::env(CLOCK_BALANCE_PARTNER_LEAD), min($latest_target, $latest + $::env(CLOCK_BALANCE_PARTNER_AIM)))}]
     foreach branch [branches] {
       lassign $branch name iterm
       set output [[$iterm getInst] findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "X" : "GCLK"}]]

@@ -130,13 +130,27 @@ CLOCK_BALANCE_CELLS := sky130_fd_sc_hd__clkbuf_8 0.30 sky130_fd_sc_hd__clkdlybuf
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.63 sky130_fd_sc_hd__clkdlybuf4s50_1 0.95
 CLOCK_BALANCE_TREES := clk_smp u_clocks.u_smp_mux.u_cell clk_ring u_clocks.u_ring_mux.u_cell
 CLOCK_BALANCE_LIMITS := clk_smp 3.95
-CLOCK_BALANCE_PARTNER_LEAD := 0.4
+# clk_smp's partner branches aim this far after clk_smp's latest sink, but
+# no more than the lead before the latest branch's target. In run P30 (aim
+# 0.3, lead 0.4) a partner branch sat 0.55 ns before clk_core's latest sink
+# and set clk_core's skew; with a lead of 0.25 the partners' share of the
+# 0.6 ns skew budget leaves room for a branch's own spread, and the aim
+# keeps both clk_smp ratio paths 0.15 ns within their 0.6 ns.
+CLOCK_BALANCE_PARTNER_AIM := 0.45
+CLOCK_BALANCE_PARTNER_LEAD := 0.25
 CLOCK_BALANCE_GUARD := 0.03
 CLOCK_BALANCE_TOLERANCE := 0.12
 CLOCK_BALANCE_LATE_TOLERANCE := 0.05
 CLOCK_BALANCE_GAIN := 0.08
 CLOCK_BALANCE_MIN := 0.1
 CLOCK_BALANCE_ROUNDS := 4
+# On the routed database a chain is judged by its delay from pin to pin,
+# which leaves out the slower edge that a delay cell hands on: run P30's
+# first routed session changed 203 of 338 branches at the tolerances above,
+# the late ones overshot by up to 0.18 ns, and the spread grew from 0.618 to
+# 0.738 ns. There, only a branch further off than this is changed.
+CLOCK_BALANCE_ROUTED_TOLERANCE := 0.25
+CLOCK_BALANCE_ROUTED_LATE_TOLERANCE := 0.15
 # Setup and electrical repair at global route to a margin: in run P27 the
 # extracted wires read setup 0.46 ns worse at ss than the global route's
 # estimate, and slews up to 30% higher

@@ -6,12 +6,16 @@
 #   flow/eco.sh        (from make eco, with the flow's settings exported)
 #
 # Sessions and what they repair (flow/eco.tcl), with whether each routes:
+#   clock_slew  tt, functional: the clock slew at register clock pins,
+#               leaf nets split between two drivers, so that the clock
+#               sessions balance what it changed; routes
 #   clock       ss, functional: clock balance on the extracted wires, one
 #               round a session, two sessions; routes
 #   tidy        ss, functional: repeaters on clk_scan, slew and capacitance,
 #               drivers of load pins still over slew, setup; routes
 #   typ, fast   tt and ff, functional: hold; typ also the clock slew at
-#               register clock pins, ahead of the hold sessions
+#               register clock pins that the clock sessions left, ahead of
+#               the hold sessions
 #   shift_typ, shift_fast   tt and ff, shift mode: hold; the last routes
 #               every net that the sessions before it left without wires
 #   check       ss, functional: as tidy, on the extracted wires of the
@@ -70,13 +74,13 @@ settings_key=$( {
 
 input=$BUILD/6_final.odb
 step=1
-for entry in clock:1 clock:1 tidy:1 typ:0 fast:0 shift_typ:0 shift_fast:1 check:1 check:1 check:1 fast:1 shift_fast:1; do
+for entry in clock_slew:1 clock:1 clock:1 tidy:1 typ:0 fast:0 shift_typ:0 shift_fast:1 check:1 check:1 check:1 fast:1 shift_fast:1; do
   session=${entry%:*}
   route=${entry#*:}
   case $session in
     tidy|check|clock) corner=slow ;;
     fast|shift_fast) corner=fast ;;
-    typ|shift_typ) corner=typ ;;
+    typ|shift_typ|clock_slew) corner=typ ;;
   esac
   output=$BUILD/7_${step}_eco_$session.odb
   log=$logs/7_${step}_eco_$session.log

@@ -7,6 +7,9 @@
 #                 capacitance, drivers of load pins still over slew, setup
 #   typ, fast     tt or ff, functional: hold (typ also the clock slew)
 #   shift_typ, shift_fast   tt or ff, shift mode: hold
+#   clock_slew    tt, functional: the clock slew at register clock pins
+#                 (leaf nets split between two drivers), ahead of the clock
+#                 sessions, so that they balance what it changed
 #   clock         ss, functional: one round of clock balance on the
 #                 extracted wires (flow/clock_balance.tcl)
 # Each reads the parasitics that flow/extract.tcl extracted from its input
@@ -31,7 +34,7 @@ if {$route ne "0" && $route ne "1"} {
 switch -- $session {
   tidy - check - clock { set corner slow; set mode func }
   fast { set corner fast; set mode func }
-  typ { set corner typ; set mode func }
+  typ - clock_slew { set corner typ; set mode func }
   shift_fast { set corner fast; set mode shift }
   shift_typ { set corner typ; set mode shift }
   default { stage_fail "eco.tcl: unknown session $session" }
@@ -83,6 +86,49 @@ if {$session eq "clock"} {
   exit 0
 }
 
+# Clock slew at the register clock pins, on the detailed route's wires and
+# ahead of the clock sessions. In run P30 the typ session mended it after
+# them, with buffers in series on six leaf nets, and the latest clk_core sink
+# came 0.33 ns later (clock_slew_buffer_118550): skew 0.931 ns where the
+# clock sessions had left 0.727. A leaf net driven by a buffer is split
+# between two drivers, as at global route, rather than given a buffer in
+# series.
+proc clock_pins_over {limit} {
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+if {$session eq "clock_slew"} {
+  timing_line ECO-BEFORE $session
+  set slow_clock_pins [clock_pins_over 0.140]
+  puts "ECO-CLOCK-SLEW $session: $slow_clock_pins clock pins over 140 ps"
+  if {$slow_clock_pins == 0} {
+    puts "ECO-NONE $session: nothing to repair"
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+    exit 0
+  }
+  set antennas_before [antenna_count eco_${session}_input]
+  set snapshot [cell_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  puts "ECO-CLOCK-BUFFERS $session: [repair_clock_slew 0.140 1] clock slew repairs"
+  set changed [legalize_changed $snapshot "the clock slew repair" $::env(ROUTED_CHANGE_PADDING)]
+  reroute_changed $snapshot $changed eco_$session
+  set antennas_after [antenna_count eco_${session}_rerouted]
+  if {$antennas_after > $antennas_before} {
+    set antennas_after [antenna_rounds eco_$session $::env(POST_ROUTE_ANTENNA_ROUNDS)]
+  }
+  puts "ECO-ANTENNA-LEFT $session: $antennas_after (input: $antennas_before)"
+  fill
+  write_db $::env(ECO_OUTPUT)
+  timing_line ECO-AFTER "$session (before extraction)"
+  exit 0
+}
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set electrical [electrical_count]
@@ -97,12 +143,7 @@ if {$corner eq "slow"} {
   report_checks -path_delay min -group_path_count 10 -format end -digits 3
   set needed [expr {$hold < 0.0}]
   if {$session eq "typ"} {
-    set slow_clock_pins 0
-    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-      if {[get_property $pin slew_max] > 0.140} {
-        incr slow_clock_pins
-      }
-    }
+    set slow_clock_pins [clock_pins_over 0.140]
     puts "ECO-CLOCK-SLEW $session: $slow_clock_pins clock pins over 140 ps"
     set needed [expr {$needed || $slow_clock_pins > 0}]
   }
@@ -223,7 +264,9 @@ if {!$needed} {
   }
 } else {
   if {$session eq "typ"} {
-    puts "ECO-CLOCK-BUFFERS $session: [repair_clock_slew 0.140 0] clock slew repairs"
+    # what the clock sessions' chains left over the limit; leaf nets
+    # split as in the clock_slew session
+    puts "ECO-CLOCK-BUFFERS $session: [repair_clock_slew 0.140 1] clock slew repairs"
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
