@@ -723,17 +723,33 @@ registers and the banks timed on clk_core from its port:
   chains are out, become mux2_8 like the core mux. Rounds repeat,
   each routed and estimated again, until no branch changes or four rounds
   have run.
-- On the routed database, ahead of the routed repair: two rounds of the
-  same correction, each on the extracted wires of its input with
-  sign-off's rules, with only the changed nets routed again.
+- On the routed database, ahead of the routed repair: first the clock
+  slew at the register clock pins is mended at tt on the detailed route's
+  wires, by the same split of a leaf between two drivers, so that the
+  balance sees it (in run P30 this repair came after the balance, with
+  buffers in series, and put the latest clk_core sink 0.33 ns later). Then
+  two rounds of the same correction, each on the extracted wires of its
+  input with sign-off's rules, with only the changed nets routed again. On
+  the routed database a chain is judged by its delay from pin to pin, which
+  leaves out the slower edge that a delay cell hands to its branch driver,
+  so there only a branch more than 0.2 ns before its target, or 0.15 ns
+  after it, is changed, while clk_smp's partners keep the tolerances
+  above: run P30's first routed round, at the global route's tolerances,
+  changed 203 of 338 branches, overshot by up to 0.18 ns and widened the
+  spread from 0.618 to 0.738 ns.
 
 The branches that hold the clk_core registers exchanging data with
-clk_smp are put 0.3 ns (the ratio-path aim) after clk_smp's latest sink,
-but no more than 0.4 ns before the latest branch's target, and the clk_smp
-tree is brought to their mean, within 3.95 ns for its latest sink. With
-every branch at one target, the first trial read clk_smp at 3.847 ns
-against its partners' 4.560 to 4.783 ns. A shortfall under 0.1 ns gets no
-chain. The ring tree is brought to its partners' mean in the same rounds.
+clk_smp are put 0.5 ns after clk_smp's latest sink, but no more than 0.4
+ns before the latest branch's target, and the clk_smp tree is brought to
+their mean, within 3.95 ns for its latest sink. With every branch at one
+target, the first trial read clk_smp at 3.847 ns against its partners'
+4.560 to 4.783 ns. The lead bounds the partners' share of clk_core's 0.6
+ns of skew: in run P30 a partner branch left 0.17 ns short of its target
+arrived 0.55 ns before the latest clk_core sink and set clk_core's skew.
+The aim keeps core to smp 0.1 ns inside its 0.6 ns; probe P33g, with a
+lead of 0.25 ns, put the partners at up to 4.53 ns with clk_smp at 3.85
+ns, 0.68 ns apart. A shortfall under 0.1 ns gets no chain. The ring tree
+is brought to its partners' mean in the same rounds.
 
 ======================================  ==========================================
 Target                                  Value

@@ -513,13 +513,6 @@ proc clock_balance::branch_round {label measured scale latencies {bare {}}} {
   }
   set latest_target [expr {[tcl::mathfunc::max {*}[dict values $bare]] - $::env(CLOCK_BALANCE_GUARD)}]
   set early [early_targets $latencies $latest_target]
-  # on the routed database (label eco) only branches further off change
-  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
-  set late_tolerance $::env(CLOCK_BALANCE_LATE_TOLERANCE)
-  if {$label eq "eco"} {
-    set tolerance $::env(CLOCK_BALANCE_ROUTED_TOLERANCE)
-    set late_tolerance $::env(CLOCK_BALANCE_ROUTED_LATE_TOLERANCE)
-  }
   set changes 0
   set removed 0
   set added 0
@@ -530,8 +523,15 @@ proc clock_balance::branch_round {label measured scale latencies {bare {}}} {
     }
     set entry [dict get $measured $name]
     set target $latest_target
+    # on the routed database (label eco) only branches further off change,
+    # except clk_smp's partners
+    set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+    set late_tolerance $::env(CLOCK_BALANCE_LATE_TOLERANCE)
     if {[dict exists $early $name]} {
       set target [expr {min($target, [dict get $early $name])}]
+    } elseif {$label eq "eco"} {
+      set tolerance $::env(CLOCK_BALANCE_ROUTED_TOLERANCE)
+      set late_tolerance $::env(CLOCK_BALANCE_ROUTED_LATE_TOLERANCE)
     }
     # a late branch adds to the insertion delay and to the skew, so it has
     # the smaller tolerance

@@ -131,13 +131,12 @@ CLOCK_BALANCE_CELLS := sky130_fd_sc_hd__clkbuf_8 0.30 sky130_fd_sc_hd__clkdlybuf
 CLOCK_BALANCE_TREES := clk_smp u_clocks.u_smp_mux.u_cell clk_ring u_clocks.u_ring_mux.u_cell
 CLOCK_BALANCE_LIMITS := clk_smp 3.95
 # clk_smp's partner branches aim this far after clk_smp's latest sink, but
-# no more than the lead before the latest branch's target. In run P30 (aim
-# 0.3, lead 0.4) a partner branch sat 0.55 ns before clk_core's latest sink
-# and set clk_core's skew; with a lead of 0.25 the partners' share of the
-# 0.6 ns skew budget leaves room for a branch's own spread, and the aim
-# keeps both clk_smp ratio paths 0.15 ns within their 0.6 ns.
-CLOCK_BALANCE_PARTNER_AIM := 0.45
-CLOCK_BALANCE_PARTNER_LEAD := 0.25
+# no more than the lead before the latest branch's target. Probe P33g (aim
+# 0.45, lead 0.25) put them at 4.39 to 4.53 ns at global route with clk_smp
+# at 3.85 ns: core to smp -0.68 ns. The lead of 0.4 bounds their share of
+# clk_core's 0.6 ns skew; the aim keeps core to smp 0.1 ns within its 0.6.
+CLOCK_BALANCE_PARTNER_AIM := 0.5
+CLOCK_BALANCE_PARTNER_LEAD := 0.4
 CLOCK_BALANCE_GUARD := 0.03
 CLOCK_BALANCE_TOLERANCE := 0.12
 CLOCK_BALANCE_LATE_TOLERANCE := 0.05
@@ -148,8 +147,9 @@ CLOCK_BALANCE_ROUNDS := 4
 # which leaves out the slower edge that a delay cell hands on: run P30's
 # first routed session changed 203 of 338 branches at the tolerances above,
 # the late ones overshot by up to 0.18 ns, and the spread grew from 0.618 to
-# 0.738 ns. There, only a branch further off than this is changed.
-CLOCK_BALANCE_ROUTED_TOLERANCE := 0.25
+# 0.738 ns. There, only a branch further off than this is changed; clk_smp's
+# partner branches, which sit early on purpose, keep the tolerances above.
+CLOCK_BALANCE_ROUTED_TOLERANCE := 0.2
 CLOCK_BALANCE_ROUTED_LATE_TOLERANCE := 0.15
 # Setup and electrical repair at global route to a margin: in run P27 the
 # extracted wires read setup 0.46 ns worse at ss than the global route's
