@@ -748,7 +748,10 @@ ns of skew: in run P30 a partner branch left 0.17 ns short of its target
 arrived 0.55 ns before the latest clk_core sink and set clk_core's skew.
 The aim keeps core to smp 0.1 ns inside its 0.6 ns; probe P33g, with a
 lead of 0.25 ns, put the partners at up to 4.53 ns with clk_smp at 3.85
-ns, 0.68 ns apart. A shortfall under 0.1 ns gets no chain. The ring tree
+ns, 0.68 ns apart. A partner branch changes once it is 0.06 ns short of
+its target (0.12 ns for the others at global route): at 0.12 ns the same
+probe left clk_branch_buffer_2 0.11 ns short, clk_core's earliest sink at
+global route. A shortfall under 0.1 ns gets no chain. The ring tree
 is brought to its partners' mean in the same rounds.
 
 ======================================  ==========================================

@@ -529,6 +529,7 @@ proc clock_balance::branch_round {label measured scale latencies {bare {}}} {
     set late_tolerance $::env(CLOCK_BALANCE_LATE_TOLERANCE)
     if {[dict exists $early $name]} {
       set target [expr {min($target, [dict get $early $name])}]
+      set tolerance $::env(CLOCK_BALANCE_PARTNER_TOLERANCE)
     } elseif {$label eq "eco"} {
       set tolerance $::env(CLOCK_BALANCE_ROUTED_TOLERANCE)
       set late_tolerance $::env(CLOCK_BALANCE_ROUTED_LATE_TOLERANCE)

@@ -137,6 +137,11 @@ CLOCK_BALANCE_LIMITS := clk_smp 3.95
 # clk_core's 0.6 ns skew; the aim keeps core to smp 0.1 ns within its 0.6.
 CLOCK_BALANCE_PARTNER_AIM := 0.5
 CLOCK_BALANCE_PARTNER_LEAD := 0.4
+# A partner branch sits early already, so it changes when it is further
+# than this before its target: at 0.12 ns probe P33g left
+# clk_branch_buffer_2 0.11 ns short, the earliest sink of clk_core at
+# global route (4.206 ns, spread 0.611 ns).
+CLOCK_BALANCE_PARTNER_TOLERANCE := 0.06
 CLOCK_BALANCE_GUARD := 0.03
 CLOCK_BALANCE_TOLERANCE := 0.12
 CLOCK_BALANCE_LATE_TOLERANCE := 0.05
