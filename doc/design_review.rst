@@ -12,7 +12,11 @@ review of the designed top of the tree that followed run P20. V1 to V8
 come from a second reading of the plan's clock sections alone, after run
 P25, and W1 to W10 from a reading of the revised clocking section (balance
 on routed parasitics) against the requirements alone, after run P28 and
-before the first routed run of that revision (P30).
+before the first routed run of that revision (P30). X1 to X8 come from a
+reading of that section's second revision (clock slew split ahead of the
+routed balance, routed tolerances, clk_smp's partner window) against the
+requirements alone, while run P33 was in its routed repair; the figures
+that cover them are run P33's.
 
 Tests are named by the testbench plusargs that run them. All twelve
 testbench runs pass on the RTL, and the RTL assertions (phase counter in
@@ -503,3 +507,70 @@ writes during a burst reach only the next one.
        corner in the integration guide.
      - Sign-off's port budgets on adc_data and the hand-off's offset
        figure.
+   * - X1
+     - The partner lead of 0.4 ns, a bare partner up to 0.1 ns short and a
+       branch left 0.15 ns late reach 0.64 ns of clk_core skew before any
+       branch's own spread.
+     - high
+     - None in this revision; the case is measured, not designed out.
+     - Clock report at ss after P33's routed clock sessions: clk_core skew
+       0.488 ns (``runs/P33-clock-report-balanced.txt``); final database
+       in the run record.
+   * - X2
+     - Clock pins that the routed rounds leave over 140 ps are mended
+       after the balance, with no balance after them.
+     - high
+     - The later tt session splits such a leaf (no buffer in series) and
+       the plan says that no balance follows. In P33 it split 4 leaf nets
+       with one pin over each.
+     - P33's tt session log; the final clock report and sign-off's clock
+       slew. Open until a final figure shows no shift.
+   * - X3
+     - Partners keep the narrow tolerances where a routed chain is judged
+       pin to pin and can run 0.1 to 0.18 ns past its estimate, so the
+       0.1 ns margin on the clk_smp ratio path is used up.
+     - high
+     - Confirmed by P33: partners aimed at 4.407 ns landed up to 0.12 ns
+       later, and smp to core read 0.615 ns at ss after the routed clock
+       sessions. The aim is 0.4 ns on the head (probe P33f).
+     - Clock report's ratio-path skew at ss
+       (``runs/P33-clock-report-balanced.txt``). Open.
+   * - X4
+     - clk_core's skew and the clk_smp ratio paths cannot both hold once
+       the latest clk_core sink is about 1 ns after clk_smp's latest sink,
+       and the plan does not say which gives way.
+     - medium
+     - The window is stated in the run record (about 0.2 ns wide at
+       global route); it follows from clk_core's insertion, listed as
+       missed (W1).
+     - Clock report at ss: clk_core insertion and skew, core to smp and
+       smp to core.
+   * - X5
+     - The routed tolerances leave up to 0.35 ns between branches'
+       latest sinks, and the rounds stop on tolerance, not on the measured
+       skew.
+     - medium
+     - None in this revision.
+     - Clock report at ss and ff after the routed clock sessions and on
+       the final database; hold at ff.
+   * - X6
+     - The partner offset is set at ss only; at ff it is a hold
+       requirement on the clk_smp to clk_core paths that no budget gives.
+     - medium
+     - Hold at ff is repaired in both modes and judged by sign-off; the
+       clock report gives the ff ratio-path skew.
+     - Sign-off's hold at ff; the clock report at ff (P33 after the routed
+       clock sessions: smp to core 0.211 to 0.287 ns).
+   * - X7
+     - The routed split's trigger, legalization and extraction before
+       the balance are not stated.
+     - low
+     - Stated in the plan: 140 ps at tt on extracted wires, two free
+       sites, routed and extracted before the balance reads it.
+     - P33's clock_slew session log.
+   * - X8
+     - A partner 0.06 ns short is to change, but no chain under 0.1 ns is
+       ever inserted.
+     - low
+     - Stated in the plan: a bare partner up to 0.1 ns short stays bare.
+     - P33's routed clock session logs (clk_branch_buffer_4).

@@ -727,7 +727,12 @@ registers and the banks timed on clk_core from its port:
   slew at the register clock pins is mended at tt on the detailed route's
   wires, by the same split of a leaf between two drivers, so that the
   balance sees it (in run P30 this repair came after the balance, with
-  buffers in series, and put the latest clk_core sink 0.33 ns later). Then
+  buffers in series, and put the latest clk_core sink 0.33 ns later). The
+  trigger is the same 140 ps at any register clock pin on the extracted
+  wires at tt; the copy is legalized with two free sites on each side, and
+  its nets are routed in detail and extracted before the balance reads
+  them. Each copy adds one buffer input to its branch net, which the
+  balance then measures. Then
   two rounds of the same correction, each on the extracted wires of its
   input with sign-off's rules, with only the changed nets routed again. On
   the routed database a chain is judged by its delay from pin to pin, which
@@ -736,22 +741,30 @@ registers and the banks timed on clk_core from its port:
   after it, is changed, while clk_smp's partners keep the tolerances
   above: run P30's first routed round, at the global route's tolerances,
   changed 203 of 338 branches, overshot by up to 0.18 ns and widened the
-  spread from 0.618 to 0.738 ns.
+  spread from 0.618 to 0.738 ns. A clock pin that the routed rounds
+  leave over 140 ps is split again in the routed repair's tt session, not
+  given a buffer in series, and no balance follows that split: the
+  final clock report is where it shows.
 
 The branches that hold the clk_core registers exchanging data with
-clk_smp are put 0.5 ns after clk_smp's latest sink, but no more than 0.4
+clk_smp are put 0.4 ns after clk_smp's latest sink, but no more than 0.4
 ns before the latest branch's target, and the clk_smp tree is brought to
 their mean, within 3.95 ns for its latest sink. With every branch at one
 target, the first trial read clk_smp at 3.847 ns against its partners'
 4.560 to 4.783 ns. The lead bounds the partners' share of clk_core's 0.6
 ns of skew: in run P30 a partner branch left 0.17 ns short of its target
 arrived 0.55 ns before the latest clk_core sink and set clk_core's skew.
-The aim keeps core to smp 0.1 ns inside its 0.6 ns; probe P33g, with a
-lead of 0.25 ns, put the partners at up to 4.53 ns with clk_smp at 3.85
-ns, 0.68 ns apart. A partner branch changes once it is 0.06 ns short of
-its target (0.12 ns for the others at global route): at 0.12 ns the same
-probe left clk_branch_buffer_2 0.11 ns short, clk_core's earliest sink at
-global route. A shortfall under 0.1 ns gets no chain. The ring tree
+The aim leaves the clk_smp ratio paths room for a routed chain's error:
+at an aim of 0.5 ns run P33's routed clock sessions put partners up to
+0.11 ns past their target and smp to core read 0.615 ns at ss, and at 0.4
+ns (probe P33f, on the same database) 0.458 ns. Probe P33g, with a lead of
+0.25 ns, put the partners at up to 4.53 ns with clk_smp at 3.85 ns, 0.68 ns
+apart. A partner branch is judged against its target with
+0.06 ns of tolerance (0.12 ns for the others at global route): at 0.12 ns
+the same probe left clk_branch_buffer_2 0.11 ns short, clk_core's earliest
+sink at global route. A chain shorter than 0.1 ns is never inserted, so a
+bare partner up to 0.1 ns short stays bare; a partner with a chain that
+is 0.06 ns off can get a different one. The ring tree
 is brought to its partners' mean in the same rounds.
 
 ======================================  ==========================================

@@ -134,8 +134,11 @@ CLOCK_BALANCE_LIMITS := clk_smp 3.95
 # no more than the lead before the latest branch's target. Probe P33g (aim
 # 0.45, lead 0.25) put them at 4.39 to 4.53 ns at global route with clk_smp
 # at 3.85 ns: core to smp -0.68 ns. The lead of 0.4 bounds their share of
-# clk_core's 0.6 ns skew; the aim keeps core to smp 0.1 ns within its 0.6.
-CLOCK_BALANCE_PARTNER_AIM := 0.5
+# clk_core's 0.6 ns skew. At an aim of 0.5 run P33's routed sessions put
+# partners up to 0.11 ns past their target and smp to core read 0.615 ns;
+# at 0.4 (probe P33f, the same input) it read 0.458 ns, clk_core's skew
+# 0.553 ns.
+CLOCK_BALANCE_PARTNER_AIM := 0.4
 CLOCK_BALANCE_PARTNER_LEAD := 0.4
 # A partner branch sits early already, so it changes when it is further
 # than this before its target: at 0.12 ns probe P33g left
