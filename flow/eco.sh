@@ -96,7 +96,7 @@ for entry in clock_slew:1 clock:1 clock:1 tidy:1 typ:0 fast:0 shift_typ:0 shift_
     # session again from its input with those pins freed (flow/route_retry.sh)
     pins=$BUILD/route/access_pins_eco_$session.txt
     mkdir -p "$BUILD/route"
-    rm -f "$pins"
+    rm -f "$pins" "$pins.nets"
     ECO_SESSION=$session ECO_ROUTE=$route ECO_INPUT=$input ECO_OUTPUT=$output ECO_SPEF=$spef \
       flow/route_retry.sh "$log" "$pins" "${ROUTE_ACCESS_RETRIES:?}" \
       openroad -no_init -no_splash -threads "$THREADS" -exit -log "$log" flow/eco.tcl > /dev/null

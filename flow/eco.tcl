@@ -46,6 +46,48 @@ if {![file readable $::env(ECO_SPEF)]} {
 read_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
 
+# Nets on which an earlier attempt of this session stopped the resizer
+# (RSZ-0074, flow/route_retry.sh) lose their wires and are routed again
+# globally before any repair; they are routed in detail with the session's
+# other changes, or left for the next session that routes.
+if {[info exists ::env(ROUTE_REGLOBAL_NETS)] && [file exists $::env(ROUTE_REGLOBAL_NETS)]} {
+  set channel [open $::env(ROUTE_REGLOBAL_NETS)]
+  set regional [dict create]
+  foreach line [split [read $channel] \n] {
+    # the resizer's message gives the database's name, escapes and all
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      stage_fail "ROUTE_REGLOBAL_NETS names no net '$name'"
+    }
+    dict set regional $name $net
+  }
+  close $channel
+  if {[dict size $regional] > 0} {
+    global_route -start_incremental
+    destroy_wires $regional
+    # the incremental router routes again only nets whose pins changed:
+    # one load pin of each is taken off and put back
+    dict for {name net} $regional {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+          break
+        }
+      }
+    }
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/route/congestion_eco_${session}_reglobal.rpt
+    puts "ECO-REGLOBAL $session: [dict size $regional] nets routed again globally: [dict keys $regional]"
+  }
+}
+
 # Clock balance: each branch's chain is measured on the extracted wires of
 # the session's input, corrected in one round, and the changed nets are
 # routed; the next session judges the round on its own extraction.
