@@ -96,3 +96,107 @@ clk_core / clk_mem skew, ff     0.270 / 0.192           0.292 / 0.246           
 
 Every ratio-path skew passes at both corners. clk_smp's 4.006 ns is P30's
 global route, which predates the tree muxes' mux2_8.
+
+The release run
+---------------
+
+Stage times at eight threads (commit 0cce949):
+
+=============================  ==========  ===========================================
+Stage                          Time (s)    Notes
+=============================  ==========  ===========================================
+synthesis                      74
+floorplan                      20
+placement                      922
+placement timing               24
+scan                           77
+tree                           353
+global route                   894         clock session as probe P33g's last trial
+detailed route                 1,462
+antenna rounds and fill        1,938       three DRT-1231 reruns (1, 3 and 1 pins),
+                                           with two free sites beside placed cells
+routed repair, sessions 1-10   7,125       clock_slew 882, clock 1,800 and 526,
+                                           tidy 1,143, typ 87, fast 45, shift_typ 72,
+                                           shift_fast 912, check 1,006 and 632
+routed repair, session 11      stopped     RSZ-0074, below
+=============================  ==========  ===========================================
+
+**Global route** (``runs/P33-grt-clock-report.txt``, parasitics estimated
+from the global route), ss: clk_core 4.830 / 0.590 ns, clk_mem 4.873 /
+0.486 ns, clk_smp 3.869 ns, clk_ring skew 0.556 ns; core to mem -0.396 to
+0.535, mem to core -0.425 to 0.226, core to smp -0.511 to -0.495, smp to
+core 0.377 to 0.539 ns. ff: clk_core skew 0.220, clk_mem 0.210 ns, every
+ratio path within 0.31 ns. The global route's clock session took out the
+tree stage's 443 balancing cells and put 461 in.
+
+**Routed clock sessions.** The clock_slew session found 33 clock pins over
+140 ps at tt and split 5 leaf nets. The first clock session read a spread
+of 4.039 to 4.720 ns at its input (0.680 ns, all clk_core and clk_mem sinks
+timed on clk_core), changed 99 branches and the clk_smp tree (100 cells
+out, 182 in), and raised clk_smp from 3.722 to 3.907 ns with one clkbuf_8.
+The second changed 10 branches (10 out, 13 in). Two limits showed there:
+
+- clk_smp's partner branch ``clk_branch_buffer_4`` stayed bare 0.13 ns
+  short of its target through both sessions: the smallest chain, a
+  clkbuf_8 of about 0.26 ns on routed wires, would not have brought it
+  nearer by the 0.08 ns that a change must gain.
+- ``u_clocks.g_bank_gate[3].u_gate.u_cell`` came out of the first session
+  0.145 ns late, inside the routed late tolerance of 0.15 ns, and stayed.
+
+``make clock-report`` on the database after the two sessions
+(``runs/P33-clock-report-balanced.txt``), ss: clk_core 4.748 / **0.488**,
+clk_mem 4.777 / **0.454**, clk_smp **3.907** ns, clk_ring skew 0.581 ns;
+core to mem -0.304 to 0.335, mem to core -0.219 to 0.316, core to smp
+-0.593 to -0.576, smp to core 0.357 to **0.615** ns (over 0.6). ff:
+clk_core 0.147, clk_mem 0.209 ns of skew, every ratio path within 0.29 ns.
+The partners, aimed at 4.407 ns (0.5 ns after clk_smp), landed up to
+0.11 ns past it, which is the routed estimate's error that the other
+branches' wider tolerance allows for.
+
+**Probe P33f** ran the same two clock sessions on the same input (the
+release's database after clock_slew), with a partner aim of 0.4 ns
+(``runs/P33f-clock-report.txt``): clk_core 4.748 / 0.553, clk_mem 4.777 /
+0.454, clk_smp 3.907 ns; smp to core 0.290 to 0.458, core to smp -0.439 to
+-0.422 ns; every ratio path passes at ss and ff. The head takes the 0.4 ns
+aim (commit 8709ba5).
+
+**The stop.** The routed repair's check sessions each found setup misses
+after the reroute before them (-0.055, -0.355 and -0.064 ns at their
+inputs) and one routed net over its slew limit on its own wires
+(``u_cube.g_bank[6].u_bank.u_sram.u_macro/din0[6]``, 1.589 ns against
+1.5 ns), routed again each time with the same result. In the third check
+session (the eleventh of thirteen) the resizer stopped:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_39815_/Y'
+   and net 'g_doppler\[1\].u_doppler.u_dechirp.sine\[3\]' at grid (2308050,
+   1162650): found route to 1 pins, expected 4
+
+The net's global route in the session reached one of its four pins. A
+session that stops now runs again from its input with the named net
+routed again globally before any repair (commit 7c2e09a). The release
+needs an uninterrupted run from an empty folder, which did not fit in the
+time left, so release 1.2 was not made and tag ``v1.1`` stays the last
+release.
+
+P33x: the last three sessions with the fix
+------------------------------------------
+
+P33x is run P33's build folder, copied, carried on from the tenth
+session's database with commit 7c2e09a's scripts: the eleventh session
+(check), the twelfth (fast) and the thirteenth (shift_fast) as
+``flow/eco.sh`` runs them, then ``make signoff`` in a clean clone of
+7c2e09a with the stages up to the routed repair held (``make -o
+route-global -o route-detail -o route -o eco signoff``). It is not a run
+from an empty folder and not a release.
+
+- Check session: the first attempt stopped with RSZ-0074 on the same net;
+  the second routed it again globally (``ECO-REGLOBAL``), read setup
+  -0.017 ns at its input, repaired to 0.000 ns, and routed with 0 router
+  violations and 0 antennas (548 s). The bank pin ``din0[6]`` stayed
+  over its limit on the estimate and was routed again.
+- Fast session: hold +0.040 ns at ff, nothing to repair (57 s).
+- Shift_fast session: hold -0.048 ns at ff in the shift mode on its
+  input, repaired and routed (465 s). No session judges that reroute on
+  its own extracted wires before sign-off.

@@ -44,7 +44,12 @@ at 562535f (to the tree) and 2600200 (global route on) and its checks at
 time (the worst register path is +0.027 ns). P30 and P31g carry P28's
 tree database through global route with the clock balance of commits
 9623dcf and e762419, each in a clean clone; their GRT rows are read as
-P28's. P30's sign-off row is its routed repair and checks at 880a94d. The sign-off rows are
+P28's. P30's sign-off row is its routed repair and checks at 880a94d. P33
+is ``make signoff`` from an empty build folder at 0cce949, the attempt at
+release 1.2, which stopped in its routed repair's eleventh session
+(RSZ-0074); its GRT row is read as P28's. P33x carries P33's database on
+from the tenth routed repair session with the scripts of 7c2e09a; its
+sign-off row is that database's. The sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
 shift hold at tt), DRC the kit deck's markers. Area is the
@@ -110,4 +115,5 @@ folder under the run's name.
    P30    9623dcf   GRT         0.000         --          +0.100     0          not run   --     --
    P30    880a94d   sign-off    0.000         0.000       +0.031     0          0         --     890,871
    P31g   e762419   GRT         0.000         --          +0.100     0          not run   --     --
+   P33    0cce949   GRT         0.000         --          +0.100     0          not run   --     --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
