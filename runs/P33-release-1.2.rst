@@ -137,9 +137,11 @@ out, 182 in), and raised clk_smp from 3.722 to 3.907 ns with one clkbuf_8.
 The second changed 10 branches (10 out, 13 in). Two limits showed there:
 
 - clk_smp's partner branch ``clk_branch_buffer_4`` stayed bare 0.13 ns
-  short of its target through both sessions: the smallest chain, a
-  clkbuf_8 of about 0.26 ns on routed wires, would not have brought it
-  nearer by the 0.08 ns that a change must gain.
+  short of its target (4.233 ns) in the first session: the smallest
+  chain, a clkbuf_8 of about 0.26 ns on routed wires, would not have
+  brought it nearer by the 0.08 ns that a change must gain. The second
+  session, with the partners' target at 4.407 ns after clk_smp had been
+  raised, gave it a clkbuf_8.
 - ``u_clocks.g_bank_gate[3].u_gate.u_cell`` came out of the first session
   0.145 ns late, inside the routed late tolerance of 0.15 ns, and stayed.
 
@@ -200,3 +202,81 @@ from an empty folder and not a release.
 - Shift_fast session: hold -0.048 ns at ff in the shift mode on its
   input, repaired and routed (465 s). No session judges that reroute on
   its own extracted wires before sign-off.
+
+``signoff run`` on P33x's final database (checks at 7c2e09a,
+``runs/P33x-worst-paths.txt``): **SIGNOFF FAIL**, 24 checks pass; setup,
+electrical and clocks fail, and mutants stays open (25 of 30).
+
+===================  ================  ================  ================
+WNS (ns)             ss                tt                ff
+===================  ================  ================  ================
+func setup           **-0.093**        +2.155            +3.476
+func hold            +0.383            +0.178            +0.092
+shift setup          +9.765            +10.078           +10.362
+shift hold           +0.383            +0.178            +0.092
+===================  ================  ================  ================
+
+- Setup at ss: 12 of 25,465 endpoints miss, the worst
+  ``g_doppler[1].u_doppler.u_dechirp.angle[2]_reg`` to
+  ``u_multiply.im_carry_q[10]_reg``, the endpoint that the check sessions
+  repaired each time.
+- Electrical: ``u_cube.g_bank[6].u_bank.u_sram.u_macro/din0[6]`` at
+  1.589 ns of slew against 1.5 ns at ss, in both modes.
+- Clock slew at tt: 313.4 ps at ``scan_ring_lockup_1_2/GATE_N``, 3 of
+  12,360 clock pins over 150 ps. The clock_slew and typ sessions judge
+  register clock pins over 140 ps; the latch's gate pin was not among
+  those they mended. Not traced further in this session.
+- DRC, LVS, antennas and routing pass; IR drop VPWR 0.27% (4.92 mV), VGND
+  0.28% (4.98 mV); power 107.60 mW; cell area 891,210 um2; wire length
+  3.597 m.
+
+``make signoff``'s clock report (``runs/P33x-clock-report.txt``), in ns:
+
+==============================  ======================  ======================
+                                P30 final               P33x final
+==============================  ======================  ======================
+clk_core insertion / skew, ss   4.989 / 0.931           4.748 / **0.477**
+clk_mem insertion / skew, ss    4.922 / 0.662           4.773 / **0.441**
+clk_smp insertion, ss           4.005                   **3.907**
+clk_ring skew, ss               0.545                   0.546
+core to mem, mem to core, ss    -0.408 to 0.590,        -0.236 to 0.330,
+                                -0.348 to 0.404         -0.280 to 0.318
+core to smp, smp to core, ss    -0.342 to -0.327,       -0.594 to -0.577,
+                                0.062 to 0.391          0.368 to **0.623**
+clk_core / clk_mem skew, ff     0.292 / 0.246           0.147 / 0.207
+clk_core / clk_mem insertion,   --                      1.745 / 1.788
+ff
+==============================  ======================  ======================
+
+Stage breakdown at ss:
+
+- **Latest clk_core** (``g_doppler[0]...re_sum_q[22]``, 12 stages): mux
+  0.415, trunk to 1.630, root and arm repeaters to 2.786, tap 3.150,
+  balancing clkdlybuf4s18_2 and clkdlybuf4s25_2 (0.876 ns) to 4.031, gate
+  clone 4.397, leaf 4.739, sink 4.749.
+- **Earliest clk_core** (``u_correlator.lane[4]...added_q[33]``, 11
+  stages): the same trunk, tap 3.265, one clkbuf_8 (0.282 ns), branch
+  driver ``clk_branch_buffer_4`` 3.923, leaf 4.270, sink 4.271: a clk_smp
+  partner branch.
+
+At ff the latest clk_core sink is at 1.745 ns (12 stages, 0.309 ns of
+balancing) and the latest clk_mem sink at 1.788 ns. The balancing cells
+went from the tree stage's 443 to 461 at global route and to 546 after
+the routed clock sessions (182 and 13 in, 100 and 10 out). Clock power was
+not split out of sign-off's power figure in this run.
+
+Own checks on P33x's netlist: the scan shift simulation and its self-test
+pass, the four-state simulation and its self-test pass; the clock report
+fails on the insertion targets and smp to core.
+
+Open after P33
+--------------
+
+- Release 1.2: one uninterrupted ``make signoff`` from an empty folder at
+  the head (partner aim 0.4 ns, RSZ-0074 retry).
+- The check sessions' setup and the bank pin's slew, which the routed
+  repair left on P33x, and the ring lockup latch's clock slew.
+- DRT-1231 reruns: three again with two free sites.
+- A routed branch whose shortfall is under about 0.2 ns stays as it is
+  when a clkbuf_8 would overshoot it: the ladder has no step under about
+  0.26 ns on routed wires.

@@ -45,49 +45,91 @@ What release 1.1 changes since release 1.0:
   (commit ad3ae5a), and the bench checks the dense latency, resets
   released apart and core resets at each unit's start (commit 6a8c9f2).
 
-The head of `main` adds two things since release 1.1, neither of them in a
-release yet:
+The head of `main` adds, since release 1.1 and not yet in a release:
 - The clock balance is decided again where the wires are known
-  (`flow/clock_balance.tcl`, commits 9623dcf to bf5895f). At global route
-  every balancing chain of the tree stage is taken out, each branch is
-  measured bare, and each gets the chain of clock buffers or delay cells
-  that brings its latest register to the latest bare branch's; the routed
-  repair starts with two more rounds on extracted wires. The leaf splits
-  run in a session of their own before and after the balance.
+  (`flow/clock_balance.tcl`). At global route every balancing chain of
+  the tree stage is taken out, each branch is measured bare, and each gets
+  the chain of clock buffers or delay cells that brings its latest
+  register to the latest bare branch's. clk_smp's partner branches sit
+  0.4 ns after clk_smp's latest sink, at most 0.4 ns before the others.
+- The routed repair starts with the clock slew at register clock pins,
+  mended at tt by splitting leaves between two drivers, and then two
+  rounds of the balance on extracted wires, which change only branches
+  more than 0.2 ns early or 0.15 ns late (commits 7bb71b1 to 8709ba5).
 - Every cell that a repair places on a routed database keeps two sites
-  free on each side, against the stops on pins without access point.
+  free on each side.
+- A routed repair session whose resizer stops on a net whose global route
+  misses some of its pins (RSZ-0074) runs again with that net routed
+  again globally first.
 
-Run P30 takes release 1.1's tree database through global and detailed
-route with the balance (commit 9623dcf) and through the routed repair with
-commit 880a94d (`runs/P30-clock-balance.rst`). After its two routed clock
-sessions the clock report reads, at ss: clk_mem skew 0.500 ns (release
-1.1: 0.936), clk_core skew 0.727 ns (0.810), clk_smp insertion 4.005 ns
-(4.142), every ratio-path skew within 0.6 ns, and clk_core and clk_mem
-insertion 4.799 and 4.758 ns. The routed repair's later tt session then
-put series clock slew buffers on some leaves, and the final database reads
-clk_core 4.989 / 0.931 ns and clk_mem 4.922 / 0.662 ns
-(`runs/P30-clock-report.txt`), with every ratio-path skew still within
-0.6 ns; that repair has to come before the routed balance. Its sign-off (checks at 880a94d) reads
-setup met at every corner (ss: the borrowing lockup latch at 0.000 ns, the
-worst register path +0.025 ns), hold +0.327 / +0.109 / +0.031 ns at ss /
-tt / ff in both modes, no electrical miss, IR drop 0.27% and 0.28%,
-clean DRC, LVS and antennas, 107.75 mW, and SIGNOFF OPEN on mutants alone
-(27 checks pass). The make run's own checks pass except the clock report. On release 1.1's own final database, two
-routed rounds alone (probe P30e) read clk_mem 0.507 ns, clk_core 0.612 ns
-and clk_smp 3.987 ns.
+**Run P33, the attempt at release 1.2** (`runs/P33-release-1.2.rst`), is
+`make signoff` in a clean clone at commit 0cce949 from an empty build
+folder. It stopped in the routed repair's eleventh session (of thirteen),
+when the resizer met RSZ-0074 on one net, so release 1.2 was not made.
+Its clock figures at ss, from `make clock-report`:
+- **Global route** (`runs/P33-grt-clock-report.txt`, estimated
+  parasitics): clk_core skew 0.590 ns, clk_mem 0.486 ns, clk_smp
+  insertion 3.869 ns, every ratio-path skew within 0.6 ns; clk_core and
+  clk_mem insertion 4.830 and 4.873 ns.
+- **After the two routed clock sessions**
+  (`runs/P33-clock-report-balanced.txt`, extracted with sign-off's rules):
+  clk_core skew 0.488 ns, clk_mem 0.454 ns, clk_smp insertion 3.907 ns,
+  all three within target for the first time. clk_smp to clk_core then
+  read 0.615 ns, 15 ps over its 0.6 ns; the other ratio paths pass.
+  Insertion: clk_core 4.748 ns and clk_mem 4.777 ns.
+- **Probe P33f**: the same two sessions on the same database, with the
+  head's partner aim of 0.4 ns in place of 0.5 (`runs/P33f-clock-report.txt`),
+  read clk_core skew 0.553 ns, clk_mem 0.454 ns, clk_smp 3.907 ns, and
+  every ratio path within 0.6 ns at ss and ff.
 
-![Final layout of run P30](doc/img/brx_final_p30.png)
+**Run P33x** carries P33's database on from the tenth routed repair
+session with the head's RSZ-0074 retry (commit 7c2e09a): the eleventh
+session stopped once on the same net, then routed it again globally,
+repaired and routed clean. `signoff run` on its final database (checks at
+7c2e09a, `runs/P33x-worst-paths.txt`) reads **SIGNOFF FAIL**: 24 checks
+pass, and three fail beside mutants (25 of 30):
+- **setup** at ss: -0.093 ns on 12 of 25,465 endpoints, the worst
+  `g_doppler[1].u_doppler.u_dechirp.angle[2]_reg` to
+  `u_multiply.im_carry_q[10]_reg`, the path that the check sessions kept
+  repairing; tt +2.155 ns, ff +3.476 ns;
+- **slew** at ss on the bank pin `u_cube.g_bank[6].u_bank.u_sram.u_macro/din0[6]`,
+  1.589 ns against 1.5 ns, the net that each check session routed again;
+- **clock slew** at tt: 313.4 ps at `scan_ring_lockup_1_2/GATE_N`, 3 of
+  12,360 clock pins over 150 ps.
 
-*Final database of run P30 (written by `flow/picture.tcl` on `final.odb`
-and scaled to 800 pixels, supply nets and filler cells hidden): banks 0 to
-3 in the west column, 4 to 7 in the east one, the logic in the corridor
-between them, the ring node fenced at the east ports, the PLL keep-out at
-the south-west corner. Release 1.1's final database (run P28) is in
-`doc/img/brx_final_p28.png` and release 1.0's in
-`doc/img/brx_final_p20.png`; earlier pictures: P27's in
-`doc/img/brx_final_p27.png`, P15's in `doc/img/brx_final_p15.png`, P12e's
-in `doc/img/brx_final_p12e.png`, P12's route in `doc/img/brx_route_p12.png`,
-P10's in `doc/img/brx_route.png`.*
+Hold is met with more margin than in release 1.1: +0.092 ns at ff in both
+modes (release 1.1: +0.029 and +0.025 ns), +0.178 ns at tt and +0.383 ns
+at ss. Shift setup +9.765 / +10.078 / +10.362 ns at ss / tt / ff. DRC,
+LVS, antennas and routing pass; IR drop VPWR 0.27% (4.92 mV), VGND 0.28%
+(4.98 mV); power 107.60 mW; cell area 891,210 um2; wire 3.597 m.
+
+The clock report on P33x's final database (`runs/P33x-clock-report.txt`)
+keeps the routed balance, unlike P30's: at ss clk_core 4.748 / **0.477**
+ns and clk_mem 4.773 / **0.441** ns of insertion / skew (skew met; P30's
+final database: 0.931 and 0.662), clk_smp insertion **3.907** ns (met),
+clk_ring skew 0.546 ns; core to mem -0.236 to 0.330, mem to core -0.280 to
+0.318, core to smp -0.594 to -0.577 ns, and smp to core 0.368 to
+**0.623** ns, 23 ps over 0.6 ns (the partner aim of 0.5 ns that the head
+has lowered to 0.4). At ff every figure passes (clk_core skew 0.147,
+clk_mem 0.207 ns). The latest clk_core sink has 12 stages and 0.876 ns of
+balancing delay in two cells; the earliest (4.271 ns) is a clk_smp
+partner branch behind one clkbuf_8. The scan shift and four-state
+simulations on its netlist and their self-tests pass.
+
+![Final layout of run P33x](doc/img/brx_final_p33x.png)
+
+*Final database of run P33x (run P33's database carried through the routed
+repair's last three sessions with commit 7c2e09a's scripts; written by
+`flow/picture.tcl` on `final.odb` and scaled to 800 pixels, supply nets
+and filler cells hidden): banks 0 to 3 in the west column, 4 to 7 in the
+east one, the logic in the corridor between them, the ring node fenced at
+the east ports, the PLL keep-out at the south-west corner. Release 1.1's
+final database (run P28) is in `doc/img/brx_final_p28.png` and release
+1.0's in `doc/img/brx_final_p20.png`; earlier pictures: P30's in
+`doc/img/brx_final_p30.png`, P27's in `doc/img/brx_final_p27.png`, P15's
+in `doc/img/brx_final_p15.png`, P12e's in `doc/img/brx_final_p12e.png`,
+P12's route in `doc/img/brx_route_p12.png`, P10's in
+`doc/img/brx_route.png`.*
 
 ## Targets and results
 
@@ -161,7 +203,9 @@ Closed:
 - CI time: `.ci/run` passed in 19 min 11 s at commit 093ecee in a clean
   clone on an otherwise idle machine (placement 895 s), and in 1,058 s at
   commit 880a94d in a clean clone beside run P30's routed repair (at the
-  lowest priority), with the checks
+  lowest priority), and in 1,240 s at commit 0cce949 beside run P33's
+  routed repair (lowest priority, 40 s over the 20-minute aim), with the
+  checks
   after stitching side by side (commit 1e64d22); 28 min 25 s at commit
   d86d728. 930 s of placement's 1,120 s in a CI run at four threads go to
   the timing-driven placement's repair of the core reset net (11,396
@@ -171,7 +215,19 @@ Closed:
   that change was taken back out.
 
 Open:
-- **Sign-off**: SIGNOFF OPEN on mutants alone.
+- **Release 1.2**: not made. Its run (P33, commit 0cce949, from an empty
+  build folder) stopped in the routed repair's eleventh session of
+  thirteen with RSZ-0074; the head reruns such a session with the net
+  routed again globally (commit 7c2e09a). A release needs one
+  uninterrupted `make signoff` from an empty build folder at the head
+  (about 4 h 10 min of stages before sign-off in P33).
+- **Sign-off**: release 1.1's database reads SIGNOFF OPEN on mutants
+  alone. The head's flow has not reached sign-off in one run; P33x (P33
+  carried on with the head's retry) reads SIGNOFF FAIL on setup at ss
+  (-0.093 ns, 12 endpoints in the dechirp multiplier), one bank input pin
+  over its slew limit (1.589 against 1.5 ns) and the clock slew at a ring
+  lockup latch's gate pin at tt (313.4 ps, 3 pins over), each left by
+  the routed repair's last sessions. None is yet traced to its cause.
 - **Mutants**: 25 of 30 caught against 26 needed. A check of the dense
   run's latency against the specification's 2,817 cycles catches the
   inverted beamspace gate enable. None of the five survivors changes a
@@ -181,25 +237,28 @@ Open:
   remove the reset of datapath registers that are loaded before any use.
   With five times the tools' time-outs (`patience = 5`, not kept) the
   prover still left all five undecided.
-- **Insertion delay and domain skew** at the slow corner, after four
-  designed attempts: P8 (restructured trees, 6.82 ns), P13 (clk_mem gated
-  off the clk_core tree, 7.84 ns at the tree), P14 (clones of the large
-  clock gates, 7.06 ns) and the designed top of the tree (runs P25 to
-  P28), and then the balance on routed parasitics (run P30, probe P30e).
-  Best insertion: P27's 4.681 ns on clk_core, P30e's 4.742 ns on clk_mem
-  and P30e's 3.987 ns on clk_smp at ss, against 3.5 and 4.0 ns. Best skew:
-  P30e's 0.612 ns on clk_core and P30's 0.500 ns on clk_mem (within
-  target, but on no signed-off database yet). What limits it: eleven or
-  twelve stages from the pin to the latest register at 0.3 to 0.6 ns each;
-  tap and root arms over their driver's load once routed (29 nets at
-  global route, 23 of them to one far branch driver, most of them bank gate
-  clones in the channels, their guides up to 2.8 times their pins' half
-  perimeter), which set the target for every other branch; and in P30 the
-  routed balance's first round, which judges a chain by its pin-to-pin
-  delay and overshot, and clk_smp's partner branches, put early and left
-  0.17 ns short. A tree stage that measured the arms round the banks made
-  28 taps and a fourth trunk repeater, and was taken back out (probe
-  P32t). Every fast-corner figure is met.
+- **Insertion delay** at the slow corner, after four designed attempts:
+  P8 (restructured trees, 6.82 ns), P13 (clk_mem gated off the clk_core
+  tree, 7.84 ns at the tree), P14 (clones of the large clock gates,
+  7.06 ns) and the designed top of the tree (runs P25 to P28), and then
+  the balance on routed parasitics (runs P30 and P33). Best: P27's
+  4.681 ns on clk_core and P30e's 4.742 ns on clk_mem at ss, against 3.5
+  and 4.0 ns; clk_smp's 4.0 ns is met (P33: 3.869 ns at global route,
+  3.907 ns after the routed clock sessions). What limits it: eleven or
+  twelve stages from the pin to the latest register at 0.3 to 0.6 ns
+  each, and tap and root arms over their driver's load once routed (29
+  nets at global route), which set the target for every other branch. A
+  tree stage that measured the arms round the banks made 28 taps and a
+  fourth trunk repeater, and was taken back out (probe P32t). Every
+  fast-corner figure is met.
+- **Domain and ratio-path skew on a signed-off database.** P33's routed
+  clock sessions met clk_core's and clk_mem's skew (0.488 and 0.454 ns),
+  with smp to core 15 ps over its 0.6 ns; probe P33f, with the head's
+  partner aim, met every skew and ratio-path figure at ss and ff. The
+  head's settings have not yet run through a routed repair to a final
+  database. With clk_core's latest sink about 0.9 ns after clk_smp's,
+  clk_smp's partner branches have a window of about 0.2 ns between the
+  two limits (`runs/P33-release-1.2.rst`, review rows X1 to X8).
 - **Hold margin at ff**: +0.029 ns functional and +0.025 ns in the shift
   mode (release 1.0: +0.099 ns). The routed repair repairs only a negative
   slack at ff, and its last ff sessions read +0.027 and +0.023 ns. The
@@ -210,20 +269,25 @@ Open:
   from clock to output, does not judge it.
 - **Cell count**: 50,260 against the first estimate of 39,000, with `LANES`
   at its minimum of 10 (`doc/plan.rst`, *Cell budget*); 71,248 placed.
-- **Routing stops on pins without access point**: in runs P28 and P30 the
-  antenna stage stopped three times each (DRT-1231) on register reset pins
-  beside diodes it had just placed, although the pin access check passed
-  them; each stop reran the stage from its input (about 10 minutes each).
-  P30 kept one free site beside every cell placed on a routed database;
-  the head keeps two, the padding with which every freed pin routed at the
-  next attempt (commit 2f33b43), not yet run through routing.
+- **Routing stops on pins without access point**: runs P28, P30 and P33
+  each stopped three times in the antenna stage (DRT-1231) on register
+  reset pins beside cells just placed, although the pin access check
+  passed them; each stop reran the stage from its input (about 10 minutes
+  each). Two free sites beside every placed cell (P33) did not stop them.
+
+- **Routed repair's check sessions**: in P33 each check session found
+  setup misses after the reroute before it (-0.055, -0.355 and -0.064 ns
+  at its input) and the bank pin `u_cube.g_bank[6].u_bank.u_sram.u_macro/din0[6]`
+  over its slew limit on its own wires (1.589 ns against 1.5 ns), routed
+  again each time with the same result.
 
 - **Stray congestion reports**: the router writes a congestion report
   under a garbled file name into the working folder during some
-  incremental routes (three during P30's routed repair, always the same
-  congested spot by the trunk); the calls that name no report file were
-  given one (commit 911975b), but these three came from a call not yet
-  found. They hold no result and are not committed.
+  incremental routes: three during P30's routed repair, and six during
+  this session's routed probes, in clock_slew and clock sessions, always
+  the same congested spot by the trunk. Every global route call of the
+  flow names its report file; the source is not found. They hold no
+  result and are not committed.
 
 ## Building and testing
 
