@@ -265,9 +265,10 @@ went from the tree stage's 443 to 461 at global route and to 546 after
 the routed clock sessions (182 and 13 in, 100 and 10 out). Clock power was
 not split out of sign-off's power figure in this run.
 
-Own checks on P33x's netlist: the scan shift simulation and its self-test
-pass, the four-state simulation and its self-test pass; the clock report
-fails on the insertion targets and smp to core.
+Own checks on P33x's final database and netlist: the scan shift
+simulation, the four-state simulation, the floorplan and routed checks (12
+pass) and the self-tests of each and of the clock report pass; the clock
+report fails on clk_core's and clk_mem's insertion and on smp to core.
 
 Open after P33
 --------------

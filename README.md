@@ -114,7 +114,8 @@ has lowered to 0.4). At ff every figure passes (clk_core skew 0.147,
 clk_mem 0.207 ns). The latest clk_core sink has 12 stages and 0.876 ns of
 balancing delay in two cells; the earliest (4.271 ns) is a clk_smp
 partner branch behind one clkbuf_8. The scan shift and four-state
-simulations on its netlist and their self-tests pass.
+simulations on its netlist, the floorplan and routed checks (12 pass) and
+the self-tests of all three and of the clock report pass.
 
 ![Final layout of run P33x](doc/img/brx_final_p33x.png)
 
