@@ -223,9 +223,16 @@ shift hold           +0.383            +0.178            +0.092
 - Electrical: ``u_cube.g_bank[6].u_bank.u_sram.u_macro/din0[6]`` at
   1.589 ns of slew against 1.5 ns at ss, in both modes.
 - Clock slew at tt: 313.4 ps at ``scan_ring_lockup_1_2/GATE_N``, 3 of
-  12,360 clock pins over 150 ps. The clock_slew and typ sessions judge
-  register clock pins over 140 ps; the latch's gate pin was not among
-  those they mended. Not traced further in this session.
+  12,360 clock pins over 150 ps. Read from the session logs, not yet
+  proven pin by pin: the routed split cannot mend a pin far from its
+  leaf driver. The typ session split ``clknet_1_0__leaf_clk_ring_root``
+  for one pin 1,147 um away, but the copy stayed beside the driver (0 um
+  moved: its input net's driver had no load to spare), so the pin kept
+  the long wire. The clock_slew session's splits of
+  ``clock_slew_split_1014_net`` and ``clk_leaf_619`` (pins 460 and 487 um
+  away) did the same. Before this revision such a group got a buffer in
+  series at its centre. A split whose copy cannot come near its pins has
+  to fall back to that buffer.
 - DRC, LVS, antennas and routing pass; IR drop VPWR 0.27% (4.92 mV), VGND
   0.28% (4.98 mV); power 107.60 mW; cell area 891,210 um2; wire length
   3.597 m.
@@ -276,7 +283,8 @@ Open after P33
 - Release 1.2: one uninterrupted ``make signoff`` from an empty folder at
   the head (partner aim 0.4 ns, RSZ-0074 retry).
 - The check sessions' setup and the bank pin's slew, which the routed
-  repair left on P33x, and the ring lockup latch's clock slew.
+  repair left on P33x, and the ring lockup latch's clock slew (a split
+  whose copy stays by its driver must fall back to a series buffer).
 - DRT-1231 reruns: three again with two free sites.
 - A routed branch whose shortfall is under about 0.2 ns stays as it is
   when a clkbuf_8 would overshoot it: the ladder has no step under about

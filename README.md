@@ -228,7 +228,11 @@ Open:
   (-0.093 ns, 12 endpoints in the dechirp multiplier), one bank input pin
   over its slew limit (1.589 against 1.5 ns) and the clock slew at a ring
   lockup latch's gate pin at tt (313.4 ps, 3 pins over), each left by
-  the routed repair's last sessions. None is yet traced to its cause.
+  the routed repair's last sessions. The clock slew is read from the
+  logs as the routed split's: for a pin 1,147 um from its leaf driver the
+  copy could not leave the driver's side, where a buffer in series at
+  the pins would have served; that fallback is not yet written. The
+  setup and bank pin misses are not yet traced to their cause.
 - **Mutants**: 25 of 30 caught against 26 needed. A check of the dense
   run's latency against the specification's 2,817 cycles catches the
   inverted beamspace gate enable. None of the five survivors changes a
