@@ -523,8 +523,10 @@ writes during a burst reach only the next one.
      - The later tt session splits such a leaf (no buffer in series) and
        the plan says that no balance follows. In P33 it split 4 leaf nets
        with one pin over each.
-     - P33's tt session log; the final clock report and sign-off's clock
-       slew. Open until a final figure shows no shift.
+     - P33's tt session log; P33x's final clock report (no shift of the
+       balance: clk_core skew 0.477 ns) and sign-off's clock slew, which
+       fails at the ring lockup latch (313.4 ps at tt), where the split's
+       copy could not leave its driver. Open.
    * - X3
      - Partners keep the narrow tolerances where a routed chain is judged
        pin to pin and can run 0.1 to 0.18 ns past its estimate, so the

@@ -744,7 +744,11 @@ registers and the banks timed on clk_core from its port:
   spread from 0.618 to 0.738 ns. A clock pin that the routed rounds
   leave over 140 ps is split again in the routed repair's tt session, not
   given a buffer in series, and no balance follows that split: the
-  final clock report is where it shows.
+  final clock report is where it shows. Run P33x showed the limit of the
+  split: where the copy cannot leave its driver's side (no load to spare
+  on its input net), a pin far from the driver keeps its long wire (the
+  ring leaf's lockup latch, 1,147 um away, 313.4 ps at tt). Such a group
+  needs the buffer in series at its centre, which is not yet written.
 
 The branches that hold the clk_core registers exchanging data with
 clk_smp are put 0.4 ns after clk_smp's latest sink, but no more than 0.4
