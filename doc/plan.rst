@@ -747,8 +747,10 @@ registers and the banks timed on clk_core from its port:
   final clock report is where it shows. Run P33x showed the limit of the
   split: where the copy cannot leave its driver's side (no load to spare
   on its input net), a pin far from the driver keeps its long wire (the
-  ring leaf's lockup latch, 1,147 um away, 313.4 ps at tt). Such a group
-  needs the buffer in series at its centre, which is not yet written.
+  ring leaf's lockup latch, 1,147 um away, 313.4 ps at tt). A leaf whose
+  copy would stay more than 150 um from its pins' centre therefore gets
+  the buffer in series at each group of its slow pins, at global route
+  and on the routed database alike (probe P33y).
 
 The branches that hold the clk_core registers exchanging data with
 clk_smp are put 0.4 ns after clk_smp's latest sink, but no more than 0.4

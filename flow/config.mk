@@ -159,6 +159,12 @@ CLOCK_BALANCE_ROUNDS := 4
 # partner branches, which sit early on purpose, keep the tolerances above.
 CLOCK_BALANCE_ROUTED_TOLERANCE := 0.2
 CLOCK_BALANCE_ROUTED_LATE_TOLERANCE := 0.15
+# A clock leaf split whose copy cannot come within this distance (um) of
+# its pins' centre gets series buffers at its slow pins instead: in run
+# P33x copies that stayed by their drivers left pins 460 to 1,147 um away
+# over the clock slew limit (313.4 ps at tt at a ring lockup latch), where
+# copies that moved within 55 um of their pins mended them.
+CLOCK_SPLIT_REACH := 150
 # Setup and electrical repair at global route to a margin: in run P27 the
 # extracted wires read setup 0.46 ns worse at ss than the global route's
 # estimate, and slews up to 30% higher

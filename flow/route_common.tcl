@@ -169,6 +169,43 @@ proc repair_setup {{margin ""}} {
 # buffer, one for each group of pins within 60 um, at the group's centre
 # (run P12's tree: 71 of 12,365 clock pins over, all on nets of clkbuf_16
 # cells that reach registers hung far out).
+# The half of a leaf net's loads that a split's copy takes (cut along the
+# longer side of their box), their centre in database units, the distance
+# in um from the driver to it, and the fraction of that distance that the
+# copy can move within its input net driver's spare load:
+# {part cx cy reach fraction}
+proc split_plan {db_net driver} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver_inst [$driver getInst]
+  set input [[$driver_inst findITerm A] getNet]
+  set dbox [$driver_inst getBBox]
+  set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2.0}]
+  set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2.0}]
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set part [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set cx 0.0
+  set cy 0.0
+  foreach load $part {
+    set cx [expr {$cx + [lindex $load 1]}]
+    set cy [expr {$cy + [lindex $load 2]}]
+  }
+  set cx [expr {$cx / [llength $part]}]
+  set cy [expr {$cy / [llength $part]}]
+  set reach [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
+  set fraction [expr {$reach > 0.0 ? min(1.0, [input_headroom $input [$driver_inst getMaster]] / ($reach * $::env(CTS_LEAF_WIRE_CAP))) : 0.0}]
+  return [list $part $cx $cy $reach $fraction]
+}
+
 proc repair_clock_slew {limit split_leaves} {
   set clock_pins [dict create]
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
@@ -195,8 +232,18 @@ proc repair_clock_slew {limit split_leaves} {
       }
     }
     if {$split_leaves && $driver ne "" && [regexp {clkbuf|__buf_} [[[$driver getInst] getMaster] getName]]} {
-      lappend leaf_nets [list $db_net $driver]
-      continue
+      # a copy that could not come within CLOCK_SPLIT_REACH of its pins'
+      # centre leaves them on their long wire (run P33x: a ring lockup
+      # latch 1,147 um from its leaf driver read 313.4 ps at tt behind a
+      # copy that stayed by the driver), so such a net keeps the series
+      # buffer at each group of its slow pins
+      lassign [split_plan $db_net $driver] part cx cy reach fraction
+      if {(1.0 - $fraction) * $reach <= $::env(CLOCK_SPLIT_REACH)} {
+        lappend leaf_nets [list $db_net $driver]
+        continue
+      }
+      puts [format "ROUTE-CLOCK-SPLIT %s: the copy would stay %.0f um from its pins' centre; series buffers" \
+        $net_name [expr {(1.0 - $fraction) * $reach}]]
     }
     set groups {}
     foreach pin $pins {
@@ -242,18 +289,7 @@ proc repair_clock_slew {limit split_leaves} {
     set dbox [$driver_inst getBBox]
     set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2.0}]
     set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2.0}]
-    set loads {}
-    foreach iterm [$db_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-      }
-    }
-    set xs [lsort -real [lmap load $loads {lindex $load 1}]]
-    set ys [lsort -real [lmap load $loads {lindex $load 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -real -index $axis $loads]
-    set part [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    lassign [split_plan $db_net $driver] part cx cy reach fraction
     set master [$driver_inst getMaster]
     # names stay unique across the sessions that split
     set index $split
@@ -273,16 +309,6 @@ proc repair_clock_slew {limit split_leaves} {
     }
     # The copy stands toward the centre of the pins that it takes, as far
     # as its input net's driver carries the longer input wire
-    set cx 0.0
-    set cy 0.0
-    foreach load $part {
-      set cx [expr {$cx + [lindex $load 1]}]
-      set cy [expr {$cy + [lindex $load 2]}]
-    }
-    set cx [expr {$cx / [llength $part]}]
-    set cy [expr {$cy / [llength $part]}]
-    set reach [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
-    set fraction [expr {$reach > 0.0 ? min(1.0, [input_headroom $input [$copy getMaster]] / ($reach * $::env(CTS_LEAF_WIRE_CAP))) : 0.0}]
     set px [expr {$dx + $fraction * ($cx - $dx)}]
     set py [expr {$dy + $fraction * ($cy - $dy)}]
     puts [format "ROUTE-CLOCK-SPLIT %s: %d pins, copy %.0f um from its driver toward their centre (%.0f um)" \

@@ -289,3 +289,27 @@ Open after P33
 - A routed branch whose shortfall is under about 0.2 ns stays as it is
   when a clkbuf_8 would overshoot it: the ladder has no step under about
   0.26 ns on routed wires.
+
+Probe P33y: series buffers where a split's copy cannot reach its pins
+---------------------------------------------------------------------
+
+With the head's rule (a leaf split whose copy would stay more than 150 um
+from its pins' centre gets series buffers instead, ``CLOCK_SPLIT_REACH``):
+
+- At global route, the clock_slew session on P33's tree database split
+  104 leaf nets and gave 4 series buffers (P33: 106 and 1); among them
+  ``clk_leaf_619`` (copy 268 um short) and the ring leaf
+  ``clknet_1_0__leaf_clk_ring_root`` (644 um short). Its timing after the
+  session matched P33's (setup 2.218 ns at tt, 43 slew and 11 capacitance
+  pins left for the later sessions); hold at tt read +0.015 ns against
+  P33's +0.020 ns.
+- On P33x's final database, a routed clock_slew session found 4 clock pins
+  over 140 ps at tt, on four nets whose copies would have stayed 460 to
+  1,133 um from their pins, gave each a series buffer and routed them
+  (0 router violations, 0 antennas). A second session on its own
+  extraction found 0 clock pins over 140 ps. Its tt hold read -0.004 ns
+  there, which the routed repair's later tt and ff hold sessions repair in
+  the flow.
+
+The probes ran single sessions; the rule has not yet run through a whole
+flow.

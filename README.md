@@ -61,6 +61,8 @@ The head of `main` adds, since release 1.1 and not yet in a release:
 - A routed repair session whose resizer stops on a net whose global route
   misses some of its pins (RSZ-0074) runs again with that net routed
   again globally first.
+- A clock leaf whose split copy could not come within 150 um of its pins
+  gets series buffers at its slow pins instead (probe P33y).
 
 **Run P33, the attempt at release 1.2** (`runs/P33-release-1.2.rst`), is
 `make signoff` in a clean clone at commit 0cce949 from an empty build
@@ -231,8 +233,11 @@ Open:
   the routed repair's last sessions. The clock slew is read from the
   logs as the routed split's: for a pin 1,147 um from its leaf driver the
   copy could not leave the driver's side, where a buffer in series at
-  the pins would have served; that fallback is not yet written. The
-  setup and bank pin misses are not yet traced to their cause.
+  the pins would have served. The head now gives such a leaf (copy more
+  than 150 um from its pins) series buffers instead; on P33x's final
+  database that left 0 clock pins over 140 ps at tt (probe P33y, one
+  session, not yet a whole run). The setup and bank pin misses are not
+  yet traced to their cause.
 - **Mutants**: 25 of 30 caught against 26 needed. A check of the dense
   run's latency against the specification's 2,817 cycles catches the
   inverted beamspace gate enable. None of the five survivors changes a
