@@ -206,9 +206,10 @@ Closed:
 - CI time: `.ci/run` passed in 19 min 11 s at commit 093ecee in a clean
   clone on an otherwise idle machine (placement 895 s), and in 1,058 s at
   commit 880a94d in a clean clone beside run P30's routed repair (at the
-  lowest priority), and in 1,240 s at commit 0cce949 beside run P33's
-  routed repair (lowest priority, 40 s over the 20-minute aim), with the
-  checks
+  lowest priority), in 1,240 s at commit 0cce949 beside run P33's
+  routed repair (lowest priority, 40 s over the 20-minute aim), and in
+  1,147 s at commit 26b198f in a clean clone on an otherwise idle
+  machine, with the checks
   after stitching side by side (commit 1e64d22); 28 min 25 s at commit
   d86d728. 930 s of placement's 1,120 s in a CI run at four threads go to
   the timing-driven placement's repair of the core reset net (11,396
