@@ -84,6 +84,8 @@
       "+test=seed0",
       "+test=divider",
       "+test=backpressure",
+      "+test=handover",
+      "+test=reset_strobe",
       "+test=extremes"
     ]
   },

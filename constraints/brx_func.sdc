@@ -102,10 +102,12 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
 # Asynchronous resets
 # Both resets are asserted asynchronously and released through synchronizers,
-# so only the assertion crosses untimed. It is bounded to one clk_core period
-# to keep the arrival spread across the reset synchronizers below one cycle,
-# and it has no hold check because its release is retimed. The input delays
-# only give the ports a launch clock for the bound.
+# so only the assertion crosses untimed. The ring reset reaches the core side
+# of the configuration only at the data input of its clk_core synchronizer,
+# where the assertion is synchronized too. The crossing is bounded to one
+# clk_core period to keep the arrival spread across the reset synchronizers
+# below one cycle, and it has no hold check because the synchronizers retime
+# it. The input delays only give the ports a launch clock for the bound.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
 set_input_delay {*}$ring_outside 0.0 [get_ports rst_ring_n]
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]

@@ -56,10 +56,18 @@ module brx_clocks (
   assign rst_ring_pin_n = rst_ring_n | scan_mode;
   assign rst_config_pin_n = (rst_core_n & rst_ring_n) | scan_mode;
 
+  // Either reset clears the configuration on both sides. On the core side a
+  // ring reset is asserted synchronously, through the synchronizer's two
+  // flops, so that the working copy, which the sequencer's registers decide
+  // on, changes only at clk_core edges; a core reset clears those registers
+  // too and is asserted at once. The ring side is asserted at once by both,
+  // since a core reset can be shorter than a clk_ring period.
+
   // Reset synchronizers
   brx_reset_sync u_core_reset (
     .clk      (clk_core_root),
     .clear_n  (rst_core_pin_n),
+    .request_n(1'b1),
     .test_mode(scan_mode),
     .rst_n    (rst_core_sync_n)
   );
@@ -67,13 +75,15 @@ module brx_clocks (
   brx_reset_sync u_ring_reset (
     .clk      (clk_ring_root),
     .clear_n  (rst_ring_pin_n),
+    .request_n(1'b1),
     .test_mode(scan_mode),
     .rst_n    (rst_ring_sync_n)
   );
 
   brx_reset_sync u_config_core_reset (
     .clk      (clk_core_root),
-    .clear_n  (rst_config_pin_n),
+    .clear_n  (rst_core_pin_n),
+    .request_n(rst_ring_pin_n),
     .test_mode(scan_mode),
     .rst_n    (rst_config_core_n)
   );
@@ -81,6 +91,7 @@ module brx_clocks (
   brx_reset_sync u_config_ring_reset (
     .clk      (clk_ring_root),
     .clear_n  (rst_config_pin_n),
+    .request_n(1'b1),
     .test_mode(scan_mode),
     .rst_n    (rst_config_ring_n)
   );

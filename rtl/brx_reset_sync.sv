@@ -1,8 +1,11 @@
-// Reset synchronizer, asynchronous assertion and synchronous release
+// Reset synchronizer. clear_n asserts the reset asynchronously, request_n
+// asserts it synchronously through both flops, and either is released
+// synchronously.
 
 module brx_reset_sync (
   input  logic clk,
   input  logic clear_n,
+  input  logic request_n,
   input  logic test_mode,
   output logic rst_n
 );
@@ -15,7 +18,7 @@ module brx_reset_sync (
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
+      stage1 <= request_n;
       stage2 <= stage1;
     end
   end

@@ -63,7 +63,9 @@ module brx_sequencer (
   end
 
   assign accept = (state == IDLE) && strobe_q && enable;
-  assign config_load = (state == IDLE) && !accept;
+  // The working copy also loads in the cycle that hands a list over, so a
+  // strobe sampled at the hand-over edge already sees the staged settings.
+  assign config_load = ((state == IDLE) && !accept) || (hand_over && !report_busy);
 
   // A done level is stale until the unit has taken its start pulse
   assign doppler_finished = (&doppler_done) && !doppler_start;

@@ -104,7 +104,7 @@ reason = "Gray-coded burst count and level flags, each bit into a two-flop synch
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through reset synchronizers in each domain"
+reason = "asserted asynchronously into the registers they clear, and the ring reset into the core side of the configuration through a two-flop synchronizer on clk_core; released through reset synchronizers in each domain"
 
 [[allow]]
 what = "constant_output"
