@@ -58,9 +58,9 @@ writes during a burst reach only the next one.
        written.
      - high
      - Every write reaches a clk_core staging copy within three cycles. The
-       working copy loads from it only while idle and never in the cycle
-       that accepts a strobe.
-     - ``+test=ringburst``
+       working copy loads from it in the hand-over cycle and while idle, and
+       never in the cycle that accepts a strobe.
+     - ``+test=ringburst``, ``+test=handover``
    * - R3
      - After an even number of writes a core reset alone returned the core
        to default thresholds while ring reads still gave the written ones
@@ -68,9 +68,9 @@ writes during a burst reach only the next one.
        parity of the write count.
      - high
      - Either reset returns the configuration to its defaults in both
-       domains. The node drops writes while the configuration is in reset
-       and flags them.
-     - ``+test=reset_core``, ``+test=reset_ring``
+       domains, a ring reset on the core side at a clk_core edge. The node
+       drops writes while the configuration is in reset and flags them.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_strobe``
    * - R4
      - Banks turned 90 degrees had their met4 stripes parallel to the met5
        straps, leaving the macros with few or no supply vias.

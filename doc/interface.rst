@@ -9,7 +9,7 @@ words on ``rpt_data``. Settings are written and read over the byte-wide
 register ring. The algorithm behind the report words is given in
 *Comacchio-BRX block specification*.
 
-The module has one parameter, ``LANES`` (10 to 16, default 16), the number
+The module has one parameter, ``LANES`` (10 to 16, default 10), the number
 of delay lanes per element. A burst then takes
 ``NSAMP = 1024 + 2(LANES - 1)`` samples.
 
@@ -191,7 +191,7 @@ Address        Register           Reset        Notes
 0x10           code seed          ``ACE1``     a written 0 is stored as ``ACE1`` and sets the zero-seed flag
 0x11           window start       0            10 bits, ``[15:10]`` read 0
 0x12           control            ``0001``     bit 0 enables bursts, writing 1 to bit 1 clears the flags
-                                               (bit 1 reads 0)
+                                               (bits 15:1 read 0)
 0x13           status             (see text)   read only
 =============  =================  ===========  ===============================================================
 
@@ -208,7 +208,8 @@ overrun          a finished list waits because the previous list has   core rese
                  not left
 early strobe     a strobe arrives while the block is not idle          core reset
 zero seed        the seed is written as 0                              either reset
-dropped write    a write arrives while the configuration is in reset   ring reset
+dropped write    a write to 0x00 to 0x12 has its beat 3 sampled while   ring reset
+                 the configuration is in reset
 ===============  ====================================================  ==========================
 
 The status value crosses from the core through synchronizers, so a read
@@ -218,7 +219,8 @@ the acceptance of a burst when the burst is accepted near that edge. It
 then returns either the old or the new count, and which of the two is free.
 Because the count crosses in Gray code, only one of its bits changes at a
 time, and both bytes are taken at one edge, so a read never mixes the two
-counts.
+counts. A read whose beats 0 to 2 meet the assertion of a core reset can
+return any value.
 
 A ring read returns the last value written over the ring (or the reset
 value), whether or not a burst has used it yet. A burst uses the settings
@@ -229,8 +231,9 @@ Where requests meet
 -------------------
 
 **Ring writes during a burst.** The write is taken into the core's staging
-copy at once, but the copy that bursts use is only loaded while the block
-is idle, and never in the cycle that accepts a strobe. So the running burst
+copy at once, but the copy that bursts use is only loaded in the cycle that
+hands a list to the report and while the block is idle, and never in the
+cycle that accepts a strobe. So the running burst
 uses none of the writes made during it, and the next burst uses all of
 them. Several writes during one burst, to one register or to several, all
 reach the next burst, the last write to each register winning, and this
@@ -247,8 +250,8 @@ write yet.
 **Burst-start strobe while busy.** A strobe that arrives while the block is
 capturing, processing or waiting to hand over a list is ignored and sets the
 early-strobe flag. The running burst and its list are not affected. A strobe
-while bursts are disabled, or while the core is in reset, is ignored without
-a flag. The block is idle again from the edge at which it hands the
+while the block is idle with bursts disabled, or while the core is in reset,
+is ignored without a flag. The block is idle again from the edge at which it hands the
 finished list to the report, which is the clk_core edge before ``rpt_valid``
 rises with the first word of that list. A strobe sampled at that edge or
 later starts the next burst while the list goes out, and one sampled at an
@@ -305,14 +308,16 @@ samples beat 0, a write that disables bursts sampled 1 to 2 and 8 to 9
 cycles before the strobe edge, and a strobe 2 to 3 cycles after a flags
 clear. The other outcome at those alignments and the rest of each window
 are not simulated. Nor is a synchronizer that resolves late, so the rule
-that a status read never mixes two counts rests on the Gray code and on the
-crossings check.
+that a status read outside a core reset's assertion never mixes two counts
+rests on the Gray code and on the crossings check.
 
 
 Resets
 ------
 
-Both resets are active low and asserted asynchronously. Each is released
+Both resets are active low and asserted asynchronously, except that the
+ring reset asserts the core side of the configuration through a
+synchronizer, as given under *Ring reset alone*. Each is released
 through a two-flop synchronizer in its own clock domain, and each can act
 alone. In shift mode ``scan_mode`` holds both inactive.
 
@@ -337,7 +342,8 @@ the reset, and the core is out of reset from the third rising edge of
 clk_core after ``rst_core_n`` rises, so a strobe sampled at that edge or
 later is accepted, and one sampled at the first or second edge is ignored.
 The ring keeps passing beats, but writes are dropped (and flagged) and
-reads return the default values until the ring side of the configuration
+reads return the default values (status reads its current value) until
+the ring side of the configuration
 leaves reset, two clk_ring edges after ``rst_core_n`` rises.
 
 Below, E1 is the first rising clk_core edge after ``rst_core_n`` falls and
@@ -364,7 +370,10 @@ reset, at R4.
 incoming beats are ignored during the reset. The node leaves reset at the
 second clk_ring edge after ``rst_ring_n`` rises, so it takes a frame whose
 beat 0 is sampled at the third edge or later. The core's staging and working
-copies return to their defaults at once. A burst in progress continues and
+copies return to their defaults at the second or third clk_core edge after
+``rst_ring_n`` falls, because the core side of the configuration takes the
+ring reset through a two-flop synchronizer, so they change only at clk_core
+edges and a strobe is accepted or ignored whole. A burst in progress continues and
 its list is delivered complete and well formed, but its contents are free,
 because the steps after the reset use the default settings. The next burst
 uses the defaults unless it is written again.

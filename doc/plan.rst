@@ -416,17 +416,26 @@ updates the ring-side copy and a held address and data, and flips a toggle.
 The core synchronizes the toggle with two flops, and on a change copies the
 held write into a clk_core staging copy within three cycles, whatever the
 sequencer is doing. The working copy, which the burst uses, is loaded from
-the staging copy on every cycle while the sequencer is idle, except the
-cycle that accepts a strobe. Writes are at least four clk_ring cycles
+the staging copy in the cycle that hands a list to the report and on every
+cycle while the sequencer is idle, except the cycle that accepts a strobe.
+So a strobe sampled at the hand-over edge already meets the settings
+written during the burst before. Writes are at least four clk_ring cycles
 (30 clk_core cycles) apart, so the held data is stable when the core takes
 it. The status register crosses back through synchronizers, with the burst
 count Gray-coded.
 
 Every configuration register in both domains (ring copy, held write,
 toggle, the core's toggle synchronizer and last-seen value, staging and
-working copies, zero-seed flag) is reset by either reset. Each domain's
-reset synchronizer takes the AND of ``rst_core_n`` and ``rst_ring_n``. The
-reason is given in *Comacchio-BRX interface*, section *Resets*.
+working copies, zero-seed flag) is reset by either reset. The ring side's
+reset synchronizer is cleared by the AND of ``rst_core_n`` and
+``rst_ring_n``. The core side's is cleared by ``rst_core_n`` and takes
+``rst_ring_n`` at its first flop's data input, so a ring reset reaches the
+working copy only at a clk_core edge. Otherwise the working copy's
+``enable`` could change between edges while the sequencer's state, capture
+start and burst count, which a ring reset does not clear, decide on it. The
+ring side stays asynchronous because a core reset (eight clk_core cycles)
+can be shorter than a clk_ring period. The reason for the shared reset is
+given in *Comacchio-BRX interface*, section *Resets*.
 
 
 Throughput and latency
