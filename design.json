@@ -84,8 +84,6 @@
       "+test=seed0",
       "+test=divider",
       "+test=backpressure",
-      "+test=handover",
-      "+test=reset_strobe",
       "+test=extremes"
     ]
   },

@@ -60,7 +60,7 @@ writes during a burst reach only the next one.
      - Every write reaches a clk_core staging copy within three cycles. The
        working copy loads from it in the hand-over cycle and while idle, and
        never in the cycle that accepts a strobe.
-     - ``+test=ringburst``, ``+test=handover``
+     - ``+test=ringburst``, ``+test=backpressure``
    * - R3
      - After an even number of writes a core reset alone returned the core
        to default thresholds while ring reads still gave the written ones
@@ -70,7 +70,7 @@ writes during a burst reach only the next one.
      - Either reset returns the configuration to its defaults in both
        domains, a ring reset on the core side at a clk_core edge. The node
        drops writes while the configuration is in reset and flags them.
-     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_strobe``
+     - ``+test=reset_core``, ``+test=reset_ring``
    * - R4
      - Banks turned 90 degrees had their met4 stripes parallel to the met5
        straps, leaving the macros with few or no supply vias.

@@ -627,8 +627,34 @@ def case_defaults(lanes):
     return case
 
 
+def case_handover(lanes):
+    case = Case("handover", lanes)
+    rng = np.random.default_rng(8808)
+
+    # burst 0 on the defaults
+    targets = [Target(2.6, 1, 4, 5.0, 0, 0.2), Target(2.0, 6, lanes - 3, -8.0, 0, 1.4)]
+    field = target_field(case.nsamp, model.SEED_DEFAULT, 0, targets) + noise(rng, case.nsamp, 0.8)
+    case.add_burst(*quantize(field))
+
+    # burst 1 on settings written while burst 0 runs, each register away from its default
+    seed = 0x3C5A
+    window = 23
+    rates = [0x0120, -210, 95, 0x0240, -130, 260, 170, -75]
+    for beam in ALL_BEAMS:
+        case.write(1, model.REG_RATE + beam, rates[beam], during=True)
+    case.write(1, model.REG_SEED, seed, during=True)
+    case.write(1, model.REG_WINDOW, window, during=True)
+    targets = [Target(2.4, 2, 3, 6.0, rates[2]), Target(2.0, 5, lanes - 4, -5.0, rates[5], 1.0),
+               Target(1.7, 0, 7, 12.0, rates[0], 2.1)]
+    field = target_field(case.nsamp, seed, window, targets) + noise(rng, case.nsamp, 0.8)
+    case.add_burst(*quantize(field))
+    base = threshold_for_count(case.magnitudes(1), 6)
+    case.write_thresholds(1, [base + 8 * beam for beam in ALL_BEAMS], during=True)
+    return case
+
+
 CASES = [case_workload, case_ties, case_silent, case_dense, case_seed0, case_extremes, case_ringburst, case_phases,
-         case_defaults]
+         case_defaults, case_handover]
 
 
 def check_case(case, results):
@@ -651,6 +677,20 @@ def check_case(case, results):
         # The bench writes threshold 0 to its maximum before a reset, so beam 0 must be on the list
         assert not case.writes and len(lists[0]) == model.LIST_LENGTH
         assert any(model.decode_report(word)["beam"] == 0 for word in lists[0])
+    if name == "handover":
+        # Each kind of setting written for burst 1 must change its list on its own
+        written = case.config_for(1)
+        samples_i, samples_q = case.bursts[1]
+        reverted = {"all": model.Config()}
+        for field_name in ("rates", "thresholds", "seed", "window"):
+            config = written.copy()
+            setattr(config, field_name, getattr(model.Config(), field_name))
+            reverted[field_name] = config
+        entries = results[1].entries
+        assert entries and model.decode_report(results[1].words[0])["empty"] == 0
+        for what, config in reverted.items():
+            other = model.peak_search(model.burst_cube(config, samples_i, samples_q, case.lanes)[2], config.thresholds)[0]
+            assert other != entries, f"handover burst 1 does not depend on the written {what}"
 
 
 def main():

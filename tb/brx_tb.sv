@@ -2140,6 +2140,193 @@ module brx_tb;
     check_status("after a burst strobed as the waiting list is handed over");
   endtask
 
+  // registers that the handover case writes for its second burst, back at their reset values
+  task automatic write_defaults(input int slot);
+    logic [31:0] w;
+    for (int i = 0; i < slot_nwrites[slot]; i++) begin
+      w = write_store[slot_write_base[slot] + i];
+      ring_write(w[23:16], (w[23:16] == ADDR_SEED) ? SEED_DEFAULT : 16'h0000);
+    end
+    wait_cycles(12);
+  endtask
+
+  // A strobe that the block must ignore without a flag, started as a burst
+  // so that a strobe taken all the same gives its list. The status read
+  // tells which, and an ignored strobe leaves nothing expected.
+  task automatic expect_ignored(input int tag, input string when);
+    logic [15:0] value;
+    logic [15:0] expected;
+    ring_read(ADDR_STATUS, value);
+    core_bursts--;
+    expected = model_status();
+    if (value[7:0] == 8'(core_bursts + 1)) begin
+      core_bursts++;
+    end else begin
+      expect_q = expect_q.find(e) with (e.tag != tag);
+      conv_armed = 0;
+      conv_running = 0;
+    end
+    check(value == expected, $sformatf("%s: status %h, %h expected (strobe ignored without a flag)", when, value,
+                                       expected));
+  endtask
+
+  // The converter takes the next burst's samples as soon as it is armed
+  task automatic wait_converter(input int tag);
+    while (cycle < rec_strobe[tag] + 4 * conv_count + 20)
+      @(tracked);
+  endtask
+
+  // Strobes sampled at the edge where the burst before is handed to the
+  // report. A burst on the defaults that is strobed in one phase is always
+  // handed over the same number of edges after its strobe, so a first run
+  // gives the hand-over edge H of the later ones. H is the edge before
+  // rpt_valid rises with the first word, which is taken at H+2 with
+  // rpt_ready high.
+  task automatic test_handover();
+    int slot;
+    int tag;
+    int first;
+    int second;
+    int previous;
+    int span;
+    int hand_over;
+    int q = 1;
+    bit [17:0] written = '0;
+    logic [31:0] w;
+    load_case("handover", slot);
+    for (int i = 0; i < slot_nwrites[slot]; i++) begin
+      w = write_store[slot_write_base[slot] + i];
+      if (w[31:24] == 8'h81 && w[23:16] <= ADDR_WINDOW)
+        written[w[23:16]] = 1'b1;
+    end
+    check(slot_bursts[slot] == 2 && &written,
+          "handover case writes every rate and threshold, the seed and the window during burst 1");
+
+    // timing run
+    wait_cycles(4);
+    start_burst(slot, 0, edge_for_phase(q), 0, tag);
+    wait_lists(LIST_TIMEOUT, "handover burst 1, timing run");
+    span = rec_first[tag] - 2 - rec_strobe[tag];
+    $display("INFO handover burst 1 strobed in phase %0d is handed over %0d edges after its strobe",
+             rec_phase[tag], span);
+    wait_cycles(4);
+
+    // every setting written 40 cycles into the burst, next strobe at H
+    start_burst(slot, 0, edge_for_phase(q), 0, first);
+    wait_cycles(40);
+    apply_writes(slot, 1, 1);
+    hand_over = rec_strobe[first] + span;
+    wait_converter(first);
+    start_burst(slot, 1, hand_over, 0, second);
+    wait_lists(2 * LIST_TIMEOUT, "burst strobed at the hand-over edge after writes");
+    check(rec_phase[tag] == q && rec_phase[first] == q && rec_first[first] == hand_over + 2,
+          $sformatf("strobe at edge %0d, the hand-over of the list whose first word is taken at %0d",
+                    hand_over, rec_first[first]));
+    check(rec_done[second] >= 0 && rec_errors[second] == 0,
+          $sformatf("burst strobed at hand-over edge %0d uses every write made during the burst before", hand_over));
+    check_status("after a burst strobed at the hand-over edge");
+
+    // bursts disabled 100 cycles into the burst, next strobe at H
+    write_defaults(slot);
+    start_burst(slot, 0, edge_for_phase(q), 0, first);
+    wait_cycles(100);
+    ring_write(ADDR_CONTROL, 16'h0000);
+    hand_over = rec_strobe[first] + span;
+    wait_converter(first);
+    start_burst(slot, 1, hand_over, 1, second);
+    ring_idle(6);
+    expect_ignored(second, $sformatf("strobe at hand-over edge %0d after a write disabling bursts", hand_over));
+    wait_lists(2 * LIST_TIMEOUT, "list handed over after a write disabling bursts");
+    check(rec_first[first] == hand_over + 2,
+          $sformatf("strobe at edge %0d, the hand-over of the list whose first word is taken at %0d",
+                    hand_over, rec_first[first]));
+    ring_write(ADDR_CONTROL, 16'h0001);
+    wait_cycles(12);
+
+    // The list waits behind the one before, so the block is idle from L+1,
+    // where edge L takes the last word before it. Next strobe at L+1.
+    ready_mode = 1;
+    start_burst(slot, 0, cycle + 3, 0, previous);
+    while (!rpt_valid && cycle - rec_strobe[previous] < LIST_TIMEOUT)
+      @(tracked);
+    check(rpt_valid, "list before waits on the port");
+    wait_cycles(20);
+    start_burst(slot, 0, edge_for_phase(q), 0, first);
+    wait_cycles(40);
+    apply_writes(slot, 1, 1);
+    while (cycle < rec_strobe[first] + span + 20)
+      @(tracked);
+    model_overrun = 1;
+    check(rpt_valid && rec_words[previous] == 0, "finished list waits behind the list before");
+    check_status("with a finished list waiting");
+    ready_mode = 3;
+    @(tracked);
+    rpt_ready = 1'b1;
+    start_burst(slot, 1, cycle + list_length[slot][0] + 1, 0, second);
+    ready_mode = 0;
+    wait_lists(2 * LIST_TIMEOUT, "burst strobed as a waiting list is handed over");
+    check(rec_done[previous] == rec_strobe[second] - 1,
+          $sformatf("strobe at edge %0d, after the last word before the waiting list at %0d", rec_strobe[second],
+                    rec_done[previous]));
+    check(rec_done[second] >= 0 && rec_errors[second] == 0,
+          $sformatf("burst strobed at edge %0d as a waiting list is handed over uses every write made during %s",
+                    rec_strobe[second], "the burst before"));
+    check_status("after a burst strobed as a waiting list is handed over");
+    clear_flags();
+    check_status("after clearing flags");
+  endtask
+
+  // A strobe at edge E while bursts are disabled, with a ring reset alone
+  // falling offset ns after edge E - lag. The core side of the configuration
+  // takes the reset no earlier than the second clk_core edge after it falls,
+  // so the strobe still finds bursts disabled and must be ignored whole. A reset
+  // that reached the working copy between edges would enable bursts in the
+  // middle of the cycle that decides on the strobe.
+  task automatic ring_reset_at_strobe(input int slot, input real offset, input int lag);
+    int tag;
+    int strobe_cycle;
+    real since;
+    string when;
+    ring_write(ADDR_CONTROL, 16'h0000);
+    wait_cycles(12);
+    strobe_cycle = cycle + 4;
+    fork
+      start_burst(slot, 0, strobe_cycle, 0, tag);
+      begin
+        while (cycle < strobe_cycle - lag - 1)
+          @(tracked);
+        @(posedge clk_core);
+        #(offset);
+        since = $realtime - core_rise_time;
+        assert_ring_reset();
+      end
+    join
+    when = $sformatf("strobe at edge %0d, ring reset %0.3f ns after edge %0d", strobe_cycle, since, strobe_cycle - lag);
+    ring_idle(3);
+    release_ring_reset();
+    ring_idle(6);
+    expect_ignored(tag, when);
+    wait_lists(LIST_TIMEOUT, {when, ", list of a strobe taken all the same"});
+    check_all_registers({when, ", after the release"});
+
+    // the next burst runs on the defaults
+    start_burst(slot, 0, cycle + 3, 0, tag);
+    wait_lists(LIST_TIMEOUT, {when, ", next burst"});
+    check(rec_done[tag] >= 0 && rec_errors[tag] == 0, {when, ": next burst accepted and reported on the defaults"});
+    check_status({when, ", after the next burst"});
+  endtask
+
+  // Points early, in the middle and late in the cycle, and one at random
+  task automatic test_reset_strobe();
+    int slot;
+    real offsets [4];
+    load_case("defaults", slot);
+    offsets = '{0.2, period_ns / 2.0 + 0.2, period_ns - 0.2, 0.3 + ($urandom % 12000) / 1000.0};
+    for (int lag = 0; lag < 2; lag++)
+      foreach (offsets[i])
+        ring_reset_at_strobe(slot, offsets[i], lag);
+  endtask
+
   task automatic test_extremes();
     int slot;
     logic [7:0] out2;
@@ -2317,9 +2504,9 @@ module brx_tb;
   // Ring resets alone with the core idle, each held for at least two clk_ring
   // cycles and released at a different point of the clk_core and clk_ring
   // cycles, then a burst strobed at the first, second or third rising clk_core
-  // edge after the release. The core's copies return to their defaults when
-  // the reset is asserted, so every burst uses the defaults, although
-  // threshold 0 was written to its maximum before.
+  // edge after the release. The core's copies return to their defaults at
+  // the second or third clk_core edge after the reset falls, so every burst
+  // uses the defaults, although threshold 0 was written to its maximum before.
   task automatic ring_releases_and_strobes();
     int defaults;
     int tag;
@@ -2428,12 +2615,12 @@ module brx_tb;
       "dense": budget = 400000;
       "ringburst": budget = 60000;
       "reset_core": budget = 180000;
-      "reset_ring": budget = 110000;
+      "reset_ring": budget = 250000;
       "reset_min": budget = 160000;
       "phases": budget = 50000;
       "seed0": budget = 50000;
       "divider": budget = 170000;
-      "backpressure": budget = 80000;
+      "backpressure": budget = 170000;
       "extremes": budget = 60000;
       default: budget = 1000;
     endcase
@@ -2466,12 +2653,20 @@ module brx_tb;
       "dense": test_dense();
       "ringburst": test_ringburst();
       "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
+      "reset_ring": begin
+        test_reset_ring();
+        initial_reset();
+        test_reset_strobe();
+      end
       "reset_min": test_reset_min();
       "phases": test_phases();
       "seed0": test_seed0();
       "divider": test_divider();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        initial_reset();
+        test_handover();
+      end
       "extremes": test_extremes();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
