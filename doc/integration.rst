@@ -190,13 +190,16 @@ Reset           Minimum low time                    What it does alone
                                                     partly sent list is lost. ``adc_clk`` stops low. A strobe is
                                                     accepted from the third rising clk_core edge after release.
                                                     The ring keeps passing beats, drops writes (and flags them)
-                                                    and reads back defaults until two clk_ring edges after release.
+                                                    and reads back defaults (status its current value) until two
+                                                    clk_ring edges after release.
 ``rst_ring_n``  2 clk_ring cycles (200 ns)          Clears the ring node and the whole configuration on both sides.
                                                     The ring outputs are 0 and incoming beats are ignored. The
                                                     node takes a frame whose first beat is sampled at the third
-                                                    clk_ring edge after release or later. A burst in progress
+                                                    clk_ring edge after release or later. The core's copies of
+                                                    the settings return to their defaults at the second or third
+                                                    clk_core edge after the reset falls. A burst in progress
                                                     completes with a well-formed list that uses the default
-                                                    settings from the reset on.
+                                                    settings from then on.
 ==============  ==================================  ================================================================
 
 Either reset returns the whole configuration to its defaults, so the
