@@ -187,7 +187,9 @@ PIN_ACCESS_PADDING := 2
 # register reset pins beside new diodes (DRT-1231); each pin freed with the
 # retry's two sites routed at the next attempt.
 ROUTED_CHANGE_PADDING := 2
-ROUTE_ACCESS_RETRIES := 3
+# Each stop names a pin that the one before did not: run P34's antenna stage
+# stopped on a fourth register reset pin after three retries
+ROUTE_ACCESS_RETRIES := 10
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # Hand-off extraction

@@ -49,7 +49,9 @@ is ``make signoff`` from an empty build folder at 0cce949, the attempt at
 release 1.2, which stopped in its routed repair's eleventh session
 (RSZ-0074); its GRT row is read as P28's. P33x carries P33's database on
 from the tenth routed repair session with the scripts of 7c2e09a; its
-sign-off row is that database's. The sign-off rows are
+sign-off row is that database's (its TNS was not read). P34 is ``make
+signoff`` from an empty build folder at af2a8b8, the first layout of the
+repaired RTL; its GRT row is read as P28's. The sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
 shift hold at tt), DRC the kit deck's markers. Area is the
@@ -116,4 +118,6 @@ folder under the run's name.
    P30    880a94d   sign-off    0.000         0.000       +0.031     0          0         --     890,871
    P31g   e762419   GRT         0.000         --          +0.100     0          not run   --     --
    P33    0cce949   GRT         0.000         --          +0.100     0          not run   --     --
+   P33x   7c2e09a   sign-off    -0.093        --          +0.092     0          0         --     891,210
+   P34    af2a8b8   GRT         0.000         --          -0.013     0          not run   --     --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========

@@ -18,8 +18,36 @@ at commit 1e64d22) is the last release: SIGNOFF OPEN, with mutants (25 of
 modes at every corner, with no electrical miss, clean DRC, LVS and
 antennas, and the port skew and clock slew met. The own clock report
 misses the insertion delay targets and clk_core's and clk_mem's skew at
-the slow corner. `make signoff` ran from an empty build folder within one
-session: 3 h 31 min of stages and checks.
+the slow corner. Release 1.1's RTL has the two faults that the head
+repairs (below), so its database does not hold the head's RTL.
+
+The head's RTL (commit af2a8b8) repairs two faults:
+- **Strobe at the hand-over edge.** The working copy of the settings now
+  also loads in the cycle that hands a list to the report. Before, a
+  strobe sampled at that edge was accepted before the copy loaded, so the
+  next burst ran on the settings of the burst before, and with bursts
+  disabled during the burst it was still accepted. The same held for a
+  strobe at the first idle edge after a waiting list.
+- **Ring reset beside a strobe.** The core side of the configuration now
+  takes the ring reset at the data input of its clk_core synchronizer, so
+  the working copy changes only at clk_core edges. Before, the ring reset
+  cleared it asynchronously, and `enable` could rise between two edges
+  while the sequencer's state, capture start and burst count, which the
+  ring reset does not clear, took it at different times. The sequencer
+  could then wait in CAPTURE with no capture running until a core reset.
+
+The bench's backpressure run now strobes at three hand-over edges, and its
+reset_ring run drops the ring reset at eight points beside a strobe while
+bursts are disabled (commit b680ff6). On the RTL before the repairs the two
+runs fail 21 and 8 checks, and each repair alone clears only its own run.
+All twelve runs pass. `signoff run --only lock,design,bench,coverage,mutants`
+at b680ff6 reads 26 of 30 mutants caught, with the mutant that holds the
+core-side synchronizer's first stage at 1 now caught by the reset_ring
+run, so mutants is no longer a pending item (commit f49f47c). The
+interface states the new rules and six clarifications that need no RTL
+change (commit 9853f50).
+
+RUN_P34_STATUS
 
 What release 1.1 changes since release 1.0:
 - clk_mem is made by nine clock gates on the clk_core tree, opened every
@@ -45,7 +73,7 @@ What release 1.1 changes since release 1.0:
   (commit ad3ae5a), and the bench checks the dense latency, resets
   released apart and core resets at each unit's start (commit 6a8c9f2).
 
-The head of `main` adds, since release 1.1 and not yet in a release:
+The head's flow adds, since release 1.1 and not yet in a release:
 - The clock balance is decided again where the wires are known
   (`flow/clock_balance.tcl`). At global route every balancing chain of
   the tree stage is taken out, each branch is measured bare, and each gets
@@ -64,60 +92,19 @@ The head of `main` adds, since release 1.1 and not yet in a release:
 - A clock leaf whose split copy could not come within 150 um of its pins
   gets series buffers at its slow pins instead (probe P33y).
 
-**Run P33, the attempt at release 1.2** (`runs/P33-release-1.2.rst`), is
-`make signoff` in a clean clone at commit 0cce949 from an empty build
-folder. It stopped in the routed repair's eleventh session (of thirteen),
-when the resizer met RSZ-0074 on one net, so release 1.2 was not made.
-Its clock figures at ss, from `make clock-report`:
-- **Global route** (`runs/P33-grt-clock-report.txt`, estimated
-  parasitics): clk_core skew 0.590 ns, clk_mem 0.486 ns, clk_smp
-  insertion 3.869 ns, every ratio-path skew within 0.6 ns; clk_core and
-  clk_mem insertion 4.830 and 4.873 ns.
-- **After the two routed clock sessions**
-  (`runs/P33-clock-report-balanced.txt`, extracted with sign-off's rules):
-  clk_core skew 0.488 ns, clk_mem 0.454 ns, clk_smp insertion 3.907 ns,
-  all three within target for the first time. clk_smp to clk_core then
-  read 0.615 ns, 15 ps over its 0.6 ns; the other ratio paths pass.
-  Insertion: clk_core 4.748 ns and clk_mem 4.777 ns.
-- **Probe P33f**: the same two sessions on the same database, with the
-  head's partner aim of 0.4 ns in place of 0.5 (`runs/P33f-clock-report.txt`),
-  read clk_core skew 0.553 ns, clk_mem 0.454 ns, clk_smp 3.907 ns, and
-  every ratio path within 0.6 ns at ss and ff.
-
-**Run P33x** carries P33's database on from the tenth routed repair
-session with the head's RSZ-0074 retry (commit 7c2e09a): the eleventh
-session stopped once on the same net, then routed it again globally,
-repaired and routed clean. `signoff run` on its final database (checks at
-7c2e09a, `runs/P33x-worst-paths.txt`) reads **SIGNOFF FAIL**: 24 checks
-pass, and three fail beside mutants (25 of 30):
-- **setup** at ss: -0.093 ns on 12 of 25,465 endpoints, the worst
-  `g_doppler[1].u_doppler.u_dechirp.angle[2]_reg` to
-  `u_multiply.im_carry_q[10]_reg`, the path that the check sessions kept
-  repairing; tt +2.155 ns, ff +3.476 ns;
-- **slew** at ss on the bank pin `u_cube.g_bank[6].u_bank.u_sram.u_macro/din0[6]`,
-  1.589 ns against 1.5 ns, the net that each check session routed again;
-- **clock slew** at tt: 313.4 ps at `scan_ring_lockup_1_2/GATE_N`, 3 of
-  12,360 clock pins over 150 ps.
-
-Hold is met with more margin than in release 1.1: +0.092 ns at ff in both
-modes (release 1.1: +0.029 and +0.025 ns), +0.178 ns at tt and +0.383 ns
-at ss. Shift setup +9.765 / +10.078 / +10.362 ns at ss / tt / ff. DRC,
-LVS, antennas and routing pass; IR drop VPWR 0.27% (4.92 mV), VGND 0.28%
-(4.98 mV); power 107.60 mW; cell area 891,210 um2; wire 3.597 m.
-
-The clock report on P33x's final database (`runs/P33x-clock-report.txt`)
-keeps the routed balance, unlike P30's: at ss clk_core 4.748 / **0.477**
-ns and clk_mem 4.773 / **0.441** ns of insertion / skew (skew met; P30's
-final database: 0.931 and 0.662), clk_smp insertion **3.907** ns (met),
-clk_ring skew 0.546 ns; core to mem -0.236 to 0.330, mem to core -0.280 to
-0.318, core to smp -0.594 to -0.577 ns, and smp to core 0.368 to
-**0.623** ns, 23 ps over 0.6 ns (the partner aim of 0.5 ns that the head
-has lowered to 0.4). At ff every figure passes (clk_core skew 0.147,
-clk_mem 0.207 ns). The latest clk_core sink has 12 stages and 0.876 ns of
-balancing delay in two cells; the earliest (4.271 ns) is a clk_smp
-partner branch behind one clkbuf_8. The scan shift and four-state
-simulations on its netlist, the floorplan and routed checks (12 pass) and
-the self-tests of all three and of the clock report pass.
+**Runs P33 and P33x** (`runs/P33-release-1.2.rst`) ran the head's flow
+before the RTL repairs. P33, `make signoff` from an empty build folder at
+commit 0cce949, stopped in the routed repair's eleventh session of
+thirteen on RSZ-0074. P33x carried it on with the retry (commit 7c2e09a)
+and read **SIGNOFF FAIL** on setup at ss (-0.093 ns, 12 endpoints in the
+dechirp multiplier), one bank input pin's slew (1.589 against 1.5 ns) and
+the clock slew at a ring lockup latch (313.4 ps at tt, which led to the
+series-buffer fallback above), with hold +0.092 ns at ff, DRC, LVS and
+antennas clean, IR drop 0.28% and power 107.60 mW. Its clock report met
+clk_core's and clk_mem's skew at ss (0.477 and 0.441 ns) and clk_smp's
+insertion (3.907 ns), with smp to core 0.623 ns at the partner aim of
+0.5 ns that the head has since lowered to 0.4 ns
+(`runs/P33x-clock-report.txt`, `runs/P33x-worst-paths.txt`).
 
 ![Final layout of run P33x](doc/img/brx_final_p33x.png)
 
@@ -191,8 +178,15 @@ Closed:
   meet*).
 - The RTL in `rtl/` (frozen at commit 8a78cee, then changed for the gated
   clk_mem at commit d9babae, for the reasons in that commit and review row
-  C1) and the self-checking testbench in `tb/`: all twelve runs pass.
-  Coverage: 100% line and branch (run P28).
+  C1, and at commit af2a8b8 for the hand-over load and the ring reset's
+  assertion, review rows R2 and R3) and the self-checking testbench in
+  `tb/`: all twelve runs pass. Coverage: 100% line and branch (run P28,
+  and `signoff run --only lock,design,bench,coverage,mutants` at b680ff6).
+- Mutants: 26 of 30 caught (26 needed) at b680ff6, by `signoff run
+  --only` on the RTL and bench alone. The four survivors each remove the
+  reset of a datapath register that is loaded before any use (brx_corr_lane
+  `added_i`, brx_fft_diagonal `re_sum_q`, brx_cmul `re`, brx_magnitude
+  `smaller`). No sign-off of a whole database has read this figure yet.
 - Synthesis of the flat design, with the per-unit count from a
   hierarchical pass and the cell budget corrected to it.
 - In run P28: setup and hold in both modes at ss, tt and ff, electrical
@@ -203,7 +197,9 @@ Closed:
 - The flow from synthesis to GDS and sign-off in one session from an empty
   build folder (run P28), with a stamp for each stage that follows the
   content of its inputs and settings and the thread count pinned at 8.
-- CI time: `.ci/run` passed in 19 min 11 s at commit 093ecee in a clean
+- CI time: `.ci/run` passed at commit ecc7568 in 1,880 s in a clean clone,
+  at the lowest priority beside run P34's detailed route (placement
+  1,442 s), and in 19 min 11 s at commit 093ecee in a clean
   clone on an otherwise idle machine (placement 895 s), and in 1,058 s at
   commit 880a94d in a clean clone beside run P30's routed repair (at the
   lowest priority), in 1,240 s at commit 0cce949 beside run P33's
@@ -219,35 +215,23 @@ Closed:
   that change was taken back out.
 
 Open:
-- **Release 1.2**: not made. Its run (P33, commit 0cce949, from an empty
-  build folder) stopped in the routed repair's eleventh session of
-  thirteen with RSZ-0074; the head reruns such a session with the net
-  routed again globally (commit 7c2e09a). A release needs one
-  uninterrupted `make signoff` from an empty build folder at the head
-  (about 4 h 10 min of stages before sign-off in P33).
-- **Sign-off**: release 1.1's database reads SIGNOFF OPEN on mutants
-  alone. The head's flow has not reached sign-off in one run; P33x (P33
-  carried on with the head's retry) reads SIGNOFF FAIL on setup at ss
-  (-0.093 ns, 12 endpoints in the dechirp multiplier), one bank input pin
-  over its slew limit (1.589 against 1.5 ns) and the clock slew at a ring
-  lockup latch's gate pin at tt (313.4 ps, 3 pins over), each left by
-  the routed repair's last sessions. The clock slew is read from the
-  logs as the routed split's: for a pin 1,147 um from its leaf driver the
-  copy could not leave the driver's side, where a buffer in series at
-  the pins would have served. The head now gives such a leaf (copy more
-  than 150 um from its pins) series buffers instead; on P33x's final
-  database that left 0 clock pins over 140 ps at tt (probe P33y, one
-  session, not yet a whole run). The setup and bank pin misses are not
+- **Layout and sign-off of the repaired RTL**: no database holds the
+  head's RTL yet. RUN_P34_OPEN
+- **Sign-off of the head's flow**: release 1.1's database reads SIGNOFF
+  OPEN on mutants alone, and it holds the RTL before the repairs. The
+  head's flow has not reached sign-off in one run. P33x (old RTL) read
+  SIGNOFF FAIL on setup at ss (-0.093 ns, 12 endpoints in the dechirp
+  multiplier), one bank input pin over its slew limit (1.589 against
+  1.5 ns) and the clock slew at a ring lockup latch's gate pin at tt
+  (313.4 ps), each left by the routed repair's last sessions. The head
+  gives a leaf whose split copy cannot come within 150 um of its pins
+  series buffers instead (probe P33y: 0 clock pins over 140 ps at tt on
+  P33x's database, one session). The setup and bank pin misses are not
   yet traced to their cause.
-- **Mutants**: 25 of 30 caught against 26 needed. A check of the dense
-  run's latency against the specification's 2,817 cycles catches the
-  inverted beamspace gate enable. None of the five survivors changes a
-  port in any cycle of the twelve runs (`signoff/pending` gives each one's
-  reason): one holds the configuration reset synchronizer's first stage
-  at 1, whose early release the ring side's later release hides, and four
-  remove the reset of datapath registers that are loaded before any use.
-  With five times the tools' time-outs (`patience = 5`, not kept) the
-  prover still left all five undecided.
+- **Release 1.2**: not made. A release needs one uninterrupted `make
+  signoff` from an empty build folder at the head, which took about
+  4 h 10 min of stages in P33 and takes about seven hours on this
+  machine at P34's pace.
 - **Insertion delay** at the slow corner, after four designed attempts:
   P8 (restructured trees, 6.82 ns), P13 (clk_mem gated off the clk_core
   tree, 7.84 ns at the tree), P14 (clones of the large clock gates,
@@ -363,6 +347,6 @@ Python 3 with NumPy, and the sky130A PDK with `sky130_fd_sc_hd` and
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, grid, placement, scan, clock tree, routing, GDS and hand-off scripts |
 | `scripts/` | floorplan and chain check, clock report, scan shift and four-state simulations, worst paths from sign-off's reports |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, review table |
 | `runs/` | run table and run records |
