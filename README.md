@@ -47,7 +47,31 @@ run, so mutants is no longer a pending item (commit f49f47c). The
 interface states the new rules and six clarifications that need no RTL
 change (commit 9853f50).
 
-RUN_P34_STATUS
+**Run P34** (`runs/P34-rtl-repairs-layout.rst`) is the first layout of
+the repaired RTL: `make signoff` from an empty build folder at commit
+af2a8b8 with the head's flow, in a clean clone that was moved to the
+session's later commits while it ran (synthesis at the head gives the same
+netlist, byte for byte). It is not finished, and nothing of it is signed
+off. Its antenna stage stopped on a pin without access point (DRT-1231)
+four times, each on a new register reset pin, and failed after its three
+retries. Commit 2ea0a2a allows ten, and the stage started again from the
+detailed route's database, and was running when this README was last written.
+
+Stage times so far, in seconds: synthesis 117, floorplan 26, placement
+1,335, tree 606, global route 1,441 and detailed route 4,118 (27
+iterations). On this machine each stage took 1.3 to 1.7 times P33's time,
+and the detailed route 2.8 times, so `make signoff` from an empty folder
+needs about seven hours here.
+
+The clock report on P34's global route (`runs/P34-grt-clock-report.txt`,
+estimated parasitics) reads, at ss, clk_core 5.087 / **0.680** ns and
+clk_mem 5.131 / **0.773** ns of insertion / skew, clk_smp 3.924 ns, and smp
+to core up to **0.679** ns. Each is worse than P33's at the same stage
+(skew 0.590 and 0.486 ns, smp to core 0.539 ns). Two causes can be read
+from the stage breakdown. A series clock slew buffer placed after the
+balance delays clk_mem's latest sink by 0.31 ns. The leaves of one bank
+gate clone also spread by 0.54 ns, which a chain at the branch driver
+cannot close. Every fast-corner figure passes.
 
 What release 1.1 changes since release 1.0:
 - clk_mem is made by nine clock gates on the clk_core tree, opened every
@@ -106,14 +130,14 @@ insertion (3.907 ns), with smp to core 0.623 ns at the partner aim of
 0.5 ns that the head has since lowered to 0.4 ns
 (`runs/P33x-clock-report.txt`, `runs/P33x-worst-paths.txt`).
 
-![Final layout of run P33x](doc/img/brx_final_p33x.png)
+![Detailed route of run P34](doc/img/brx_route_p34.png)
 
-*Final database of run P33x (run P33's database carried through the routed
-repair's last three sessions with commit 7c2e09a's scripts; written by
-`flow/picture.tcl` on `final.odb` and scaled to 800 pixels, supply nets
-and filler cells hidden): banks 0 to 3 in the west column, 4 to 7 in the
+*Detailed route of run P34, the repaired RTL, before its antenna stage
+(written by `flow/picture.tcl` on `6_2_route.odb` and scaled to 800
+pixels, supply nets and filler cells hidden): banks 0 to 3 in the west column, 4 to 7 in the
 east one, the logic in the corridor between them, the ring node fenced at
-the east ports, the PLL keep-out at the south-west corner. Release 1.1's
+the east ports, the PLL keep-out at the south-west corner. P33x's final
+database (the RTL before the repairs) is in `doc/img/brx_final_p33x.png`. Release 1.1's
 final database (run P28) is in `doc/img/brx_final_p28.png` and release
 1.0's in `doc/img/brx_final_p20.png`; earlier pictures: P30's in
 `doc/img/brx_final_p30.png`, P27's in `doc/img/brx_final_p27.png`, P15's
@@ -216,7 +240,12 @@ Closed:
 
 Open:
 - **Layout and sign-off of the repaired RTL**: no database holds the
-  head's RTL yet. RUN_P34_OPEN
+  head's RTL yet. Run P34 lays it out, and has finished its stages
+  up to the detailed route. The rest, namely the antenna stage, the routed
+  repair (about 3.6 h at this machine's pace), GDS and sign-off, can
+  resume from its build folder. `make signoff` in its clone finds the
+  finished stages up to date by their stamps, and the routed repair reuses
+  every session that completed.
 - **Sign-off of the head's flow**: release 1.1's database reads SIGNOFF
   OPEN on mutants alone, and it holds the RTL before the repairs. The
   head's flow has not reached sign-off in one run. P33x (old RTL) read
@@ -266,9 +295,13 @@ Open:
   at its minimum of 10 (`doc/plan.rst`, *Cell budget*); 71,248 placed.
 - **Routing stops on pins without access point**: runs P28, P30 and P33
   each stopped three times in the antenna stage (DRT-1231) on register
-  reset pins beside cells just placed, although the pin access check
-  passed them; each stop reran the stage from its input (about 10 minutes
-  each). Two free sites beside every placed cell (P33) did not stop them.
+  reset pins, although the pin access check passed them. Each stop reran
+  the stage from its input, about 10 minutes each. P34 stopped four times
+  and failed on the retry limit, which is now ten (commit 2ea0a2a). Two
+  free sites beside every placed cell (P33) did not stop them. In P34 the
+  first antenna round put diodes on 101 nets, among them reset nets of 101
+  to 155 pins. Each such net goes back to the detailed router whole, among
+  the wires that stay, and that is where the stops fall.
 
 - **Routed repair's check sessions**: in P33 each check session found
   setup misses after the reroute before it (-0.055, -0.355 and -0.064 ns
