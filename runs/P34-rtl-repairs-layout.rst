@@ -121,4 +121,51 @@ stage and the routed repair, so ``make signoff`` in the same clone, moved
 to 2ea0a2a, found every stage up to the detailed route up to date (after
 running synthesis again for the changed bench list, with the same netlist)
 and started the antenna stage again from the detailed route's database at
-17:44 UTC.
+17:44 UTC. That attempt stopped on the same four pins, in another order,
+and the fifth attempt, with all four freed, routed clean. The second and
+third rounds (diodes on 6 and on 2 nets) then routed at their first
+attempts with the four pins freed again. The stage ended with 0 router
+violations and 0 antenna violations after 5,870 s, about 40 minutes of
+it in the four stopped attempts.
+
+=====================  ========  =========  ============================
+Stage                  P34 (s)   P33 (s)    Note
+=====================  ========  =========  ============================
+antenna and fill       5,870     1,938      four stops, then clean
+=====================  ========  =========  ============================
+
+The routed repair started at 19:27 UTC.
+
+Routed repair, as far as it ran in the session
+----------------------------------------------
+
+- **clock_slew** (tt, 806 s; P33: 882 s): 73 register clock pins over
+  140 ps on 6 leaf nets. Three leaves were split between two drivers.
+  Three others got 4 series buffers, because their copies would have
+  stayed 153 to 562 um from their pins' centre (the fallback of commit
+  26b198f). The changes routed with 0 violations, and setup at tt read
+  +2.119 ns.
+- **clock, first round** (ss, on the extracted wires): before it, setup
+  read -0.273 ns at ss with 65 slew and 3 capacitance violations, which
+  the later sessions repair. The 351 branches' sinks spread from 4.176 to
+  5.032 ns (0.856 ns). clk_smp's sinks were at 3.746 to 3.767 ns and its
+  partners at 4.207 to 4.352 ns. The round aimed every branch's latest
+  sink at 4.735 ns and changed 13 branches (16 cells out, 18 in).
+
+The earliest branch is again the bank 5 gate clone
+``u_clocks.g_bank_gate[5].u_gate.u_cell_clone_5``, whose own 15 sinks
+spread from 4.176 to 4.765 ns. The latest ones, bank 7's gate clones and
+a peak gate clone, spread 0.3 to 0.5 ns inside themselves. A chain at a
+branch driver moves all of a branch's sinks together, so this spread
+inside branches stays after the balance. On these wires it alone is close
+to the 0.6 ns skew limit of clk_mem. The tree stage's leaves under a gate
+clone would have to be balanced among themselves, and the flow does not
+do that yet.
+
+The first clock round completed in 1,948 s (P33: 1,800 s), with its
+changes routed with 0 violations and 0 antennas. The second round read the
+sinks at 4.176 to 4.880 ns (spread 0.704 ns) and aimed at 4.850 ns,
+changing 105 branches (155 cells out, 205 in). The run was stopped during
+that round, at about 20:30 UTC, so that the session's work could land.
+The routed repair resumes at that session from the build folder, if the
+folder is kept. Both completed sessions are reused by their keys.

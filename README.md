@@ -54,12 +54,19 @@ session's later commits while it ran (synthesis at the head gives the same
 netlist, byte for byte). It is not finished, and nothing of it is signed
 off. Its antenna stage stopped on a pin without access point (DRT-1231)
 four times, each on a new register reset pin, and failed after its three
-retries. Commit 2ea0a2a allows ten, and the stage started again from the
-detailed route's database, and was running when this README was last written.
+retries. Commit 2ea0a2a allows ten. The stage started again from the
+detailed route's database and routed clean at its fifth attempt, with 0
+router and 0 antenna violations. The routed repair then started at 19:27
+UTC. Its clock_slew session (806 s) and first clock round (1,948 s)
+completed, and the run was stopped in the second clock round, the third of
+thirteen sessions, so that the session's work could land. On extracted
+wires at ss, the first round found the branches' sinks at 4.176 to
+5.032 ns and the second round found them at 4.176 to 4.880 ns.
 
 Stage times so far, in seconds: synthesis 117, floorplan 26, placement
-1,335, tree 606, global route 1,441 and detailed route 4,118 (27
-iterations). On this machine each stage took 1.3 to 1.7 times P33's time,
+1,335, tree 606, global route 1,441, detailed route 4,118 (27
+iterations), and antenna rounds and fill 5,870 (about 40 minutes of it in
+the four stopped attempts). On this machine each stage took 1.3 to 1.7 times P33's time,
 and the detailed route 2.8 times, so `make signoff` from an empty folder
 needs about seven hours here.
 
@@ -241,9 +248,9 @@ Closed:
 Open:
 - **Layout and sign-off of the repaired RTL**: no database holds the
   head's RTL yet. Run P34 lays it out, and has finished its stages
-  up to the detailed route. The rest, namely the antenna stage, the routed
-  repair (about 3.6 h at this machine's pace), GDS and sign-off, can
-  resume from its build folder. `make signoff` in its clone finds the
+  up to the antenna rounds and fill. The rest, namely the routed repair
+  (about 3.6 h at this machine's pace), GDS and sign-off, can resume from
+  its build folder. `make signoff` in its clone finds the
   finished stages up to date by their stamps, and the routed repair reuses
   every session that completed.
 - **Sign-off of the head's flow**: release 1.1's database reads SIGNOFF
@@ -282,7 +289,12 @@ Open:
   head's settings have not yet run through a routed repair to a final
   database. With clk_core's latest sink about 0.9 ns after clk_smp's,
   clk_smp's partner branches have a window of about 0.2 ns between the
-  two limits (`runs/P33-release-1.2.rst`, review rows X1 to X8).
+  two limits (`runs/P33-release-1.2.rst`, review rows X1 to X8). In P34
+  the global route read clk_core 0.680 and clk_mem 0.773 ns of skew. Its
+  first routed clock round found sinks inside single branches spread by
+  up to 0.59 ns (a bank 5 gate clone), which a chain at the branch driver
+  cannot close. The flow does not yet balance the leaves under a gate
+  clone among themselves.
 - **Hold margin at ff**: +0.029 ns functional and +0.025 ns in the shift
   mode (release 1.0: +0.099 ns). The routed repair repairs only a negative
   slack at ff, and its last ff sessions read +0.027 and +0.023 ns. The
@@ -297,7 +309,8 @@ Open:
   each stopped three times in the antenna stage (DRT-1231) on register
   reset pins, although the pin access check passed them. Each stop reran
   the stage from its input, about 10 minutes each. P34 stopped four times
-  and failed on the retry limit, which is now ten (commit 2ea0a2a). Two
+  and failed on the retry limit, which is now ten (commit 2ea0a2a). Its
+  fifth attempt then routed clean. Two
   free sites beside every placed cell (P33) did not stop them. In P34 the
   first antenna round put diodes on 101 nets, among them reset nets of 101
   to 155 pins. Each such net goes back to the detailed router whole, among
