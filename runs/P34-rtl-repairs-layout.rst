@@ -166,6 +166,6 @@ The first clock round completed in 1,948 s (P33: 1,800 s), with its
 changes routed with 0 violations and 0 antennas. The second round read the
 sinks at 4.176 to 4.880 ns (spread 0.704 ns) and aimed at 4.850 ns,
 changing 105 branches (155 cells out, 205 in). The run was stopped during
-that round, at about 20:30 UTC, so that the session's work could land.
+that round, at 20:19 UTC, so that the session's work could land.
 The routed repair resumes at that session from the build folder, if the
 folder is kept. Both completed sessions are reused by their keys.
