@@ -577,7 +577,12 @@ leaves 100.96 um channels, and each bank's top edge sits 0.8 um above a
 multiple of 6.9 um so that its pins line up with the routing grid. The west
 column is mirrored so that port 0's control pins of both columns face the
 corridor. Each channel carries one bank's port 0 pins and the next bank's
-port 1 pins and holds that bank's wrapper registers.
+port 1 pins. A channel between two banks has a soft placement blockage
+over its whole length, and the channels below and above each column over
+their two 30 um ends, so that global placement puts no logic where its
+nets could leave only through one mouth (run P34 and probe P35p: with only
+the ends blocked, Doppler engine 1 filled the channel between banks 5 and
+6 and its nets went round the bank column).
 
 Across the core, the two columns take 1,366 um, the east strip 200 um, the
 corridor 1,118 um and the west region the remaining 300 um. The west column
@@ -597,7 +602,7 @@ engine 0 beside the west column and engine 1 beside the east column, the
 peak search between them where the 256-bit read bus converges, and the
 report registers at its north end beside the ``rpt_*`` pins. The east strip
 holds the ring node and its synchronizers beside the east pins. Halos,
-channel-mouth blockages and exact offsets are found by query in the
+channel blockages and exact offsets are found by query in the
 floorplan script.
 
 The keep-out has no cells, pins, routing or grid below met5. Signal routing

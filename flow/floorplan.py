@@ -102,10 +102,17 @@ for box in macro_boxes:
     odb.dbBlockage_create(block, box.xMin() - halo, box.yMin() - halo,
                           box.xMax() + halo, box.yMax() + halo)
 
-# Channel mouths
+# Channels
 # Cells packed into the ends of a channel leave global routing no way into
-# it, so the ends get soft blockages. The middle of each channel stays open
-# for the bank wrapper registers.
+# it, so the ends of the channels below and above each column get soft
+# blockages. A channel between two banks gets one over its whole length:
+# it reaches the corridor only through one mouth. In run P34 the six
+# channels held 4,488 cells after placement, and by the routed repair the
+# one between banks 5 and 6 held 2,323, mostly Doppler engine 1's, whose
+# nets were routed round the bank column (up to 2,494 um for pins 354 to
+# 550 um apart) and left setup and slew misses that the routed repair could
+# not mend. With each channel blocked whole, probe P35p placed 609 cells in
+# them and read setup +0.222 ns at ss after placement (P34: -0.162 ns).
 mouth = um(setting("CHANNEL_MOUTH_DEPTH"))
 for x in (west_x, east_x):
     for row in range(5):
@@ -113,6 +120,10 @@ for x in (west_x, east_x):
         bottom_of_upper = first_top + row * bank_pitch - sram_height if row < 4 else core.yMax() + halo
         y1 = top_of_lower + halo
         y2 = bottom_of_upper - halo
+        if 0 < row < 4:
+            blockage = odb.dbBlockage_create(block, x, y1, x + sram_width, y2)
+            blockage.setSoft()
+            continue
         for x1 in (x, x + sram_width - mouth):
             blockage = odb.dbBlockage_create(block, x1, y1, x1 + mouth, y2)
             blockage.setSoft()
