@@ -51,7 +51,12 @@ release 1.2, which stopped in its routed repair's eleventh session
 from the tenth routed repair session with the scripts of 7c2e09a; its
 sign-off row is that database's (its TNS was not read). P34 is ``make
 signoff`` from an empty build folder at af2a8b8, the first layout of the
-repaired RTL; its GRT row is read as P28's. The sign-off rows are
+repaired RTL; its GRT row is read as P28's, and its sign-off row is its
+final database after a routed repair that was stopped once and resumed in
+the next session from its build folder, with checks at bc670de. P35p is
+the flow of bc670de with a soft blockage over each channel between banks,
+from an empty build folder to global route at six threads; its place row
+is the placement timing stage's, its GRT row is read as P28's. The sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
 shift hold at tt), DRC the kit deck's markers. Area is the
@@ -120,4 +125,7 @@ folder under the run's name.
    P33    0cce949   GRT         0.000         --          +0.100     0          not run   --     --
    P33x   7c2e09a   sign-off    -0.093        --          +0.092     0          0         --     891,210
    P34    af2a8b8   GRT         0.000         --          -0.013     0          not run   --     --
+   P34    bc670de   sign-off    -0.246        -1.377      +0.052     0          0         48.6%  895,299
+   P35p   bc670de   place       +0.222        0.000       +0.155     not run    not run   --     --
+   P35p   bc670de   GRT         0.000         --          +0.100     0          not run   --     --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
