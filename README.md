@@ -275,7 +275,10 @@ Closed:
 - The flow from synthesis to GDS and sign-off in one session from an empty
   build folder (run P28), with a stamp for each stage that follows the
   content of its inputs and settings and the thread count pinned at 8.
-- CI time: `.ci/run` passed at commit ecc7568 in 1,880 s in a clean clone,
+- CI time: `.ci/run` passed at commit 0176869 (the channel blockage) in
+  2,285 s in a clean clone, at the lowest priority beside the placement
+  of the next run and P34's own checks (placement 1,528 s); at commit
+  ecc7568 in 1,880 s in a clean clone,
   at the lowest priority beside run P34's detailed route (placement
   1,442 s), and in 19 min 11 s at commit 093ecee in a clean
   clone on an otherwise idle machine (placement 895 s), and in 1,058 s at
