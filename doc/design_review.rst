@@ -196,7 +196,11 @@ writes during a burst reach only the next one.
        fast-corner figure met. Run P28, release 1.1 (extracted): clk_core
        4.772 ns, clk_mem 4.866 ns and clk_smp 4.142 ns at ss, skew 0.810 ns
        on clk_core and 0.936 ns on clk_mem, every ratio-path skew and every
-       fast-corner figure met. Open: insertion and the two skews miss at ss.
+       fast-corner figure met. Run P36, the head's flow with the balance on
+       routed parasitics (extracted): clk_core 4.573 ns, clk_mem 4.512 ns and
+       clk_smp 4.090 ns at ss, skew 0.362 ns on clk_core and 0.389 ns on
+       clk_mem, every ratio-path skew and every fast-corner figure met.
+       Open: insertion misses at ss.
    * - C2
      - A reset that fell inside the divider flops' setup window could leave
        one metastable and send a runt edge to the SRAM clocks or, through

@@ -10,11 +10,10 @@ valid/ready port. The ports and protocols are specified in *Comacchio-BRX
 interface*. This page gives what the chip needs to place, connect and time
 the block from its views alone.
 
-The measured figures on this page come from run P28, the final database
-of release 1.1, and each is marked with its run. Its sign-off verdict is
-SIGNOFF OPEN: every check passes except the mutants check of the bench,
-and the block misses its insertion delay and skew targets at the slow
-corner, so the block is not signed off (see the project's README).
+The measured figures on this page come from run P36, whose final
+database reads SIGNOFF PASS, and each is marked with its run. The block
+misses its insertion delay targets at the slow corner (see the project's
+README).
 
 
 Views
@@ -22,9 +21,9 @@ Views
 
 ``make handoff`` builds the views from the final database into
 ``build/brx/handoff/``. Its ``manifest.txt`` names the commit, whether the
-tree had changes, the run and a checksum of every file. Release 1.1's
-views were built with ``make handoff RUN=P28`` in a clean checkout of tag
-``v1.1``.
+tree had changes, the run and a checksum of every file. P36's views were
+built with ``make handoff RUN=P36`` in the run's own clone at commit
+3dd015c, with a clean tree.
 
 =================  ===========================================================================
 File               Contents
@@ -54,7 +53,7 @@ that mean.
 Outline and pins
 ----------------
 
-The die is 2,988.84 x 2,310.24 um (run P28, the LEF's SIZE). Signal pins are
+The die is 2,989.3 x 2,310.24 um (run P36, the LEF's SIZE). Signal pins are
 1.0 um long on the die edge, at the layer's minimum width, ten routing
 tracks apart. Their exact positions are in the LEF.
 
@@ -110,17 +109,17 @@ carry it as the clock pins' ``min_clock_tree_path`` and
 ===========  ===========================================  ===========================================  ==================================
 Clock        Insertion at ss (earliest to latest)         Insertion at ff (earliest to latest)         Skew at ss / ff
 ===========  ===========================================  ===========================================  ==================================
-clk_core     3.962 to 4.773 ns                            1.452 to 1.757 ns                            0.810 / 0.305 ns
-clk_ring     3.903 to 4.386 ns                            1.492 to 1.665 ns                            0.483 / 0.173 ns
+clk_core     4.211 to 4.573 ns                            1.551 to 1.688 ns                            0.362 / 0.137 ns
+clk_ring     4.405 to 4.470 ns                            1.680 to 1.709 ns                            0.065 / 0.028 ns
 ===========  ===========================================  ===========================================  ==================================
 
-These figures come from ``make clock-report`` on run P28's final
+These figures come from ``make clock-report`` on run P36's final
 database with the extracted parasitics. At tt, sign-off's mean arrival in
-the same run is 2.329 ns on clk_core and 2.425 ns on clk_ring (4.193 and
-4.239 ns at ss, 1.549 and 1.612 ns at ff). The block's target is 3.5 ns of
-insertion on clk_core and 0.6 ns of skew within each domain; at ss both are
-missed on clk_core, and the chip clock tree must allow for the figures
-above, not for the targets.
+the same run is 2.429 ns on clk_core and 2.560 ns on clk_ring (4.369 and
+4.448 ns at ss, 1.617 and 1.700 ns at ff). The block's target is 3.5 ns of
+insertion on clk_core, which is missed at ss, so the chip clock tree must
+allow for the figures above, not for the target. The skew within each
+domain is met.
 
 Forwarded converter clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,8 +137,8 @@ The block's budget counts from the mean clk_smp arrival at its capture
 registers, not from the ``adc_clk`` pin. With ``o`` the time by which
 ``adc_clk`` at its pin follows that arrival, the path from the ``adc_clk``
 pin out to the converter and back to the ``adc_data`` pins must take
-between ``4.0 - o`` and ``24.0 - o`` ns. The offset ``o`` is 0.690 ns
-at ss, 0.413 ns at tt and 0.280 ns at ff (run P28, printed by ``make
+between ``4.0 - o`` and ``24.0 - o`` ns. The offset ``o`` is 0.693 ns
+at ss, 0.414 ns at tt and 0.279 ns at ff (run P36, printed by ``make
 handoff`` for each corner, without derates).
 
 Using the timing models
@@ -213,7 +212,7 @@ Scan
 Every flop is a scan flop, the divider flops included, on eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 and 4 hold 1,544 flops and the
 others 1,543; chains 1, 5, 6 and 7 hold 14 lockup latches between them
-(three, one, one and nine), from ``build/brx/scan/chains.txt`` of run P28.
+(three, one, one and nine), from ``build/brx/scan/chains.txt`` of run P36.
 
 To shift, the tester holds ``scan_mode`` at 1, which selects clk_scan in
 every clock mux, opens the clock gates and holds both resets inactive, and
@@ -239,13 +238,13 @@ south edges are pins too, but the block's drop figure assumes the feed at
 the met5 ends only.
 
 The block's own static drop, fed at its met5 strap ends, is
-0.27% (4.91 mV) on VPWR and 0.28% (4.97 mV) on VGND (run P28) with
+0.28% (5.04 mV) on VPWR and 0.28% (5.00 mV) on VGND (run P36) with
 each SRAM taken at 5 mW at 37.5 MHz and the logic at the power of the
 workload run. The chip grid's drop from the supply to those strap ends adds
 to it, and the sum must stay within 3% per rail (48 mV at 1.60 V), so the
 chip's share is 3% less the block's figure.
 
-The block takes 107.2 mW (run P28: banks 56.7 mW, clock 20.8 mW, leakage
+The block takes 105.7 mW (run P36: banks 56.7 mW, clock 19.6 mW, leakage
 0.14 mW) on the testbench's sustained workload, which keeps one burst
 every 150 us.
 

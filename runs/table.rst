@@ -56,7 +56,12 @@ final database after a routed repair that was stopped once and resumed in
 the next session from its build folder, with checks at bc670de. P35p is
 the flow of bc670de with a soft blockage over each channel between banks,
 from an empty build folder to global route at six threads; its place row
-is the placement timing stage's, its GRT row is read as P28's. The sign-off rows are
+is the placement timing stage's, its GRT row is read as P28's. P36 is
+``make signoff`` from an empty build folder at 2a2cfa2 with that blockage,
+stopped once by hand in its detailed route and resumed in the next session
+from its stamps; its GRT row is read as P28's, and its sign-off row has
+its checks at 3dd015c and its WNS the latch ``scan_lockup_1_0`` (the worst
+register path is +0.026 ns). The sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
 shift hold at tt), DRC the kit deck's markers. Area is the
@@ -128,4 +133,6 @@ folder under the run's name.
    P34    bc670de   sign-off    -0.246        -1.377      +0.052     0          0         48.6%  895,299
    P35p   bc670de   place       +0.222        0.000       +0.155     not run    not run   --     --
    P35p   bc670de   GRT         0.000         --          +0.100     0          not run   --     --
+   P36    2a2cfa2   GRT         0.000         --          +0.100     0          not run   --     --
+   P36    3dd015c   sign-off    0.000         0.000       +0.064     0          0         48.5%  886,844
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
