@@ -123,14 +123,8 @@ Closed:
   that follows the content of its inputs and settings and the thread count
   pinned at 8. P36 took about 5 h 53 min of stages, sign-off and own checks
   on this machine.
-- CI time: `.ci/run` passed at commit 0176869 (the flow of P36) in
-  2,285 s in a clean clone, at the lowest priority beside P36's placement
-  (placement 1,528 s), and in 19 min 11 s at commit 093ecee on an
-  otherwise idle machine (placement 895 s). 930 s of placement's 1,120 s
-  in a CI run at four threads go to the timing-driven placement's repair
-  of the core reset net (11,396 pins); buffering that net before placement
-  made the tree stage read clk_core 0.39 ns later
-  (`runs/P29a-reset-tree-placement.rst`).
+- CI: `.ci/run` passes at commit 590eb56 in a clean clone with an empty
+  HOME.
 
 Open:
 - **Insertion delay** at the slow corner: clk_core 4.573 ns against
@@ -147,6 +141,14 @@ Open:
   857 um of wire to the first repeater (1.137 ns, 0.800 ns of slew), and
   the balance had no chain to take out of its tree. A clock buffer at the
   divider's output is not tried. Every fast-corner figure is met.
+- **CI time**: `.ci/run` took 2,247 s at commit 590eb56 in a clean clone
+  on an otherwise idle machine, over the 20-minute aim. Its longest step is
+  the flow's placement with the channels blocked (1,719 s; 895 s in a CI
+  run at commit 093ecee, without the blockage). In an earlier CI run at
+  four threads, 930 s of placement's 1,120 s went to the timing-driven
+  repair of the core reset net (11,396 pins); buffering that net before
+  placement made the tree stage read
+  clk_core 0.39 ns later (`runs/P29a-reset-tree-placement.rst`).
 - **Release 1.2**: not made. P36 was stopped once and resumed, and a
   release needs one uninterrupted `make signoff` from an empty build folder
   at the head (about 5 h 53 min on this machine).
