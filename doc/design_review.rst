@@ -229,7 +229,7 @@ writes during a burst reach only the next one.
        list checks with the assertions removed. An RTL simulation has no
        metastability, and the crossings check does not judge reset-domain
        crossings, so what a metastable flop would send is argued from the
-       structure above, not tested. Runs P27 and P28 signed off the gated
+       structure above, not tested. Runs P27 and P28 checked the gated
        structure: gate simulation of the final netlist passes every run,
        and P28 meets setup and hold on every clk_mem path at ss, tt and ff.
        Met in the RTL and the netlist; the metastable case stays argued.

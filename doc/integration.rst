@@ -10,10 +10,12 @@ valid/ready port. The ports and protocols are specified in *Comacchio-BRX
 interface*. This page gives what the chip needs to place, connect and time
 the block from its views alone.
 
-The measured figures on this page come from run P36, whose final
-database reads SIGNOFF PASS, and each is marked with its run. The block
-misses its insertion delay targets at the slow corner (see the project's
-README).
+The measured figures on this page come from run P36's final database,
+and each is marked with its run. The block is not signed off: on that
+database the sign-off command reads SIGNOFF PASS, but the project's clock
+report misses the insertion delay targets at the slow corner (clk_core
+4.573 ns against 3.5 ns, clk_mem 4.512 ns and clk_smp 4.090 ns against
+4.0 ns; *Clocks* below, and the project's README).
 
 
 Views

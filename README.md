@@ -12,19 +12,19 @@ byte-wide register ring on its own clock sets the beam rates, thresholds,
 code seed and window start. The block is one flat level in sky130hd at
 75 MHz (ss, 1.60 V, 100 C), with `LANES` = 10.
 
-**Sign-off reads SIGNOFF PASS, and the insertion delay targets are
-missed.** `signoff run signoff/brx.toml` on the final database of run P36
-passes all 28 of its checks (stages at
+**The block is not signed off: the project's clock report misses the
+insertion delay targets at the slow corner, with clk_core's latest sink at
+4.573 ns against 3.5 ns, clk_mem's at 4.512 ns and clk_smp's at 4.090 ns
+against 4.0 ns on the final database of run P36.** On that database
+`signoff run signoff/brx.toml` passes all 28 of its checks (stages at
 commit 2a2cfa2, checks at commit 3dd015c,
-`runs/P36-channel-blockage-signoff.rst`). Setup and hold are met in both
+`runs/P36-channel-blockage-signoff.rst`): setup and hold are met in both
 modes at ss, tt and ff, no pin is over its slew, capacitance or fanout
 limit, DRC, LVS and antennas are clean, and clock slew, port skew, IR drop,
 power and mutants are within their limits. The project's own checks on the
-same database pass, except the clock report's three insertion delay items:
-every skew and ratio-path target is met at both corners, but at the slow
-corner the latest clk_core sink is at 4.573 ns against 3.5 ns, clk_mem's
-at 4.512 ns and clk_smp's at 4.090 ns against 4.0 ns. The insertion delay
-targets stay open (below).
+same database pass except those three insertion items, so `make signoff`
+ends with an error; every skew and ratio-path target is met at both
+corners. The miss stands in `signoff/pending` and under Open below.
 
 P36 was stopped once by hand in its detailed route, at the end of a
 session, and resumed in the next from its stamps, with the same flow and
@@ -59,6 +59,7 @@ sign-off's rules at ss and ff (`runs/P28-clock-report.txt`,
 | Target | Specification | Release 1.1 (P28) | Run P36 |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF PASS, 28 checks |
+| Own checks in `make signoff` | pass | **clock report: 17 pass, 5 fail** (insertion and skew at ss) | **clock report: 19 pass, 3 fail** (insertion at ss); the others pass |
 | Peak list latency after the last sample | at most 6,000 clk_core cycles | 2,813 (workload), 2,817 (dense) | 2,813, 2,817 |
 | Cells | about 39,000 (ceiling 78,000) | **50,260** synthesized; 71,248 placed | **50,230** synthesized; 70,703 placed |
 | func setup WNS, ss / tt / ff | met | 0.000 / +2.350 / +3.440 ns (register paths +0.027 ns at ss) | 0.000 / +2.351 / +3.625 ns (register paths +0.026 ns at ss) |
@@ -106,17 +107,11 @@ Closed:
   runs pass, with 100% line and branch coverage. The bench's
   backpressure run strobes at three hand-over edges after writes during
   the burst, and its reset_ring run drops the ring reset at eight points
-  beside a strobe while bursts are disabled. On the RTL before commit
-  af2a8b8 the two runs fail 21 and 8 checks.
+  beside a strobe while bursts are disabled.
 - Mutants: 26 of 30 caught (26 needed), in P36's sign-off. The four
   survivors each remove the reset of a datapath register that is loaded
   before any use (brx_corr_lane `added_i`, brx_fft_diagonal `re_sum_q`,
   brx_cmul `re`, brx_magnitude `smaller`).
-- Sign-off of the head's RTL and flow: run P36, SIGNOFF PASS (above), with
-  the own checks on its final database and netlist passing except the
-  insertion delay items: the scan shift and four-state simulations, the
-  floorplan and routed checks (12 pass), each with its self-test, and the
-  clock report's skew and ratio-path items at ss and ff.
 - Hand-off views of P36's final database: `make handoff RUN=P36` at
   commit 3dd015c with a clean tree (`doc/integration.rst`, *Views*).
 - The flow from synthesis to GDS and sign-off, with a stamp for each stage
@@ -127,20 +122,27 @@ Closed:
   HOME.
 
 Open:
-- **Insertion delay** at the slow corner: clk_core 4.573 ns against
-  3.5 ns, clk_mem 4.512 ns and clk_smp 4.090 ns against 4.0 ns in P36
-  (`runs/P36-clock-report.txt`). It has been missed after designed
-  attempts in P8 (restructured trees, 6.82 ns), P13 (clk_mem gated off the
-  clk_core tree), P14 (clones of the large clock gates), the designed top
-  of the tree (P25 to P28) and the balance on routed parasitics (P30, P33,
-  P36). Best clk_core figure: P36's 4.479 ns before its routed clock
-  rounds. What limits it: eleven or twelve stages from the pin to the
-  latest register at 0.26 to 0.49 ns each, and the balancing cells that
-  bring every branch to the latest bare branch (0.746 ns on P36's latest
-  sink). clk_smp met 4.0 ns in P33 and P34; in P36 its divider drives
-  857 um of wire to the first repeater (1.137 ns, 0.800 ns of slew), and
-  the balance had no chain to take out of its tree. A clock buffer at the
-  divider's output is not tried. Every fast-corner figure is met.
+- **Sign-off, on the insertion delay at the slow corner**: the block is
+  not signed off. On P36's final database `signoff run` reads SIGNOFF PASS
+  (28 checks), and the project's own checks pass except the clock report's
+  three slow-corner insertion items: clk_core 4.573 ns against 3.5 ns,
+  clk_mem 4.512 ns and clk_smp 4.090 ns against 4.0 ns
+  (`runs/P36-clock-report.txt`; the row in `signoff/pending`). The own
+  checks that pass there are the scan shift and four-state simulations,
+  the floorplan and routed checks (12 items), each with its self-test, and
+  the clock report's skew and ratio-path items at ss and ff. The insertion
+  delay has been missed after designed attempts in P8 (restructured trees,
+  6.82 ns), P13 (clk_mem gated off the clk_core tree), P14 (clones of the
+  large clock gates), the designed top of the tree (P25 to P28) and the
+  balance on routed parasitics (P30, P33, P36). Best clk_core figure:
+  P36's 4.479 ns before its routed clock rounds. What limits it: eleven or
+  twelve stages from the pin to the latest register at 0.26 to 0.49 ns
+  each, and the balancing cells that bring every branch to the latest bare
+  branch (0.746 ns on P36's latest sink). clk_smp met 4.0 ns in P33 and
+  P34; in P36 its divider drives 857 um of wire to the first repeater
+  (1.137 ns, 0.800 ns of slew), and the balance had no chain to take out
+  of its tree. A clock buffer at the divider's output is not tried. Every
+  fast-corner figure is met.
 - **CI time**: `.ci/run` took 2,247 s at commit 590eb56 in a clean clone
   on an otherwise idle machine, over the 20-minute aim. Its longest step is
   the flow's placement with the channels blocked (1,719 s; 895 s in a CI
@@ -243,6 +245,6 @@ Python 3 with NumPy, and the sky130A PDK with `sky130_fd_sc_hd` and
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, grid, placement, scan, clock tree, routing, GDS and hand-off scripts |
 | `scripts/` | floorplan and chain check, clock report, scan shift and four-state simulations, worst paths from sign-off's reports |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and run records |
