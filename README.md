@@ -118,7 +118,7 @@ Closed:
   that follows the content of its inputs and settings and the thread count
   pinned at 8. P36 took about 5 h 53 min of stages, sign-off and own checks
   on this machine.
-- CI: `.ci/run` passes at commit 590eb56 in a clean clone with an empty
+- CI: `.ci/run` passes at commit 866c7f7 in a clean clone with an empty
   HOME.
 
 Open:
@@ -143,9 +143,9 @@ Open:
   (1.137 ns, 0.800 ns of slew), and the balance had no chain to take out
   of its tree. A clock buffer at the divider's output is not tried. Every
   fast-corner figure is met.
-- **CI time**: `.ci/run` took 2,247 s at commit 590eb56 in a clean clone
+- **CI time**: `.ci/run` took 2,260 s at commit 866c7f7 in a clean clone
   on an otherwise idle machine, over the 20-minute aim. Its longest step is
-  the flow's placement with the channels blocked (1,719 s; 895 s in a CI
+  the flow's placement with the channels blocked (1,706 s; 895 s in a CI
   run at commit 093ecee, without the blockage). In an earlier CI run at
   four threads, 930 s of placement's 1,120 s went to the timing-driven
   repair of the core reset net (11,396 pins); buffering that net before
