@@ -6,6 +6,7 @@ NETLIST ?= $(BUILD)/1_synth.v
 SDC ?= constraints/brx_func.sdc
 SDC_SHIFT ?= constraints/brx_shift.sdc
 SDC_SCAN ?= constraints/brx_func_scan.sdc
+CELL_LEF = $(BUILD)/kit/sky130_fd_sc_hd.lef
 SRAM_LEF = $(BUILD)/kit/$(SRAM_MASTER).lef
 SRAM_LIB_SLOW = $(BUILD)/kit/$(SRAM_MASTER)_slow.lib
 SRAM_LIB_FAST = $(BUILD)/kit/$(SRAM_MASTER)_fast.lib
@@ -17,7 +18,7 @@ OPENROAD_PYTHON = openroad -no_init -no_splash -threads $(THREADS) -exit -python
 # Settings that each stage reads
 SYNTH_SETTINGS = DESIGN LANES
 FLOORPLAN_SETTINGS = DESIGN THREADS NETLIST SDC TECH_LEF CELL_LEF LIB_SLOW LIB_FAST SRAM_MASTER \
-  SRAM_ANTENNA_GATE_AREA CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE KEEPOUT_SIZE \
+  ANTENNA_DEFAULT_GATE_AREA CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE KEEPOUT_SIZE \
   CORRIDOR_WIDTH EAST_REGION_WIDTH BANK_CHANNEL MACRO_ROUTING_GRID MACRO_TOP_OFFSET MACRO_HALO \
   CHANNEL_MOUTH_DEPTH BANK_PATTERN PIN_PITCH_TRACKS PIN_LENGTH TAP_CELL TAP_DISTANCE \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER RING_FENCE_DENSITY RING_FENCE_STRIP RING_FENCE_CHANNEL \
@@ -97,13 +98,17 @@ SYNTH_STEPS = start=$$(date +%s); \
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),$(BUILD)/1_synth.v,SYNTH_STEPS,SYNTH_SETTINGS)
 
-# Run-time views of the SRAM
-# Its LEF has no antenna values, so every input pin gets a gate area, and its
-# Liberty caps input slew at 0.04 ns, which no driver meets at the slow corner.
-# The one typical view is loaded in both corners under two library names.
+# Run-time views of the kit (flow/kit_lef.py)
+# The LEFs: every input pin without a gate area gets one (the SRAM's LEF has
+# no antenna values), and the diode cell's pin loses the gate area that its
+# drawing does not have, so that check_antennas judges what the GDS holds.
+# The SRAM's Liberty caps input slew at 0.04 ns, which no driver meets at
+# the slow corner. The one typical view is loaded in both corners under two
+# library names.
 kit:
 	@mkdir -p $(BUILD)/kit
-	@sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;' $(SRAM_LEF_KIT) > $(SRAM_LEF)
+	@python3 flow/kit_lef.py --gate-area $(ANTENNA_DEFAULT_GATE_AREA) $(CELL_LEF_KIT) $(CELL_LEF) > $(BUILD)/kit/kit_lef.log
+	@python3 flow/kit_lef.py --gate-area $(ANTENNA_DEFAULT_GATE_AREA) $(SRAM_LEF_KIT) $(SRAM_LEF) >> $(BUILD)/kit/kit_lef.log
 	@for corner in slow fast typ; do \
 	  sed -e '/max_transition *: *0.04 *;/d' -e "s/^library *(\([^)]*\))/library (\1_$$corner)/" \
 	    $(SRAM_LIB_KIT) > $(BUILD)/kit/$(SRAM_MASTER)_$$corner.lib; \
@@ -111,7 +116,7 @@ kit:
 
 # Floorplan
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/common.tcl flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl \
-  $(SRAM_LEF) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
+  $(CELL_LEF) $(SRAM_LEF) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
 FLOORPLAN_STEPS = $(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl > /dev/null \
   && $(OPENROAD_PYTHON) flow/floorplan.py > $(LOGS)/2_2_floorplan_macro.log 2>&1 \
   && $(OPENROAD) -log $(LOGS)/2_3_floorplan_pdn.log flow/pdn.tcl > /dev/null

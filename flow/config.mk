@@ -10,7 +10,7 @@ KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 TECH_LEF := $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef
+CELL_LEF_KIT := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef
 LIB_SLOW := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 LIB_TYP := $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -20,7 +20,8 @@ RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 SRAM_MASTER := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEF_KIT := $(KIT_SRAM)/lef/$(SRAM_MASTER).lef
 SRAM_LIB_KIT := $(KIT_SRAM)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
-SRAM_ANTENNA_GATE_AREA := 0.06
+# Gate area (um2) given in the run-time LEFs to every input pin that has none
+ANTENNA_DEFAULT_GATE_AREA := 0.06
 
 DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 

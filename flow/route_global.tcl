@@ -101,12 +101,29 @@ routed_overflow ${label}_repair [list global_route -end_incremental -allow_conge
   -congestion_report_file $::env(BUILD)/route/congestion_${label}_repair.rpt] 1
 
 # Antennas
-# Diodes only: the global router's jumpers (layer changes on its own route)
-# are not kept by the detailed router, and 212 of run P15's 228 nets over
-# the rule after detailed routing had no diode.
+# Jumpers first, then diodes. With the run-time cell LEF the diode adds no
+# gate area, so check_antennas judges each net as its GDS will: a diode raises
+# a metal's limit by about 174 (0.4347 um2 of diffusion at 400 per um2) and
+# leaves the ratio as it is, so a gate at the end of a long piece of one
+# metal needs that piece broken by a jumper (a hop to the metal above beside
+# the gate). Where the detailed router does not keep a jumper (run P15: 212
+# of 228 nets over the rule after detailed routing had no diode), the
+# antenna stage's diode rounds and the GDS check judge what is left.
 if {$session eq "antennas"} {
   set snapshot [cell_snapshot]
-  repair_antennas $::env(DIODE_CELL) -diode_only -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  # The counts before and after are for the run's record; the detailed
+  # route's check and the antenna stage judge
+  if {[catch {check_antennas -report_file $::env(BUILD)/route/antenna_grt_before.rpt} violations]} {
+    puts "ROUTE-ANTENNA $label before repair: not counted ($violations)"
+  } else {
+    puts "ROUTE-ANTENNA $label before repair: $violations nets"
+  }
+  repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  if {[catch {check_antennas -report_file $::env(BUILD)/route/antenna_grt_after.rpt} violations]} {
+    puts "ROUTE-ANTENNA $label after repair: not counted ($violations)"
+  } else {
+    puts "ROUTE-ANTENNA $label after repair: $violations nets"
+  }
   global_route -start_incremental
   puts "ROUTE-DIODES $label: [llength [legalize_changed $snapshot {antenna repair}]] new cells"
   routed_overflow antennas_diodes [list global_route -end_incremental -allow_congestion -verbose \
