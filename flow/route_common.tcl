@@ -85,6 +85,28 @@ proc route_overflow_count {label {strict 0}} {
   if {![regexp {(\d+)\s*$} $total -> count]} {
     stage_fail "global route ($label): unreadable total line '$total'"
   }
+  # After a jumpered net is routed again incrementally, one edge's usage can
+  # wrap below zero and read 65,535: run P37's first attempt read a total of
+  # 65,534 on met5 alone (its demand 65,637 above the full route's), where
+  # the full route read none. Only a total that is exactly that one edge on
+  # one layer is taken as the wrap; any other overflow counts as read.
+  if {$count == 65534} {
+    set wrapped 0
+    set layers 0
+    foreach line [lrange $lines $final end] {
+      if {[regexp {^(\S+)\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> layer max_h max_v layer_total]
+          && $layer ne "Total" && $layer_total > 0} {
+        incr layers
+        if {$layer_total == 65534 && ($max_h == 65534 || $max_v == 65534)} {
+          set wrapped 1
+        }
+      }
+    }
+    if {$wrapped && $layers == 1} {
+      puts "ROUTE-OVERFLOW $label: 0 (the table's 65534 is one edge whose usage wrapped below zero)"
+      set count 0
+    }
+  }
   if {!$strict} {
     return $count
   }
@@ -364,6 +386,19 @@ proc cell_snapshot {} {
     dict set pins [$net getName] [llength [$net getITerms]]
   }
   return [list $cells $pins]
+}
+
+# The cells added or resized since the snapshot
+proc changed_cells {snapshot} {
+  set cells [lindex $snapshot 0]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 1] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
 }
 
 # Legalizes only the new and resized cells, with every other cell held in

@@ -124,10 +124,21 @@ if {$session eq "antennas"} {
   } else {
     puts "ROUTE-ANTENNA $label after repair: $violations nets"
   }
-  global_route -start_incremental
-  puts "ROUTE-DIODES $label: [llength [legalize_changed $snapshot {antenna repair}]] new cells"
-  routed_overflow antennas_diodes [list global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $::env(BUILD)/route/congestion_antennas_diodes.rpt] 1
+  # repair_antennas places its diodes on legal sites and routes again the
+  # nets it changed. An incremental route after it would route the jumpered
+  # nets once more: in run P37's first attempt its congestion table read an
+  # overflow of 65,534 on met5 (demand 68,195 where the full route that
+  # followed read 2,516), and that full route dropped every jumper.
+  set diodes [llength [changed_cells $snapshot]]
+  if {[catch {check_placement} message]} {
+    global_route -start_incremental
+    puts "ROUTE-DIODES $label: $diodes new cells, legalized ($message)"
+    legalize_changed $snapshot {antenna repair}
+    routed_overflow antennas_diodes [list global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $::env(BUILD)/route/congestion_antennas_diodes.rpt] 1
+  } else {
+    puts "ROUTE-DIODES $label: $diodes new cells, on legal sites"
+  }
   global_connect
 
   # The diodes load their nets: in this stage's first trial about 12,000
@@ -146,6 +157,21 @@ if {$session eq "antennas"} {
     puts "ROUTE-CHANGE ${label}_loaded: [llength [legalize_changed $snapshot {the repair after the diodes}]] new or resized cells"
     routed_overflow antennas_loaded [list global_route -end_incremental -allow_congestion -verbose \
       -congestion_report_file $::env(BUILD)/route/congestion_antennas_loaded.rpt] 1
+  }
+  # The repair after the diodes routes its nets again, without their
+  # jumpers; a last pass of jumpers alone, which adds no cell, puts them back
+  if {[catch {check_antennas -report_file $::env(BUILD)/route/antenna_grt_loaded.rpt} violations]} {
+    puts "ROUTE-ANTENNA $label after the repair after the diodes: not counted ($violations)"
+  } else {
+    puts "ROUTE-ANTENNA $label after the repair after the diodes: $violations nets"
+    if {$violations > 0} {
+      repair_antennas $::env(DIODE_CELL) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+      if {[catch {check_antennas -report_file $::env(BUILD)/route/antenna_grt_final.rpt} violations]} {
+        puts "ROUTE-ANTENNA $label after the last jumpers: not counted ($violations)"
+      } else {
+        puts "ROUTE-ANTENNA $label after the last jumpers: $violations nets"
+      }
+    }
   }
 }
 
