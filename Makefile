@@ -82,7 +82,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth kit floorplan place scan scan-netlist cts route-global route-detail route eco gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff picture check check-selftest early ci ci-tests ci-flow ci-scan-sim ci-scan-sim-selftest
+.PHONY: antenna-gds antenna-gds-selftest synth kit floorplan place scan scan-netlist cts route-global route-detail route eco gds timing scan-sim four-state clock-report clock-report-selftest check-final check-final-selftest signoff handoff picture check check-selftest early ci ci-tests ci-flow ci-scan-sim ci-scan-sim-selftest
 
 # Synthesis
 SYNTH_INPUTS = flow/synth.tcl design.json $(wildcard rtl/*.sv)
@@ -374,6 +374,30 @@ check-final-selftest:
 	  || { echo "check-final-selftest: the check did not name the met2 route and the li1 segment"; exit 1; }
 	@echo "check-final-selftest: the routed check failed on both, as it must"
 
+# Process antennas measured on the GDS, with every cell's and macro's own
+# drawing: the metal and gates inside the SRAMs count, and a driver or a
+# diode counts only from the metal that joins it (scripts/antenna_gds.drc).
+# The report names each gate's pin and net from the database that the GDS
+# was written from.
+ANTENNA_GDS_INPUT ?= $(BUILD)/final.gds
+ANTENNA_GDS_DB ?= $(BUILD)/final.odb
+ANTENNA_GDS_OUT ?= $(BUILD)/antenna_gds
+antenna-gds:
+	@mkdir -p $(ANTENNA_GDS_OUT) $(LOGS)
+	@rm -f $(ANTENNA_GDS_OUT)/report.txt $(ANTENNA_GDS_OUT)/summary.txt
+	$(PYTHON_EXE) scripts/antenna_gds_cells.py $(CELL_GDS) $(ANTENNA_GDS_OUT)/cell_gates.json
+	klayout -b -r scripts/antenna_gds.drc -rd input=$(ANTENNA_GDS_INPUT) -rd topcell=$(DESIGN) \
+	  -rd output=$(ANTENNA_GDS_OUT)/report.txt -rd threads=$(THREADS) > $(LOGS)/9_antenna_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/9_antenna_gds.log; echo "antenna-gds: the check did not run"; exit 1; }
+	ANTENNA_DB=$(ANTENNA_GDS_DB) ANTENNA_REPORT=$(ANTENNA_GDS_OUT)/report.txt \
+	  ANTENNA_CELLS=$(ANTENNA_GDS_OUT)/cell_gates.json ANTENNA_SUMMARY=$(ANTENNA_GDS_OUT)/summary.txt \
+	  openroad -no_init -no_splash -exit -python scripts/antenna_gds_names.py
+
+# The check must fail a wire whose diode only a higher metal joins, and pass
+# the same wire with its diode joined on met1
+antenna-gds-selftest:
+	$(PYTHON_EXE) scripts/antenna_gds_selftest.py --cells $(CELL_GDS) --work $(BUILD)/selftest/antenna
+
 # Sign-off: the level rebuilt to GDS, the full sign-off run in both modes,
 # then the own checks on the final database. Every step runs even when one
 # before it fails, and the target fails if any did.
@@ -386,13 +410,15 @@ signoff: gds
 	$(MAKE) --no-print-directory clock-report-selftest || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-final-selftest || status=1; \
+	$(MAKE) --no-print-directory antenna-gds || status=1; \
+	$(MAKE) --no-print-directory antenna-gds-selftest || status=1; \
 	exit $$status
 
 # CI: the tests and the flow through placement run side by side
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j2 ci-tests ci-flow
 
-ci-tests:
+ci-tests: kit
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-tests
 
 # The flow's part places with the flow's own settings. Without timing it was

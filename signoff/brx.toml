@@ -15,10 +15,21 @@ sdc = ["constraints/brx_func.sdc", "constraints/brx_func_scan.sdc"]
 name = "shift"
 sdc = ["constraints/brx_shift.sdc"]
 
-# The bank SRAM: kit views, with the kit's behavioural model
+# The bank SRAM: the kit's views and behavioural model, with the flow's
+# run-time copy of its LEF, whose input pins have a gate area (0.06 um2) so
+# that the antenna check judges the nets into them (flow/kit_lef.py)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/brx/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# The kit's technology LEF, and the flow's run-time copy of the cell LEF, in
+# which the diode cell's pin has no gate area: its drawing has none, and the
+# kit's value (0.4347 um2) let the antenna check count each diode as a gate
+# of the net it protects (flow/kit_lef.py)
+[platform]
+lef = ["$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef",
+       "build/brx/kit/sky130_fd_sc_hd.lef"]
 
 # Scan is stitched by the flow after placement
 [[inserted]]
