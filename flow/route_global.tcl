@@ -158,12 +158,21 @@ if {$session eq "antennas"} {
     routed_overflow antennas_loaded [list global_route -end_incremental -allow_congestion -verbose \
       -congestion_report_file $::env(BUILD)/route/congestion_antennas_loaded.rpt] 1
   }
-  # The repair after the diodes routes its nets again, without their
-  # jumpers; a last pass of jumpers alone, which adds no cell, puts them back
+}
+
+estimate_parasitics -global_routing
+timing_line ROUTE-AFTER $label
+report_tns -digits 3
+
+# The repair after the diodes routes its nets again, without their jumpers;
+# a last pass of jumpers alone, which adds no cell, puts them back. It comes
+# after the timing report, since the router's parasitics cannot be estimated
+# after it (EST-0005).
+if {$session eq "antennas"} {
   if {[catch {check_antennas -report_file $::env(BUILD)/route/antenna_grt_loaded.rpt} violations]} {
-    puts "ROUTE-ANTENNA $label after the repair after the diodes: not counted ($violations)"
+    puts "ROUTE-ANTENNA $label before the last jumpers: not counted ($violations)"
   } else {
-    puts "ROUTE-ANTENNA $label after the repair after the diodes: $violations nets"
+    puts "ROUTE-ANTENNA $label before the last jumpers: $violations nets"
     if {$violations > 0} {
       repair_antennas $::env(DIODE_CELL) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
       if {[catch {check_antennas -report_file $::env(BUILD)/route/antenna_grt_final.rpt} violations]} {
@@ -174,8 +183,4 @@ if {$session eq "antennas"} {
     }
   }
 }
-
-estimate_parasitics -global_routing
-timing_line ROUTE-AFTER $label
-report_tns -digits 3
 write_db $::env(ROUTE_OUTPUT)
