@@ -164,23 +164,16 @@ estimate_parasitics -global_routing
 timing_line ROUTE-AFTER $label
 report_tns -digits 3
 
-# The repair after the diodes routes its nets again, without their jumpers;
-# a last pass of jumpers alone, which adds no cell, puts them back. It comes
-# after the timing report, since the router's parasitics cannot be estimated
-# after it (EST-0005).
+# What the global route leaves over the rule, for the run's record. The
+# repair after the diodes routes its nets again without their jumpers. A
+# last pass of jumpers alone is not made: the nets that it routes again
+# take guides marked congested while the wrapped edge stands, and the
+# detailed router refuses them (DRT-0352).
 if {$session eq "antennas"} {
-  if {[catch {check_antennas -report_file $::env(BUILD)/route/antenna_grt_loaded.rpt} violations]} {
-    puts "ROUTE-ANTENNA $label before the last jumpers: not counted ($violations)"
+  if {[catch {check_antennas -report_file $::env(BUILD)/route/antenna_grt_final.rpt} violations]} {
+    puts "ROUTE-ANTENNA $label at the end: not counted ($violations)"
   } else {
-    puts "ROUTE-ANTENNA $label before the last jumpers: $violations nets"
-    if {$violations > 0} {
-      repair_antennas $::env(DIODE_CELL) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-      if {[catch {check_antennas -report_file $::env(BUILD)/route/antenna_grt_final.rpt} violations]} {
-        puts "ROUTE-ANTENNA $label after the last jumpers: not counted ($violations)"
-      } else {
-        puts "ROUTE-ANTENNA $label after the last jumpers: $violations nets"
-      }
-    }
+    puts "ROUTE-ANTENNA $label at the end: $violations nets"
   }
 }
 write_db $::env(ROUTE_OUTPUT)
