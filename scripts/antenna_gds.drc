@@ -101,6 +101,7 @@ steps = [
 
 lines = []
 judged = 0
+started = Time.now
 steps.each do |step|
   if step[0] == :connect
     connect(step[1], step[2])
@@ -137,6 +138,8 @@ steps.each do |step|
   end
   ratios.forget
   over.forget
+  puts format("antenna_gds: %s judged, %d pieces over so far, %.0f s", name, lines.size, Time.now - started)
+  $stdout.flush
 end
 
 raise "antenna_gds: judged #{judged} layers, not 11" if judged != 11

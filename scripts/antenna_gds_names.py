@@ -91,7 +91,12 @@ def main():
             if named:
                 break
         if named is None:
-            named = (found[0].getName(), "(pin not found in the cell table)", None)
+            # The table has no gate at the point: name the instance's input
+            # pins and their nets, one of which drives the gate
+            inst = next((i for i in found if not i.getMaster().isBlock()), found[0])
+            inputs = [f"{iterm.getMTerm().getName()} {iterm.getNet().getName()}" for iterm in inst.getITerms()
+                      if iterm.isInputSignal() and iterm.getNet() is not None]
+            named = (inst.getName(), f"(a gate of one of its inputs: {', '.join(inputs)})", None)
         inst_name, pin, net = named
         key = net if net is not None else f"{inst_name} {layer}"
         nets.add(key)
