@@ -11,9 +11,15 @@ interface*. This page gives what the chip needs to place, connect and time
 the block from its views alone.
 
 The measured figures on this page come from run P36's final database,
-and each is marked with its run. The block is not signed off: on that
-database the sign-off command reads SIGNOFF PASS, but the project's clock
-report misses the insertion delay targets at the slow corner (clk_core
+and each is marked with its run. The block is not signed off. On that
+database the sign-off command read SIGNOFF PASS with the kit's LEFs, but
+the GDS of P36's flow breaks the technology LEF's antenna rules: the
+project's GDS antenna check reads 148 nets over their limit on the same
+flow's detailed route (run P36r), since the kit's LEF gave the diode cell
+a gate area that its drawing does not have. P36's GDS is therefore not fit
+to be built into the chip, and the views below serve for planning only
+until a layout of the mended flow has passed. The project's clock report
+also misses the insertion delay targets at the slow corner (clk_core
 4.573 ns against 3.5 ns, clk_mem 4.512 ns and clk_smp 4.090 ns against
 4.0 ns; *Clocks* below, and the project's README).
 

@@ -85,11 +85,11 @@ proc route_overflow_count {label {strict 0}} {
   if {![regexp {(\d+)\s*$} $total -> count]} {
     stage_fail "global route ($label): unreadable total line '$total'"
   }
-  # After a jumpered net is routed again incrementally, one edge's usage can
-  # wrap below zero and read 65,535: run P37's first attempt read a total of
-  # 65,534 on met5 alone (its demand 65,637 above the full route's), where
-  # the full route read none. Only a total that is exactly that one edge on
-  # one layer is taken as the wrap; any other overflow counts as read.
+  # When a jumpered net is routed again incrementally, one edge's usage can
+  # wrap below zero and read 65,535, so the table shows an overflow of
+  # 65,534 on that edge's layer and 65,535 more demand than the route has
+  # (run P37: met5). Only a total that is exactly that one edge on one layer
+  # is taken as the wrap; any other overflow counts as read.
   if {$count == 65534} {
     set wrapped 0
     set layers 0

@@ -106,9 +106,9 @@ routed_overflow ${label}_repair [list global_route -end_incremental -allow_conge
 # a metal's limit by about 174 (0.4347 um2 of diffusion at 400 per um2) and
 # leaves the ratio as it is, so a gate at the end of a long piece of one
 # metal needs that piece broken by a jumper (a hop to the metal above beside
-# the gate). Where the detailed router does not keep a jumper (run P15: 212
-# of 228 nets over the rule after detailed routing had no diode), the
-# antenna stage's diode rounds and the GDS check judge what is left.
+# the gate, to the metal two levels up). Where the detailed router does not
+# keep a jumper, the antenna stage's diode rounds and the GDS check judge
+# what is left.
 if {$session eq "antennas"} {
   set snapshot [cell_snapshot]
   # The counts before and after are for the run's record; the detailed
@@ -125,10 +125,8 @@ if {$session eq "antennas"} {
     puts "ROUTE-ANTENNA $label after repair: $violations nets"
   }
   # repair_antennas places its diodes on legal sites and routes again the
-  # nets it changed. An incremental route after it would route the jumpered
-  # nets once more: in run P37's first attempt its congestion table read an
-  # overflow of 65,534 on met5 (demand 68,195 where the full route that
-  # followed read 2,516), and that full route dropped every jumper.
+  # nets it changed, so they are legalized and routed again only when
+  # check_placement finds a fault. A full route drops every jumper.
   set diodes [llength [changed_cells $snapshot]]
   if {[catch {check_placement} message]} {
     global_route -start_incremental
@@ -165,10 +163,10 @@ timing_line ROUTE-AFTER $label
 report_tns -digits 3
 
 # What the global route leaves over the rule, for the run's record. The
-# repair after the diodes routes its nets again without their jumpers. A
-# last pass of jumpers alone is not made: the nets that it routes again
-# take guides marked congested while the wrapped edge stands, and the
-# detailed router refuses them (DRT-0352).
+# repair after the diodes routes its nets again without their jumpers. No
+# pass of jumpers follows it: the nets that such a pass routes again take
+# guides marked congested while a wrapped edge (route_overflow_count)
+# stands, and the detailed router refuses those (DRT-0352).
 if {$session eq "antennas"} {
   if {[catch {check_antennas -report_file $::env(BUILD)/route/antenna_grt_final.rpt} violations]} {
     puts "ROUTE-ANTENNA $label at the end: not counted ($violations)"

@@ -61,7 +61,13 @@ is the placement timing stage's, its GRT row is read as P28's. P36 is
 stopped once by hand in its detailed route and resumed in the next session
 from its stamps; its GRT row is read as P28's, and its sign-off row has
 its checks at 3dd015c and its WNS the latch ``scan_lockup_1_0`` (the worst
-register path is +0.026 ns). The sign-off rows are
+register path is +0.026 ns). P36r is ``make gds`` at 6994831 from an
+empty build folder, P36's stages again, stopped in its antenna stage once
+the GDS antenna check had measured its detailed route; its GRT row is
+read as P28's. P37 is the flow with the run-time cell LEF whose diode has
+no gate area, and jumpers before diodes at global route, from an empty
+build folder; its global route ran four times and its row is the fourth,
+at 08427b7 (``runs/P37-antenna-model.rst``). The sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
 shift hold at tt), DRC the kit deck's markers. Area is the
@@ -135,4 +141,6 @@ folder under the run's name.
    P35p   bc670de   GRT         0.000         --          +0.100     0          not run   --     --
    P36    2a2cfa2   GRT         0.000         --          +0.100     0          not run   --     --
    P36    3dd015c   sign-off    0.000         0.000       +0.064     0          0         48.5%  886,844
+   P36r   6994831   GRT         0.000         --          +0.100     0          not run   --     --
+   P37    08427b7   GRT         0.000         --          +0.100     0          not run   --     --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========

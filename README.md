@@ -12,19 +12,26 @@ byte-wide register ring on its own clock sets the beam rates, thresholds,
 code seed and window start. The block is one flat level in sky130hd at
 75 MHz (ss, 1.60 V, 100 C), with `LANES` = 10.
 
-**The block is not signed off: the project's clock report misses the
-insertion delay targets at the slow corner, with clk_core's latest sink at
-4.573 ns against 3.5 ns, clk_mem's at 4.512 ns and clk_smp's at 4.090 ns
-against 4.0 ns on the final database of run P36.** On that database
-`signoff run signoff/brx.toml` passes all 28 of its checks (stages at
-commit 2a2cfa2, checks at commit 3dd015c,
-`runs/P36-channel-blockage-signoff.rst`): setup and hold are met in both
-modes at ss, tt and ff, no pin is over its slew, capacitance or fanout
-limit, DRC, LVS and antennas are clean, and clock slew, port skew, IR drop,
-power and mutants are within their limits. The project's own checks on the
-same database pass except those three insertion items, so `make signoff`
-ends with an error; every skew and ratio-path target is met at both
-corners. The miss stands in `signoff/pending` and under Open below.
+**The block is not signed off. The GDS of run P36's flow breaks the
+technology LEF's antenna rules, which sign-off's antenna check passed: the
+project's GDS antenna check reads 148 nets over their limit on that flow's
+detailed route (run P36r, `runs/P37-antenna-model.rst`). The kit's LEF
+gives the diode cell a gate area that its drawing does not have, so every
+diode was counted as a gate of the net it protects. The flow with that
+mended (run P37) has not reached its final database. The project's clock
+report also misses the insertion delay targets at the slow corner, with
+clk_core's latest sink at 4.573 ns against 3.5 ns, clk_mem's at 4.512 ns
+and clk_smp's at 4.090 ns against 4.0 ns on the final database of run
+P36.** On that database `signoff run signoff/brx.toml` passed all 28 of its
+checks (stages at commit 2a2cfa2, checks at commit 3dd015c, with the kit's
+LEFs, `runs/P36-channel-blockage-signoff.rst`): setup and hold are met in
+both modes at ss, tt and ff, no pin is over its slew, capacitance or
+fanout limit, DRC and LVS are clean, and clock slew, port skew, IR drop,
+power and mutants are within their limits. The project's own checks on
+the same database passed except the three insertion items; the GDS
+antenna check did not exist then and was not run on P36's final GDS.
+Every skew and ratio-path target is met at both corners. Both misses
+stand in `signoff/pending` and under Open below.
 
 P36 was stopped once by hand in its detailed route, at the end of a
 session, and resumed in the next from its stamps, with the same flow and
@@ -59,7 +66,7 @@ sign-off's rules at ss and ff (`runs/P28-clock-report.txt`,
 | Target | Specification | Release 1.1 (P28) | Run P36 |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF PASS, 28 checks |
-| Own checks in `make signoff` | pass | **clock report: 17 pass, 5 fail** (insertion and skew at ss) | **clock report: 19 pass, 3 fail** (insertion at ss); the others pass |
+| Own checks in `make signoff` | pass | **clock report: 17 pass, 5 fail** (insertion and skew at ss) | **clock report: 19 pass, 3 fail** (insertion at ss); the others pass; the GDS antenna check was not run |
 | Peak list latency after the last sample | at most 6,000 clk_core cycles | 2,813 (workload), 2,817 (dense) | 2,813, 2,817 |
 | Cells | about 39,000 (ceiling 78,000) | **50,260** synthesized; 71,248 placed | **50,230** synthesized; 70,703 placed |
 | func setup WNS, ss / tt / ff | met | 0.000 / +2.350 / +3.440 ns (register paths +0.027 ns at ss) | 0.000 / +2.351 / +3.625 ns (register paths +0.026 ns at ss) |
@@ -75,7 +82,7 @@ sign-off's rules at ss and ff (`runs/P28-clock-report.txt`,
 | Ratio-path skew, slow corner | at most 0.6 ns (aim 0.3 ns) | core to mem -0.423 to 0.587, mem to core -0.529 to 0.570, core to smp -0.183 to -0.168, smp to core -0.093 to 0.252 ns | core to mem -0.313 to 0.219, mem to core -0.205 to 0.358, core to smp -0.329 to -0.308, smp to core 0.259 to 0.468 ns |
 | Ratio-path skew, fast corner | at most 0.6 ns | within 0.215 ns | within 0.263 ns |
 | Die area | at most 7,070,000 um2 (goal) | 2,988.84 x 2,310.24 um (6.90 mm2), cell area 888,432 um2 | 2,989.3 x 2,310.24 um (6.91 mm2), cell area 886,844 um2, 48.5% of the core |
-| Routing, DRC, LVS, antennas | clean | clean | clean (0 router violations, 0 DRC markers) |
+| Routing, DRC, LVS, antennas | clean | clean by sign-off; not measured on the GDS | clean by sign-off with the kit's LEFs (0 router violations, 0 DRC markers); **on the GDS, 148 nets over the antenna limits on the same flow's detailed route (P36r)** |
 | Static IR drop | at most 3% per rail | VPWR 0.27% (4.91 mV), VGND 0.28% (4.97 mV) | VPWR 0.280% (5.04 mV), VGND 0.278% (5.00 mV) |
 | Power | each SRAM at 5 mW | 107.18 mW (banks 56.70, clock 20.84) | 105.68 mW (banks 56.70, clock 19.59) |
 | Scan | 8 chains, near-equal, lockups, shift simulation | 8 chains of 1,543 or 1,544 flops; shift simulation passes | same chains; shift simulation passes |
@@ -118,10 +125,32 @@ Closed:
   that follows the content of its inputs and settings and the thread count
   pinned at 8. P36 took about 5 h 53 min of stages, sign-off and own checks
   on this machine.
+- The GDS antenna check (`make antenna-gds`, in `make signoff`): the
+  technology LEF's partial side-area and cut rules on the final GDS, layer
+  by layer in the order of processing, with the SRAMs' own drawing; its
+  self-test must fail a wire whose diode only a higher metal joins and
+  pass the same wire with its diode joined on met1. On P36r's detailed
+  route it took 33 minutes.
 - CI: `.ci/run` passes at commit 866c7f7 in a clean clone with an empty
   HOME.
 
 Open:
+- **Antennas on the GDS**: the block's layout is not known to meet the
+  antenna rules. On P36r's detailed route (P36's flow) the GDS antenna
+  check reads 148 nets over their limit, among them `_53048_/A1` at
+  10,806 on met3 against 2,948 with two diodes, and
+  `u_cube.g_bank[0].u_bank.rd_addr_q[0]_reg/SCD` at 13,106 against 5,938
+  (`runs/P37-antenna-model.rst`). check_antennas with the kit's LEFs read
+  90 there, and sign-off passed P36's final database. The flow now gives
+  check_antennas and sign-off a copy of the cell LEF whose diode has no
+  gate area (its drawing has none), and the global route inserts jumpers
+  before diodes: with that model check_antennas reads 180 nets on P36r's
+  detailed route, every net that the GDS check names among them. Run P37,
+  the flow with these changes, left 28 nets over the rule at the global
+  route's estimate (788 before its repair; 2,828 jumpers, 10,195 diodes)
+  and has not reached its final database, so neither sign-off nor the GDS
+  check has judged its layout. The row `antenna_gds` in `signoff/pending`
+  stands for this.
 - **Sign-off, on the insertion delay at the slow corner**: the block is
   not signed off. On P36's final database `signoff run` reads SIGNOFF PASS
   (28 checks), and the project's own checks pass except the clock report's
@@ -207,7 +236,7 @@ shift-mode hold at ss, ff and tt one corner a session), `route-global`
 (sessions of one corner and one mode each: register clock pins over 140 ps
 at tt split between two leaf drivers, the clock balance at ss, the split
 again, setup and electrical repair at ss to a margin, hold at ff and tt in
-both modes, then setup and antenna diodes at ss), `route-detail`, `route`
+both modes, then setup, antenna jumpers and diodes at ss), `route-detail`, `route`
 (antenna rounds and fill, with pin access checked before every reroute; a
 detailed route that stops on a pin without access point reruns its
 session from its input with that pin freed), `eco` (repair sessions on
@@ -223,6 +252,11 @@ count is pinned at 8, so a run repeats exactly.
 
 `make clock-report` extracts the database at ss and ff and writes the
 insertion delay, skew and ratio-path skew report at both corners.
+`make antenna-gds` measures the antenna ratios on the final GDS
+(`ANTENNA_GDS_INPUT` and `ANTENNA_GDS_DB` name another GDS and the database
+it was written from) and writes `build/brx/antenna_gds/summary.txt`, each
+piece over its limit with its pin and net. The flow's LEFs are run-time
+copies in `build/brx/kit/` (`flow/kit_lef.py`), which sign-off reads too.
 `make signoff` rebuilds the level to GDS, runs `signoff run
 signoff/brx.toml` and then the project's own checks on the final database.
 `make handoff RUN=name` writes the hand-off views of the final database
@@ -230,8 +264,9 @@ into `build/brx/handoff/` with a manifest, and prints the converter clock
 offset that the integration notes give for each corner.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
-OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
-Python 3 with NumPy, and the sky130A PDK with `sky130_fd_sc_hd` and
+OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
+Python 3 with NumPy, a Python with the `klayout` module in `$PYTHON_EXE`,
+and the sky130A PDK with `sky130_fd_sc_hd` and
 `sky130_sram_macros` in `$PDK_ROOT`.
 
 ## Layout of the repository
@@ -244,7 +279,7 @@ Python 3 with NumPy, and the sky130A PDK with `sky130_fd_sc_hd` and
 | `tests/cases/` | generated stimulus and expected reports |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, grid, placement, scan, clock tree, routing, GDS and hand-off scripts |
-| `scripts/` | floorplan and chain check, clock report, scan shift and four-state simulations, worst paths from sign-off's reports |
+| `scripts/` | floorplan and chain check, clock report, GDS antenna check, scan shift and four-state simulations, worst paths from sign-off's reports |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and run records |
