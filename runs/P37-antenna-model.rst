@@ -137,6 +137,34 @@ Global route ran four times in P37:
 4. At 08427b7 the pass is dropped; the session ends with 28 nets over the
    rule at the global route's estimate.
 
+Detailed route
+--------------
+
+P37's detailed route reached 0 violations (47,480 after the first
+iteration and 23,930 after the second; P36r: 45,584 and 22,152 in P36).
+On its database:
+
+==========================================  =============================  =============================
+Over the rule after the detailed route      P36r                           P37
+==========================================  =============================  =============================
+check_antennas, kit's LEFs                  90 nets                        --
+check_antennas, run-time copies             180 nets (31 at an SRAM pin)   174 nets (31 at an SRAM pin)
+GDS antenna check                           148 nets (150 pieces)          143 nets (145 pieces)
+GDS check pieces on met1, 2, 3, 4, 5        28, 19, 56, 43, 4              22, 27, 91, 5, 0
+GDS check pieces with no diffusion joined   71                             86
+==========================================  =============================  =============================
+
+Only 21 of the nets that the GDS check names are in both runs. The
+jumpers of the global route did not carry through: P37's global route
+read 28 nets over at its estimate, and its detailed route 174. What the
+run-time model changes is what the antenna stage sees: 174 nets where
+P36's flow saw 90, including every net that the GDS check names. A net
+whose gate has no diffusion joined is held to 400, and one diode joined at
+a low metal raises its limit to about 2,774; a long piece over that needs
+more diodes than the stage's three rounds of ten give, or a jumper. P37's
+worst are two mux inputs (``_53929_``, ``_53940_``) at 12,098 and 11,876
+on met3 with no diffusion joined.
+
 Stage times
 -----------
 
@@ -148,7 +176,7 @@ floorplan              35        33
 placement              1,798     1,801
 tree                   643       683
 global route           1,391     1,181
-detailed route         --        3,666
+detailed route         3,153     3,666
 =====================  ========  =========
 
 P36r ran on six cores beside P37, which had nine.

@@ -131,7 +131,7 @@ Closed:
   self-test must fail a wire whose diode only a higher metal joins and
   pass the same wire with its diode joined on met1. On P36r's detailed
   route it took 33 minutes.
-- CI: `.ci/run` passes at commit 866c7f7 in a clean clone with an empty
+- CI: `.ci/run` passes at commit b2fcb43 in a clean clone with an empty
   HOME.
 
 Open:
@@ -147,10 +147,16 @@ Open:
   before diodes: with that model check_antennas reads 180 nets on P36r's
   detailed route, every net that the GDS check names among them. Run P37,
   the flow with these changes, left 28 nets over the rule at the global
-  route's estimate (788 before its repair; 2,828 jumpers, 10,195 diodes)
-  and has not reached its final database, so neither sign-off nor the GDS
-  check has judged its layout. The row `antenna_gds` in `signoff/pending`
-  stands for this.
+  route's estimate (788 before its repair; 2,828 jumpers, 10,195 diodes),
+  but its detailed route reads 174 nets with check_antennas and 143 with
+  the GDS check (86 of its pieces with no diffusion joined, where one diode
+  raises the limit from 400 to about 2,774); the jumpers did not carry
+  through. The antenna stage's diode rounds now see all of them, but a
+  long piece far over its limit (P37's worst: 12,098 on met3 against 400)
+  needs more diodes than three rounds of ten, or a jumper. P37 has not
+  reached its final database, so neither sign-off nor the GDS check has
+  judged a layout of the head's flow. The row `antenna_gds` in
+  `signoff/pending` stands for this.
 - **Sign-off, on the insertion delay at the slow corner**: the block is
   not signed off. On P36's final database `signoff run` reads SIGNOFF PASS
   (28 checks), and the project's own checks pass except the clock report's
@@ -172,8 +178,9 @@ Open:
   (1.137 ns, 0.800 ns of slew), and the balance had no chain to take out
   of its tree. A clock buffer at the divider's output is not tried. Every
   fast-corner figure is met.
-- **CI time**: `.ci/run` took 2,260 s at commit 866c7f7 in a clean clone
-  on an otherwise idle machine, over the 20-minute aim. Its longest step is
+- **CI time**: `.ci/run` took 2,420 s at commit b2fcb43 in a clean clone,
+  held to six cores beside run P37 (2,260 s at commit 866c7f7 on an
+  otherwise idle machine), over the 20-minute aim. Its longest step is
   the flow's placement with the channels blocked (1,706 s; 895 s in a CI
   run at commit 093ecee, without the blockage). In an earlier CI run at
   four threads, 930 s of placement's 1,120 s went to the timing-driven
