@@ -156,7 +156,8 @@ GDS check pieces with no diffusion joined   71                             86
 
 Only 21 of the nets that the GDS check names are in both runs. The
 jumpers of the global route did not carry through: P37's global route
-read 28 nets over at its estimate, and its detailed route 174. What the
+read 28 nets over at its estimate, and its detailed route 174, of which 91
+had jumper guides (1,070 nets had them). What the
 run-time model changes is what the antenna stage sees: 174 nets where
 P36's flow saw 90, including every net that the GDS check names. A net
 whose gate has no diffusion joined is held to 400, and one diode joined at
@@ -164,6 +165,18 @@ a low metal raises its limit to about 2,774; a long piece over that needs
 more diodes than the stage's three rounds of ten give, or a jumper. P37's
 worst are two mux inputs (``_53929_``, ``_53940_``) at 12,098 and 11,876
 on met3 with no diffusion joined.
+
+Antenna stage
+-------------
+
+The antenna stage's rounds of diodes (ten at most for each gate and
+round, to a margin of 10%) read, by check_antennas with the run-time
+copies: 174 nets over, 933 diodes; 50 nets over, 440 diodes; 30 nets
+over, 277 diodes. The first round stopped twice on a pin without access
+point (DRT-1231) and routed at its third attempt. The session ended
+during the third round's route, before the stage's last count, and the
+run was stopped there; nothing after the detailed route has been measured
+on the GDS.
 
 Stage times
 -----------

@@ -151,11 +151,13 @@ Open:
   but its detailed route reads 174 nets with check_antennas and 143 with
   the GDS check (86 of its pieces with no diffusion joined, where one diode
   raises the limit from 400 to about 2,774); the jumpers did not carry
-  through. The antenna stage's diode rounds now see all of them, but a
-  long piece far over its limit (P37's worst: 12,098 on met3 against 400)
-  needs more diodes than three rounds of ten, or a jumper. P37 has not
-  reached its final database, so neither sign-off nor the GDS check has
-  judged a layout of the head's flow. The row `antenna_gds` in
+  through. The antenna stage's diode rounds now see all of them: in P37
+  they took check_antennas' count from 174 to 50 and then 30 nets (933
+  and 440 diodes), and the run was stopped during the third round's
+  route. A long piece far over its limit (P37's worst: 12,098 on met3
+  against 400) needs more diodes than three rounds of ten, or a jumper.
+  P37 has not reached its final database, so neither sign-off nor the GDS
+  check has judged a layout of the head's flow. The row `antenna_gds` in
   `signoff/pending` stands for this.
 - **Sign-off, on the insertion delay at the slow corner**: the block is
   not signed off. On P36's final database `signoff run` reads SIGNOFF PASS
