@@ -180,6 +180,18 @@ ROUTE_END_ITERATION := 64
 # the ratio margin of their repair
 POST_ROUTE_ANTENNA_ROUNDS := 3
 POST_ROUTE_ANTENNA_MARGIN := 10
+# Antenna buffers on the routed database (flow/eco.tcl): sizes by input
+# gate, the highest limit that a buffer's ratio aims under (a met1 to met5
+# piece with one diode joined: 2,609 plus 400 per um2 of diffusion over
+# 0.0225) and the margin under it (percent), the spread of violating pins
+# that one buffer serves (um), and the least setup slack at ss at the pins
+# (ns) for a buffer
+ANTENNA_BUFFER_CELLS := sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 \
+  sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+ANTENNA_BUFFER_LIMIT := 2774
+ANTENNA_BUFFER_MARGIN := 30
+ANTENNA_BUFFER_REACH := 40
+ANTENNA_BUFFER_SLACK := 0.3
 # A pin without access point before a reroute: its changed neighbours are
 # placed again this many sites away, up to this many times
 PIN_ACCESS_PADDING := 2

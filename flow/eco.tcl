@@ -12,6 +12,8 @@
 #                 sessions, so that they balance what it changed
 #   clock         ss, functional: one round of clock balance on the
 #                 extracted wires (flow/clock_balance.tcl)
+#   antenna       ss, functional: buffers beside gates over an antenna
+#                 limit, then rounds of diodes
 # Each reads the parasitics that flow/extract.tcl extracted from its input
 # with sign-off's rule set for the corner, in a session of its own, since
 # extraction drops the router's patches. A session with nothing to repair
@@ -32,7 +34,7 @@ if {$route ne "0" && $route ne "1"} {
   stage_fail "eco.tcl: ECO_ROUTE is '$route', not 0 or 1"
 }
 switch -- $session {
-  tidy - check - clock { set corner slow; set mode func }
+  tidy - check - clock - antenna { set corner slow; set mode func }
   fast { set corner fast; set mode func }
   typ - clock_slew { set corner typ; set mode func }
   shift_fast { set corner fast; set mode shift }
@@ -165,6 +167,222 @@ if {$session eq "clock_slew"} {
     set antennas_after [antenna_rounds eco_$session $::env(POST_ROUTE_ANTENNA_ROUNDS)]
   }
   puts "ECO-ANTENNA-LEFT $session: $antennas_after (input: $antennas_before)"
+  fill
+  write_db $::env(ECO_OUTPUT)
+  timing_line ECO-AFTER "$session (before extraction)"
+  exit 0
+}
+
+# Antennas that diodes cannot mend
+# A diode raises a metal's limit by about 174 and leaves the ratio as it
+# is. A gate that a long piece of metal reaches far over its limit gets a
+# buffer beside it instead: the piece then ends at the buffer's input,
+# whose larger gate lowers the ratio, and the buffer drives the gate over a
+# short wire. The buffers are kept from later resizing. What is left goes
+# to the rounds of diodes.
+proc lef_gate_areas {paths} {
+  set areas [dict create]
+  foreach path $paths {
+    set channel [open $path]
+    set macro ""
+    set pin ""
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area]} {
+        if {![dict exists $areas $macro/$pin] || [dict get $areas $macro/$pin] < $area} {
+          dict set areas $macro/$pin $area
+        }
+      }
+    }
+    close $channel
+  }
+  return $areas
+}
+
+# check_antennas' report: net -> pin -> {ratio, limit, layer} of its worst
+# violation
+proc antenna_violations {report} {
+  set violations [dict create]
+  set channel [open $report]
+  set net ""
+  set pin ""
+  set layer ""
+  set ratio 0.0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+    } elseif {[regexp {(?:Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {[regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> required]} {
+      if {$net eq "" || $pin eq "" || $required <= 0.0} {
+        stage_fail "antenna report $report: unreadable violation '$line'"
+      }
+      if {![dict exists $violations $net $pin]} {
+        dict set violations $net $pin [list $ratio $required $layer]
+      } else {
+        lassign [dict get $violations $net $pin] worst_ratio worst_required
+        if {$ratio / $required > $worst_ratio / $worst_required} {
+          dict set violations $net $pin [list $ratio $required $layer]
+        }
+      }
+    }
+  }
+  close $channel
+  return $violations
+}
+
+proc find_db_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  return $inst
+}
+
+proc sta_pin {iterm} {
+  set cell [get_cells -quiet [[$iterm getInst] getName]]
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[sta::sta_to_db_pin $pin] eq $iterm} {
+      return $pin
+    }
+  }
+  stage_fail "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc find_db_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# Buffers for the violations of a report; returns how many were placed
+proc antenna_buffers {report session} {
+  set block [ord::get_db_block]
+  set areas [lef_gate_areas [list $::env(CELL_LEF) $::env(SRAM_LEF)]]
+  set sizes {}
+  foreach master $::env(ANTENNA_BUFFER_CELLS) {
+    if {![dict exists $areas $master/A]} {
+      stage_fail "antenna buffers: $master has no gate area on A"
+    }
+    lappend sizes [list $master [dict get $areas $master/A]]
+  }
+  set sizes [lsort -real -index 1 $sizes]
+  set scale [expr {1.0 - $::env(ANTENNA_BUFFER_MARGIN) / 100.0}]
+  set reach [expr {$::env(ANTENNA_BUFFER_REACH) * [$block getDbUnitsPerMicron]}]
+  set count 0
+  dict for {net_name pins} [antenna_violations $report] {
+    set net [find_db_net $net_name]
+    if {$net eq "NULL"} {
+      stage_fail "antenna buffers: no net $net_name"
+    }
+    if {[$net getSigType] ne "SIGNAL"} {
+      puts "ECO-ANTENNA-SKIP $session: $net_name is a [$net getSigType] net"
+      continue
+    }
+
+    # the violating pins, one group unless they lie apart
+    set loads {}
+    dict for {pin_name worst} $pins {
+      set slash [string last / $pin_name]
+      set inst [find_db_inst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        stage_fail "antenna buffers: no cell for $pin_name"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        stage_fail "antenna buffers: no pin $pin_name"
+      }
+      set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $areas $key]} {
+        stage_fail "antenna buffers: no gate area for $pin_name"
+      }
+      set box [$iterm getBBox]
+      lassign $worst ratio required layer
+      lappend loads [list $iterm [dict get $areas $key] $ratio $required $layer \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lmap load $loads {lindex $load 5}]
+    set ys [lmap load $loads {lindex $load 6}]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread > $reach} {
+      set groups [lmap load $loads {list $load}]
+    } else {
+      set groups [list $loads]
+    }
+
+    # The reroute can leave the buffer's input without the diffusion that
+    # the piece has now, so the new ratio aims under the limit of a piece
+    # with one diode joined, if that is lower
+    foreach group $groups {
+      set gate 0.0
+      set needed 0.0
+      set x 0
+      set y 0
+      set pin_names {}
+      foreach load $group {
+        lassign $load iterm area ratio required layer load_x load_y
+        set gate [expr {$gate + $area}]
+        set aim [expr {min($required, $::env(ANTENNA_BUFFER_LIMIT)) * $scale}]
+        set needed [expr {max($needed, $ratio / $aim)}]
+        incr x $load_x
+        incr y $load_y
+        lappend pin_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      set needed [expr {$gate * $needed}]
+      set choice [lindex $sizes end]
+      foreach size $sizes {
+        if {[lindex $size 1] >= $needed} {
+          set choice $size
+          break
+        }
+      }
+      lassign $choice master input_gate
+      set sta_pins [lmap load $group {sta_pin [lindex $load 0]}]
+      set slack [tcl::mathfunc::min {*}[lmap pin $sta_pins {get_property $pin slack_max}]]
+      if {$slack < $::env(ANTENNA_BUFFER_SLACK)} {
+        puts [format "ECO-ANTENNA-SKIP %s: %s, setup slack %.3f ns" $session $pin_names $slack]
+        continue
+      }
+      set x [expr {double($x) / [llength $group] / [$block getDbUnitsPerMicron]}]
+      set y [expr {double($y) / [llength $group] / [$block getDbUnitsPerMicron]}]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [get_lib_cells */$master] \
+        -load_pins $sta_pins -location [list $x $y] -buffer_name antenna_buffer -net_name antenna_net]]
+      $buffer setDoNotTouch 1
+      set name [$buffer getName]
+      puts [format "ECO-ANTENNA-BUFFER %s: %s %s for %s (%.3f um2 of gate, %.0f against %.0f on %s, %.3f um2 needed; setup slack %.3f ns)" \
+        $session $name $master $pin_names $gate $ratio $required $layer $needed $slack]
+      incr count
+    }
+  }
+  return $count
+}
+
+if {$session eq "antenna"} {
+  timing_line ECO-BEFORE $session
+  set antennas_before [antenna_count eco_${session}_input]
+  if {$antennas_before == 0} {
+    puts "ECO-NONE $session: nothing to repair"
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+    exit 0
+  }
+  set snapshot [cell_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set buffers [antenna_buffers $::env(BUILD)/route/antenna_eco_${session}_input.rpt $session]
+  set changed [legalize_changed $snapshot "the antenna buffers" $::env(ROUTED_CHANGE_PADDING)]
+  reroute_changed $snapshot $changed eco_$session
+  set antennas_after [antenna_rounds eco_$session $::env(POST_ROUTE_ANTENNA_ROUNDS)]
+  puts "ECO-ANTENNA-LEFT $session: $antennas_after (input: $antennas_before, $buffers buffers)"
   fill
   write_db $::env(ECO_OUTPUT)
   timing_line ECO-AFTER "$session (before extraction)"
