@@ -6,6 +6,8 @@
 #   flow/eco.sh        (from make eco, with the flow's settings exported)
 #
 # Sessions and what they repair (flow/eco.tcl), with whether each routes:
+#   antenna     ss, functional: a buffer beside each gate that is still
+#               over an antenna limit, then rounds of diodes; routes
 #   clock_slew  tt, functional: the clock slew at register clock pins,
 #               leaf nets split between two drivers, so that the clock
 #               sessions balance what it changed; routes
@@ -22,9 +24,7 @@
 #               session before; three of them, so that the last reroute is
 #               judged on its own wires
 #   fast, shift_fast   ff hold again in both modes on the final wires
-#   antenna     ss, functional: a buffer beside each gate that is still
-#               over an antenna limit, then rounds of diodes; routes
-#   check, fast, shift_fast   once more, on the antenna session's wires
+#   antenna, check, fast, shift_fast   once more, on the final wires
 # Hold was repaired at global route in the same modes and corners, so these
 # sessions mend what the detailed route's wires changed. In run P27 the
 # first four sessions left 1,859 nets for one late reroute (3,846 s), whose
@@ -77,8 +77,8 @@ settings_key=$( {
 
 input=$BUILD/6_final.odb
 step=1
-for entry in clock_slew:1 clock:1 clock:1 tidy:1 typ:0 fast:0 shift_typ:0 shift_fast:1 check:1 check:1 check:1 fast:1 shift_fast:1 \
-    antenna:1 check:1 fast:1 shift_fast:1; do
+for entry in antenna:1 clock_slew:1 clock:1 clock:1 tidy:1 typ:0 fast:0 shift_typ:0 shift_fast:1 check:1 check:1 check:1 \
+    fast:1 shift_fast:1 antenna:1 check:1 fast:1 shift_fast:1; do
   session=${entry%:*}
   route=${entry#*:}
   case $session in
