@@ -25,6 +25,8 @@
 #               judged on its own wires
 #   fast, shift_fast   ff hold again in both modes on the final wires
 #   antenna, check, fast, shift_fast   once more, on the final wires
+# A session that an antenna session follows leaves the antennas that its
+# reroute adds to that session.
 # Hold was repaired at global route in the same modes and corners, so these
 # sessions mend what the detailed route's wires changed. In run P27 the
 # first four sessions left 1,859 nets for one late reroute (3,846 s), whose
@@ -77,10 +79,17 @@ settings_key=$( {
 
 input=$BUILD/6_final.odb
 step=1
-for entry in antenna:1 clock_slew:1 clock:1 clock:1 tidy:1 typ:0 fast:0 shift_typ:0 shift_fast:1 check:1 check:1 check:1 \
-    fast:1 shift_fast:1 antenna:1 check:1 fast:1 shift_fast:1; do
+set -- antenna:1 clock_slew:1 clock:1 clock:1 tidy:1 typ:0 fast:0 shift_typ:0 shift_fast:1 check:1 check:1 check:1 \
+  fast:1 shift_fast:1 antenna:1 check:1 fast:1 shift_fast:1
+while [ $# -gt 0 ]; do
+  entry=$1
+  shift
   session=${entry%:*}
   route=${entry#*:}
+  case " $* " in
+    *" antenna:"*) later=1 ;;
+    *) later=0 ;;
+  esac
   case $session in
     tidy|check|clock|antenna) corner=slow ;;
     fast|shift_fast) corner=fast ;;
@@ -88,7 +97,7 @@ for entry in antenna:1 clock_slew:1 clock:1 clock:1 tidy:1 typ:0 fast:0 shift_ty
   esac
   output=$BUILD/7_${step}_eco_$session.odb
   log=$logs/7_${step}_eco_$session.log
-  key=$(printf '%s %s %s %s\n' "$(sha256sum "$input" | cut -d' ' -f1)" "$session" "$route" "$settings_key" \
+  key=$(printf '%s %s %s %s %s\n' "$(sha256sum "$input" | cut -d' ' -f1)" "$session" "$route" "$later" "$settings_key" \
     | sha256sum | cut -d' ' -f1)
   if [ -s "$output" ] && [ -f "$output.key" ] && [ "$(cat "$output.key")" = "$key" ]; then
     echo "ECO-REUSED $session: $output (its input, scripts and settings unchanged)"
@@ -101,7 +110,7 @@ for entry in antenna:1 clock_slew:1 clock:1 clock:1 tidy:1 typ:0 fast:0 shift_ty
     pins=$BUILD/route/access_pins_eco_$session.txt
     mkdir -p "$BUILD/route"
     rm -f "$pins" "$pins.nets"
-    ECO_SESSION=$session ECO_ROUTE=$route ECO_INPUT=$input ECO_OUTPUT=$output ECO_SPEF=$spef \
+    ECO_SESSION=$session ECO_ROUTE=$route ECO_INPUT=$input ECO_OUTPUT=$output ECO_SPEF=$spef ECO_ANTENNA_LATER=$later \
       flow/route_retry.sh "$log" "$pins" "${ROUTE_ACCESS_RETRIES:?}" \
       openroad -no_init -no_splash -threads "$THREADS" -exit -log "$log" flow/eco.tcl > /dev/null
     echo "$key" > "$output.key"

@@ -1,6 +1,7 @@
 # Repair on the routed database, one session of flow/eco.sh
 #
-#   ECO_SESSION=tidy ECO_ROUTE=1 ECO_INPUT=... ECO_SPEF=... ECO_OUTPUT=... openroad -exit flow/eco.tcl
+#   ECO_SESSION=tidy ECO_ROUTE=1 ECO_ANTENNA_LATER=0 ECO_INPUT=... ECO_SPEF=... ECO_OUTPUT=... \
+#     openroad -exit flow/eco.tcl
 #
 # Sessions, each with one corner and one mode loaded:
 #   tidy, check   ss, functional: repeaters on clk_scan, slew and
@@ -27,7 +28,7 @@ source flow/route_common.tcl
 source flow/scan_clock.tcl
 source flow/clock_balance.tcl
 
-require_env ECO_SESSION ECO_INPUT ECO_OUTPUT ECO_ROUTE ECO_SPEF
+require_env ECO_SESSION ECO_INPUT ECO_OUTPUT ECO_ROUTE ECO_SPEF ECO_ANTENNA_LATER
 set session $::env(ECO_SESSION)
 set route $::env(ECO_ROUTE)
 if {$route ne "0" && $route ne "1"} {
@@ -90,6 +91,17 @@ if {[info exists ::env(ROUTE_REGLOBAL_NETS)] && [file exists $::env(ROUTE_REGLOB
   }
 }
 
+# Antennas after a session's reroute. Rounds of diodes follow only where
+# the reroute added nets over the rules and no antenna session comes later
+# (ECO_ANTENNA_LATER from flow/eco.sh).
+proc antennas_left {session before} {
+  set after [antenna_count eco_${session}_rerouted]
+  if {$after > $before && $::env(ECO_ANTENNA_LATER) ne "1"} {
+    set after [antenna_rounds eco_$session $::env(POST_ROUTE_ANTENNA_ROUNDS)]
+  }
+  puts "ECO-ANTENNA-LEFT $session: $after (input: $before)"
+}
+
 # Clock balance: each branch's chain is measured on the extracted wires of
 # the session's input, corrected in one round, and the changed nets are
 # routed; the next session judges the round on its own extraction.
@@ -119,11 +131,7 @@ if {$session eq "clock"} {
     exit 0
   }
   reroute_changed $snapshot $changed eco_$session
-  set antennas_after [antenna_count eco_${session}_rerouted]
-  if {$antennas_after > $antennas_before} {
-    set antennas_after [antenna_rounds eco_$session $::env(POST_ROUTE_ANTENNA_ROUNDS)]
-  }
-  puts "ECO-ANTENNA-LEFT $session: $antennas_after (input: $antennas_before)"
+  antennas_left $session $antennas_before
   fill
   write_db $::env(ECO_OUTPUT)
   puts "ECO-CLOCK $session: $changes branches and trees changed"
@@ -162,11 +170,7 @@ if {$session eq "clock_slew"} {
   puts "ECO-CLOCK-BUFFERS $session: [repair_clock_slew 0.140 1] clock slew repairs"
   set changed [legalize_changed $snapshot "the clock slew repair" $::env(ROUTED_CHANGE_PADDING)]
   reroute_changed $snapshot $changed eco_$session
-  set antennas_after [antenna_count eco_${session}_rerouted]
-  if {$antennas_after > $antennas_before} {
-    set antennas_after [antenna_rounds eco_$session $::env(POST_ROUTE_ANTENNA_ROUNDS)]
-  }
-  puts "ECO-ANTENNA-LEFT $session: $antennas_after (input: $antennas_before)"
+  antennas_left $session $antennas_before
   fill
   write_db $::env(ECO_OUTPUT)
   timing_line ECO-AFTER "$session (before extraction)"
@@ -578,11 +582,7 @@ if {!$route} {
 }
 reroute_changed $snapshot $changed eco_$session
 
-set antennas_after [antenna_count eco_${session}_rerouted]
-if {$antennas_after > $antennas_before} {
-  set antennas_after [antenna_rounds eco_$session $::env(POST_ROUTE_ANTENNA_ROUNDS)]
-}
-puts "ECO-ANTENNA-LEFT $session: $antennas_after (input: $antennas_before)"
+antennas_left $session $antennas_before
 
 fill
 write_db $::env(ECO_OUTPUT)
