@@ -3,8 +3,8 @@ P37: antennas judged as the GDS holds them
 
 The layout of run P36 passed sign-off's antenna check, but its GDS breaks
 the technology LEF's antenna rules. This record gives the cause, the
-project's own measurement on the GDS, the flow's change, and how far run
-P37, the flow with that change, has come.
+project's own measurement on the GDS, the flow's changes, and how far run
+P37, the flow with those changes, has come.
 
 P36r and P37
 ------------
@@ -21,6 +21,12 @@ c40eff3, 080dd12 and 08427b7 (see *Global route* below); every stage
 before it was up to date by its stamp at each restart. Its placement
 timing report is that of P36r, line for line: the LEF copies differ only
 in antenna values, which nothing before global route reads.
+The antenna stage ran at 08427b7 too. The routed repair and the GDS ran
+with ``flow/eco.sh``, ``flow/eco.tcl``, ``flow/config.mk`` and the
+``Makefile`` of commit 0033df9, checked out into the clone; the clone's
+other flow files are those of 08427b7, whose global route and common
+routing scripts differ from 27ae52e's in comments only, so every earlier
+stage stayed up to date by its stamp.
 
 What the GDS shows
 ------------------
@@ -171,12 +177,87 @@ Antenna stage
 
 The antenna stage's rounds of diodes (ten at most for each gate and
 round, to a margin of 10%) read, by check_antennas with the run-time
-copies: 174 nets over, 933 diodes; 50 nets over, 440 diodes; 30 nets
-over, 277 diodes. The first round stopped twice on a pin without access
-point (DRT-1231) and routed at its third attempt. The session ended
-during the third round's route, before the stage's last count, and the
-run was stopped there; nothing after the detailed route has been measured
-on the GDS.
+copies:
+
+=======  ==========  ======
+Round    nets over   diodes
+=======  ==========  ======
+1        174         933
+2        50          440
+3        30          277
+end      21          --
+=======  ==========  ======
+
+Of the 21 nets left, 15 end at an SRAM data input (``din0``) of bank 0
+or bank 4, at 1.02 to 2.56 times their limit on met4, judged on the 0.06
+um2 stand-in gate. On the detailed route, ``net5095`` (bank 0,
+``din0[15]``) ran 826 um of met4 from a ``buf_4`` in the corridor. The
+others are three mux inputs and two repeater inputs on met3, a scan input
+on met5 and the enable net of two clock gates on met1.
+A diode raises a piece's limit by about 174 and leaves its ratio alone,
+so these gain little from more rounds.
+
+The stage was first run in the last session and stopped in its third
+round, where its first round had stopped twice on a pin without access
+point (DRT-1231). It was run again from the detailed route's database
+with the two pins that those stops named already in the file that the
+retry fills, which is what the flow's third attempt starts from, and took
+5,495 s.
+
+Antenna buffers
+---------------
+
+The routed repair (``flow/eco.sh``) now starts and ends with an antenna
+session. It puts a buffer beside each gate that check_antennas flags:
+the long piece then ends at the buffer's input, whose larger gate lowers
+the ratio, and the buffer drives the gate over a short wire. The buffer
+(``buf_4`` to ``buf_16``, 0.25 to 1.49 um2 of gate) is sized so that the
+reported ratio, scaled by the gates, falls 30% under the lower of the
+piece's limit and 2,774, the limit of a piece with one diode joined,
+because the reroute can leave the buffer's input without the diffusion
+that the piece had. Violating pins within 40 um share a buffer. Clock
+nets, and pins with less than 0.3 ns of setup slack at ss, are left to
+the diode rounds that follow. The buffers are marked dont_touch, so the
+later repairs keep their size.
+
+Two trials, in a scratch folder at six threads, each with the two pins
+above in the retry's file:
+
+================================  ==================  ==================
+Antenna session on                P37's detailed      P37's antenna
+                                  route               stage output
+================================  ==================  ==================
+nets over on entry                174                 21
+buffers                           179                 25
+nets over after the reroute       41                  0
+after one round of diodes         10                  --
+setup at ss after (estimate)      --                  0.000 ns
+================================  ==================  ==================
+
+The first trial sized each buffer on the piece's present limit; 20 of
+its 41 nets were then at a buffer's input held to 400, and 11 were clock
+nets, which get no buffer. It was stopped in its second round of diodes.
+The second is the sizing of the flow.
+
+Routed repair
+-------------
+
+The routed repair was started three times on the antenna stage's output:
+
+1. With the repair of 08427b7, whose first session (clock_slew) rerouted
+   the 21 nets into 22 and ran three rounds of diodes, each about 15
+   minutes, that could not mend the SRAM inputs (22, then 17 nets). It
+   was stopped there, and the antenna session was made to run first as
+   well (27ae52e).
+2. At 27ae52e the first antenna session placed the same 25 buffers as
+   the second trial and left 0 nets over, in 1,500 s. Streamed to GDS as
+   the GDS stage does, its database read 0 nets over by the GDS antenna
+   check as well (2,884 s at four threads). The clock_slew
+   session's reroute then added one net over the rules, and its first
+   round of diodes made it two. It was stopped, and a session that an
+   antenna session follows now leaves what its reroute adds to that
+   session (0033df9).
+3. At 0033df9, from the antenna stage's output again.
 
 Stage times
 -----------
@@ -190,6 +271,8 @@ placement              1,798     1,801
 tree                   643       683
 global route           1,391     1,181
 detailed route         3,153     3,666
+antenna stage          5,495     stopped
 =====================  ========  =========
 
-P36r ran on six cores beside P37, which had nine.
+P36r ran on six cores beside P37, which had nine (eight from the antenna
+stage on).

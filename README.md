@@ -17,12 +17,14 @@ technology LEF's antenna rules, which sign-off's antenna check passed: the
 project's GDS antenna check reads 148 nets over their limit on that flow's
 detailed route (run P36r, `runs/P37-antenna-model.rst`). The kit's LEF
 gives the diode cell a gate area that its drawing does not have, so every
-diode was counted as a gate of the net it protects. The flow with that
-mended (run P37) has not reached its final database. The project's clock
-report also misses the insertion delay targets at the slow corner, with
-clk_core's latest sink at 4.573 ns against 3.5 ns, clk_mem's at 4.512 ns
-and clk_smp's at 4.090 ns against 4.0 ns on the final database of run
-P36.** On that database `signoff run signoff/brx.toml` passed all 28 of its
+diode was counted as a gate of the net it protects. With that mended and
+antenna buffers added to the routed repair, run P37's database after the
+repair's first session reads no net over the rules by check_antennas or
+by the GDS antenna check, but P37 has not reached its final database. The
+project's clock report also misses the insertion delay targets at the
+slow corner, with clk_core's latest sink at 4.573 ns against 3.5 ns,
+clk_mem's at 4.512 ns and clk_smp's at 4.090 ns against 4.0 ns on the
+final database of run P36.** On P36's database `signoff run signoff/brx.toml` passed all 28 of its
 checks (stages at commit 2a2cfa2, checks at commit 3dd015c, with the kit's
 LEFs, `runs/P36-channel-blockage-signoff.rst`): setup and hold are met in
 both modes at ss, tt and ff, no pin is over its slew, capacitance or
@@ -131,34 +133,28 @@ Closed:
   self-test must fail a wire whose diode only a higher metal joins and
   pass the same wire with its diode joined on met1. On P36r's detailed
   route it took 33 minutes.
-- CI: `.ci/run` passes at commit b2fcb43 in a clean clone with an empty
+- CI: `.ci/run` passes at commit 27ae52e in a clean clone with an empty
   HOME.
 
 Open:
-- **Antennas on the GDS**: the block's layout is not known to meet the
-  antenna rules. On P36r's detailed route (P36's flow) the GDS antenna
-  check reads 148 nets over their limit, among them `_53048_/A1` at
-  10,806 on met3 against 2,948 with two diodes, and
-  `u_cube.g_bank[0].u_bank.rd_addr_q[0]_reg/SCD` at 13,106 against 5,938
-  (`runs/P37-antenna-model.rst`). check_antennas with the kit's LEFs read
-  90 there, and sign-off passed P36's final database. The flow now gives
-  check_antennas and sign-off a copy of the cell LEF whose diode has no
-  gate area (its drawing has none), and the global route inserts jumpers
-  before diodes: with that model check_antennas reads 180 nets on P36r's
-  detailed route, every net that the GDS check names among them. Run P37,
-  the flow with these changes, left 28 nets over the rule at the global
-  route's estimate (788 before its repair; 2,828 jumpers, 10,195 diodes),
-  but its detailed route reads 174 nets with check_antennas and 143 with
-  the GDS check (86 of its pieces with no diffusion joined, where one diode
-  raises the limit from 400 to about 2,774); the jumpers did not carry
-  through. The antenna stage's diode rounds now see all of them: in P37
-  they took check_antennas' count from 174 to 50 and then 30 nets (933
-  and 440 diodes), and the run was stopped during the third round's
-  route. A long piece far over its limit (P37's worst: 12,098 on met3
-  against 400) needs more diodes than three rounds of ten, or a jumper.
-  P37 has not reached its final database, so neither sign-off nor the GDS
-  check has judged a layout of the head's flow. The row `antenna_gds` in
-  `signoff/pending` stands for this.
+- **Antennas on the GDS**: no final layout of the head's flow has been
+  judged. On P36r's detailed route (P36's flow) the GDS antenna check reads
+  148 nets over their limit, among them `_53048_/A1` at 10,806 on met3
+  against 2,948 with two diodes (`runs/P37-antenna-model.rst`), where
+  check_antennas with the kit's LEFs read 90 and sign-off passed P36's
+  final database. The flow now gives check_antennas and sign-off a copy of
+  the cell LEF whose diode has no gate area (its drawing has none), the
+  global route inserts jumpers before diodes, and the routed repair starts
+  and ends with an antenna session that puts a buffer beside each gate
+  still over its limit, then rounds of diodes. In run P37 the detailed
+  route read 174 nets over by check_antennas (143 by the GDS check), and
+  the antenna stage's three rounds of diodes left 21, 15 of them SRAM data
+  inputs on met4. The routed repair's first antenna session placed 25
+  buffers and left 0 nets over by check_antennas in 1,500 s, and the GDS
+  antenna check read 0 nets over on its database in 48 minutes. The rest
+  of the routed repair, the final GDS and sign-off had not finished when
+  these figures were written (commit 0033df9's flow). The row `antenna_gds`
+  in `signoff/pending` stands for this.
 - **Sign-off, on the insertion delay at the slow corner**: the block is
   not signed off. On P36's final database `signoff run` reads SIGNOFF PASS
   (28 checks), and the project's own checks pass except the clock report's
@@ -180,8 +176,8 @@ Open:
   (1.137 ns, 0.800 ns of slew), and the balance had no chain to take out
   of its tree. A clock buffer at the divider's output is not tried. Every
   fast-corner figure is met.
-- **CI time**: `.ci/run` took 2,420 s at commit b2fcb43 in a clean clone,
-  held to six cores beside run P37 (2,260 s at commit 866c7f7 on an
+- **CI time**: `.ci/run` took 2,601 s at commit 27ae52e in a clean clone,
+  held to seven cores beside run P37 (2,260 s at commit 866c7f7 on an
   otherwise idle machine), over the 20-minute aim. Its longest step is
   the flow's placement with the channels blocked (1,706 s; 895 s in a CI
   run at commit 093ecee, without the blockage). In an earlier CI run at
@@ -250,11 +246,14 @@ both modes, then setup, antenna jumpers and diodes at ss), `route-detail`, `rout
 detailed route that stops on a pin without access point reruns its
 session from its input with that pin freed), `eco` (repair sessions on
 the routed database, each on sign-off's extraction of its input for its
-corner: the clock slew at tt, two clock balance rounds at ss, a tidy
+corner: antenna buffers beside the gates still over an antenna limit,
+then rounds of diodes, the clock slew at tt, two clock balance rounds at ss, a tidy
 session at ss with repeaters on the scan clock's long wires, electrical
 repair and setup, hold at tt and ff in both modes, three check sessions
-at ss that judge each reroute on its own wires, and ff hold in both modes
-again at the end; a session whose input, scripts and settings are
+at ss that judge each reroute on its own wires, ff hold in both modes,
+and the antenna, check and hold sessions once more at the end, where a
+session that an antenna session follows leaves the antennas that its
+reroute adds to that session; a session whose input, scripts and settings are
 unchanged since it last completed is reused) and `gds`. Each stage reruns
 only when the content of its inputs or settings changes, and the thread
 count is pinned at 8, so a run repeats exactly.
