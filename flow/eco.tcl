@@ -182,8 +182,8 @@ if {$session eq "clock_slew"} {
 # is. A gate that a long piece of metal reaches far over its limit gets a
 # buffer beside it instead: the piece then ends at the buffer's input,
 # whose larger gate lowers the ratio, and the buffer drives the gate over a
-# short wire. The buffers are kept from later resizing. What is left goes
-# to the rounds of diodes.
+# short wire. What is left goes to the rounds of diodes, and what later
+# repairs change goes to the antenna session at the end.
 proc lef_gate_areas {paths} {
   set areas [dict create]
   foreach path $paths {
@@ -361,7 +361,6 @@ proc antenna_buffers {report session} {
       set y [expr {double($y) / [llength $group] / [$block getDbUnitsPerMicron]}]
       set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [get_lib_cells */$master] \
         -load_pins $sta_pins -location [list $x $y] -buffer_name antenna_buffer -net_name antenna_net]]
-      $buffer setDoNotTouch 1
       set name [$buffer getName]
       puts [format "ECO-ANTENNA-BUFFER %s: %s %s for %s (%.3f um2 of gate, %.0f against %.0f on %s, %.3f um2 needed; setup slack %.3f ns)" \
         $session $name $master $pin_names $gate $ratio $required $layer $needed $slack]
