@@ -23,10 +23,10 @@ timing report is that of P36r, line for line: the LEF copies differ only
 in antenna values, which nothing before global route reads.
 The antenna stage ran at 08427b7 too. The routed repair and the GDS ran
 with ``flow/eco.sh``, ``flow/eco.tcl``, ``flow/config.mk`` and the
-``Makefile`` of commit 0033df9, checked out into the clone; the clone's
-other flow files are those of 08427b7, whose global route and common
-routing scripts differ from 27ae52e's in comments only, so every earlier
-stage stayed up to date by its stamp.
+``Makefile`` of later commits (see *Routed repair*), checked out into the
+clone; the clone's other flow files are those of 08427b7, whose global
+route and common routing scripts differ from the head's in comments only,
+so every earlier stage stayed up to date by its stamp.
 
 What the GDS shows
 ------------------
@@ -217,8 +217,8 @@ piece's limit and 2,774, the limit of a piece with one diode joined,
 because the reroute can leave the buffer's input without the diffusion
 that the piece had. Violating pins within 40 um share a buffer. Clock
 nets, and pins with less than 0.3 ns of setup slack at ss, are left to
-the diode rounds that follow. The buffers are marked dont_touch, so the
-later repairs keep their size.
+the diode rounds that follow. What the later repairs change is judged
+by the antenna session at the end of the repair.
 
 Two trials, in a scratch folder at six threads, each with the two pins
 above in the retry's file:
@@ -257,7 +257,17 @@ The routed repair was started three times on the antenna stage's output:
    round of diodes made it two. It was stopped, and a session that an
    antenna session follows now leaves what its reroute adds to that
    session (0033df9).
-3. At 0033df9, from the antenna stage's output again.
+3. At 0033df9, from the antenna stage's output again. The first antenna
+   session wrote a database identical to that of the second start
+   (sha256 4476c1a6...), in 1,489 s. clock_slew (1,191 s) and the two
+   clock sessions (1,171 s and 203 s) followed, each leaving what its
+   reroute added (2 nets over at the end) to the last antenna session.
+   The tidy session then stopped: repair_design would not insert a
+   buffer ahead of ``antenna_buffer8430/A`` because the antenna session
+   had marked that buffer dont_touch (ODB-1211, then RSZ-3006 on net
+   ``_20138_``). The buffers are no longer marked (commit 61527c9), and
+   P37's repair was started a fourth time at that commit. It had not
+   finished when this record was written.
 
 Stage times
 -----------

@@ -67,7 +67,10 @@ the GDS antenna check had measured its detailed route; its GRT row is
 read as P28's. P37 is the flow with the run-time cell LEF whose diode has
 no gate area, and jumpers before diodes at global route, from an empty
 build folder; its global route ran four times and its row is the fourth,
-at 08427b7 (``runs/P37-antenna-model.rst``). The sign-off rows are
+at 08427b7 (``runs/P37-antenna-model.rst``). Its ECO row is the first
+antenna session of the routed repair of 0033df9, at ss on that session's
+estimate (hold at ss); that repair stopped in its tidy session. The
+sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
 shift hold at tt), DRC the kit deck's markers. Area is the
@@ -143,4 +146,5 @@ folder under the run's name.
    P36    3dd015c   sign-off    0.000         0.000       +0.064     0          0         48.5%  886,844
    P36r   6994831   GRT         0.000         --          +0.100     0          not run   --     --
    P37    08427b7   GRT         0.000         --          +0.100     0          not run   --     --
+   P37    0033df9   ECO         0.000         --          +0.387     --         not run   --     --
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========

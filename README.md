@@ -151,10 +151,13 @@ Open:
   the antenna stage's three rounds of diodes left 21, 15 of them SRAM data
   inputs on met4. The routed repair's first antenna session placed 25
   buffers and left 0 nets over by check_antennas in 1,500 s, and the GDS
-  antenna check read 0 nets over on its database in 48 minutes. The rest
-  of the routed repair, the final GDS and sign-off had not finished when
-  these figures were written (commit 0033df9's flow). The row `antenna_gds`
-  in `signoff/pending` stands for this.
+  antenna check read 0 nets over on its database in 48 minutes (routed
+  repair of commit 0033df9). That repair then stopped in its tidy session,
+  because repair_design would not buffer a net whose load was an antenna
+  buffer marked dont_touch (RSZ-3006); the buffers are no longer marked,
+  and the repair is running again at commit 61527c9. The final GDS and
+  sign-off of P37 have not been reached. The row `antenna_gds` in
+  `signoff/pending` stands for this.
 - **Sign-off, on the insertion delay at the slow corner**: the block is
   not signed off. On P36's final database `signoff run` reads SIGNOFF PASS
   (28 checks), and the project's own checks pass except the clock report's
