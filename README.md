@@ -133,7 +133,7 @@ Closed:
   self-test must fail a wire whose diode only a higher metal joins and
   pass the same wire with its diode joined on met1. On P36r's detailed
   route it took 33 minutes.
-- CI: `.ci/run` passes at commit 27ae52e in a clean clone with an empty
+- CI: `.ci/run` passes at commit d2fb92d in a clean clone with an empty
   HOME.
 
 Open:
@@ -179,7 +179,7 @@ Open:
   (1.137 ns, 0.800 ns of slew), and the balance had no chain to take out
   of its tree. A clock buffer at the divider's output is not tried. Every
   fast-corner figure is met.
-- **CI time**: `.ci/run` took 2,601 s at commit 27ae52e in a clean clone,
+- **CI time**: `.ci/run` took 2,471 s at commit d2fb92d in a clean clone,
   held to seven cores beside run P37 (2,260 s at commit 866c7f7 on an
   otherwise idle machine), over the 20-minute aim. Its longest step is
   the flow's placement with the channels blocked (1,706 s; 895 s in a CI
