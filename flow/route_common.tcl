@@ -593,6 +593,7 @@ proc free_pin_access {changed label} {
     }
     puts "ROUTE-ACCESS $label attempt $attempt: [llength $blocked] pins without access point"
     if {[llength $blocked] == 0} {
+      set ::pin_access_current 1
       return
     }
     set movers [dict create]
@@ -650,14 +651,24 @@ proc free_pin_access {changed label} {
 # violations left are counted from the router's report. A route that stops
 # stops the stage: the router has then taken every wire out of the
 # database, and a retry would route the whole block.
+# Where free_pin_access has just run pin access on the placement that is
+# routed, the router keeps those access points in memory and does not run
+# its own pass again (-no_pin_access); any other caller gets the router's
+# own pass.
 proc route_detail {label} {
   set report $::env(BUILD)/route/drc_$label.rpt
   file delete -force $report
+  set access {}
+  if {[info exists ::pin_access_current] && $::pin_access_current} {
+    set access -no_pin_access
+  }
+  set ::pin_access_current 0
+  puts "ROUTE-DETAIL $label: [expr {$access eq {} ? {router's own pin access} : {pin access of the check before}}]"
   if {[catch {detailed_route \
       -output_drc $report \
       -drc_report_iter_step 4 \
       -droute_end_iter $::env(ROUTE_END_ITERATION) \
-      -verbose 1} message]} {
+      -verbose 1 {*}$access} message]} {
     stage_fail "detailed route ($label) stopped: $message"
   }
   if {![file exists $report]} {
