@@ -24,7 +24,12 @@
 #               session before; three of them, so that the last reroute is
 #               judged on its own wires
 #   fast, shift_fast   ff hold again in both modes on the final wires
-#   antenna, check, fast, shift_fast   once more, on the final wires
+#   antenna, check   once more, on the final wires
+#   clock_slew  again: the antenna session's diodes on clock nets, which
+#               get no antenna buffer, add load to register clock pins
+#   check       three again, so that the last reroute is judged on its
+#               own wires
+#   fast, shift_fast   ff hold in both modes on the final wires
 # A session that an antenna session follows leaves the antennas that its
 # reroute adds to that session.
 # Hold was repaired at global route in the same modes and corners, so these
@@ -80,7 +85,7 @@ settings_key=$( {
 input=$BUILD/6_final.odb
 step=1
 set -- antenna:1 clock_slew:1 clock:1 clock:1 tidy:1 typ:0 fast:0 shift_typ:0 shift_fast:1 check:1 check:1 check:1 \
-  fast:1 shift_fast:1 antenna:1 check:1 fast:1 shift_fast:1
+  fast:1 shift_fast:1 antenna:1 check:1 clock_slew:1 check:1 check:1 check:1 fast:1 shift_fast:1
 while [ $# -gt 0 ]; do
   entry=$1
   shift
