@@ -60,9 +60,12 @@ ECO_SETTINGS = THREADS SDC SDC_SCAN SDC_SHIFT TECH_LEF CELL_LEF SRAM_LEF LIB_SLO
   CTS_LEAF_WIRE_CAP CLOCK_BALANCE_CELLS CLOCK_BALANCE_TREES CLOCK_BALANCE_LIMITS CLOCK_BALANCE_PARTNER_AIM CLOCK_BALANCE_PARTNER_LEAD CLOCK_BALANCE_PARTNER_TOLERANCE \
   CLOCK_BALANCE_GUARD CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_LATE_TOLERANCE CLOCK_BALANCE_GAIN CLOCK_BALANCE_MIN \
   CLOCK_BALANCE_ROUTED_TOLERANCE CLOCK_BALANCE_ROUTED_LATE_TOLERANCE CLOCK_SPLIT_REACH
+# The margin step's setting is part of the stage's and the step's keys, not
+# of the sessions' (flow/eco.sh)
+ECO_STAGE_SETTINGS = $(ECO_SETTINGS) ECO_MARGIN_MAX_TRANSITION
 GDS_SETTINGS = TECH_LEF CELL_LEF KLAYOUT_TECH CELL_GDS SRAM_GDS RCX_RULES
 FLOW_SETTINGS = $(sort BUILD SRAM_LEF SRAM_LIB_SLOW SRAM_LIB_FAST SRAM_LIB_TYP SCAN_CHAINS_REQUIRED $(SYNTH_SETTINGS) \
-  $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(GDS_SETTINGS))
+  $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_STAGE_SETTINGS) $(GDS_SETTINGS))
 export $(FLOW_SETTINGS)
 
 # A stage runs again only when the content of its inputs or of its settings
@@ -199,10 +202,10 @@ route: route-detail
 # (flow/eco.sh), then the final database, DEF and netlist
 ECO_INPUTS = $(BUILD)/6_final.odb $(SDC) $(SDC_SCAN) $(SDC_SHIFT) flow/common.tcl flow/corners.tcl \
   flow/route_common.tcl flow/extract.tcl flow/scan_clock.tcl flow/eco.tcl flow/eco.sh flow/route_retry.sh \
-  flow/clock_balance.tcl
+  flow/clock_balance.tcl flow/eco_margin.tcl
 ECO_STEPS = ECO_SETTING_NAMES='$(ECO_SETTINGS)' flow/eco.sh
 eco: route
-	$(call stage,7_eco,$(ECO_INPUTS),$(BUILD)/final.odb,ECO_STEPS,ECO_SETTINGS)
+	$(call stage,7_eco,$(ECO_INPUTS),$(BUILD)/final.odb,ECO_STEPS,ECO_STAGE_SETTINGS)
 
 # GDS, streamed by KLayout from the final DEF with the cells' and the banks'
 # layouts. Its technology file lists the LEFs relative to the DEF's folder.

@@ -192,6 +192,10 @@ ANTENNA_BUFFER_LIMIT := 2774
 ANTENNA_BUFFER_MARGIN := 30
 ANTENNA_BUFFER_REACH := 40
 ANTENNA_BUFFER_SLACK := 0.3
+# The routed repair's last step (flow/eco_margin.tcl) holds the maximum
+# transition at ss here (ns), 1% under the constraints' 1.5 ns, since
+# sign-off's timer reads a few picoseconds more slew than the flow's
+ECO_MARGIN_MAX_TRANSITION := 1.485
 # A pin without access point before a reroute: its changed neighbours are
 # placed again this many sites away, up to this many times
 PIN_ACCESS_PADDING := 2

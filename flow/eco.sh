@@ -30,6 +30,8 @@
 #   check       three again, so that the last reroute is judged on its
 #               own wires
 #   fast, shift_fast   ff hold in both modes on the final wires
+#   margin      ss, functional, twice: drivers of load pins within a margin
+#               of the slew limit sized up (flow/eco_margin.tcl); routes
 # A session that an antenna session follows leaves the antennas that its
 # reroute adds to that session.
 # Hold was repaired at global route in the same modes and corners, so these
@@ -120,6 +122,34 @@ while [ $# -gt 0 ]; do
       openroad -no_init -no_splash -threads "$THREADS" -exit -log "$log" flow/eco.tcl > /dev/null
     echo "$key" > "$output.key"
     echo "ECO-TIME $session: $(( $(date +%s) - start )) s" | tee -a "$log"
+  fi
+  grep -E '^(ECO|ROUTE)-' "$log" || true
+  input=$output
+  step=$((step + 1))
+done
+
+# The slew margin at ss (flow/eco_margin.tcl), twice, so that the first
+# pass's reroute is judged on its own extraction. Its key also holds its own
+# script and ECO_MARGIN_MAX_TRANSITION.
+margin_key=$( { echo "$settings_key"; sha256sum flow/eco_margin.tcl | cut -d' ' -f1;
+  echo "ECO_MARGIN_MAX_TRANSITION=${ECO_MARGIN_MAX_TRANSITION:?}"; } | sha256sum | cut -d' ' -f1 )
+for pass in 1 2; do
+  output=$BUILD/7_${step}_eco_margin.odb
+  log=$logs/7_${step}_eco_margin.log
+  key=$(printf '%s margin %s\n' "$(sha256sum "$input" | cut -d' ' -f1)" "$margin_key" | sha256sum | cut -d' ' -f1)
+  if [ -s "$output" ] && [ -f "$output.key" ] && [ "$(cat "$output.key")" = "$key" ]; then
+    echo "ECO-REUSED margin: $output (its input, scripts and settings unchanged)"
+  else
+    rm -f "$output.key"
+    start=$(date +%s)
+    spef=$(extract "$input" slow)
+    pins=$BUILD/route/access_pins_eco_margin.txt
+    rm -f "$pins" "$pins.nets"
+    ECO_INPUT=$input ECO_OUTPUT=$output ECO_SPEF=$spef \
+      flow/route_retry.sh "$log" "$pins" "${ROUTE_ACCESS_RETRIES:?}" \
+      openroad -no_init -no_splash -threads "$THREADS" -exit -log "$log" flow/eco_margin.tcl > /dev/null
+    echo "$key" > "$output.key"
+    echo "ECO-TIME margin: $(( $(date +%s) - start )) s" | tee -a "$log"
   fi
   grep -E '^(ECO|ROUTE)-' "$log" || true
   input=$output
