@@ -200,7 +200,12 @@ writes during a burst reach only the next one.
        routed parasitics (extracted): clk_core 4.573 ns, clk_mem 4.512 ns and
        clk_smp 4.090 ns at ss, skew 0.362 ns on clk_core and 0.389 ns on
        clk_mem, every ratio-path skew and every fast-corner figure met.
-       Open: insertion misses at ss.
+       Run P38, the head's flow with the antenna repair (extracted):
+       clk_core 4.483 ns, clk_mem 4.839 ns and clk_smp 3.903 ns at ss, skew
+       0.352 ns on clk_core and 0.854 ns on clk_mem (a series clock slew
+       buffer on one clk_mem leaf after the last antenna session's diode),
+       every ratio-path skew and every fast-corner figure met.
+       Open: insertion misses at ss, and the clk_mem skew miss at ss.
    * - C2
      - A reset that fell inside the divider flops' setup window could leave
        one metastable and send a runt edge to the SRAM clocks or, through

@@ -10,18 +10,14 @@ valid/ready port. The ports and protocols are specified in *Comacchio-BRX
 interface*. This page gives what the chip needs to place, connect and time
 the block from its views alone.
 
-The measured figures on this page come from run P36's final database,
-and each is marked with its run. The block is not signed off. On that
-database the sign-off command read SIGNOFF PASS with the kit's LEFs, but
-the GDS of P36's flow breaks the technology LEF's antenna rules: the
-project's GDS antenna check reads 148 nets over their limit on the same
-flow's detailed route (run P36r), since the kit's LEF gave the diode cell
-a gate area that its drawing does not have. P36's GDS is therefore not fit
-to be built into the chip, and the views below serve for planning only
-until a layout of the mended flow has passed. The project's clock report
-also misses the insertion delay targets at the slow corner (clk_core
-4.573 ns against 3.5 ns, clk_mem 4.512 ns and clk_smp 4.090 ns against
-4.0 ns; *Clocks* below, and the project's README).
+The measured figures on this page come from run P38's final database,
+and each is marked with its run. On that database the sign-off command
+reads SIGNOFF PASS, and the project's GDS antenna check reads no net over
+the technology LEF's antenna rules on its GDS. The block is not signed
+off: the project's clock report misses three targets at the slow corner
+(clk_core insertion 4.483 ns against 3.5 ns, clk_mem insertion 4.839 ns
+against 4.0 ns, clk_mem skew 0.854 ns against 0.6 ns; *Clocks* below, and
+the project's README).
 
 
 Views
@@ -29,9 +25,9 @@ Views
 
 ``make handoff`` builds the views from the final database into
 ``build/brx/handoff/``. Its ``manifest.txt`` names the commit, whether the
-tree had changes, the run and a checksum of every file. P36's views were
-built with ``make handoff RUN=P36`` in the run's own clone at commit
-3dd015c, with a clean tree.
+tree had changes, the run and a checksum of every file. P38's views were
+built with ``make handoff RUN=P38`` in the run's own clone at commit
+7113e6f, with a clean tree.
 
 =================  ===========================================================================
 File               Contents
@@ -61,7 +57,7 @@ that mean.
 Outline and pins
 ----------------
 
-The die is 2,989.3 x 2,310.24 um (run P36, the LEF's SIZE). Signal pins are
+The die is 2,989.3 x 2,310.24 um (run P38, the LEF's SIZE). Signal pins are
 1.0 um long on the die edge, at the layer's minimum width, ten routing
 tracks apart. Their exact positions are in the LEF.
 
@@ -117,17 +113,18 @@ carry it as the clock pins' ``min_clock_tree_path`` and
 ===========  ===========================================  ===========================================  ==================================
 Clock        Insertion at ss (earliest to latest)         Insertion at ff (earliest to latest)         Skew at ss / ff
 ===========  ===========================================  ===========================================  ==================================
-clk_core     4.211 to 4.573 ns                            1.551 to 1.688 ns                            0.362 / 0.137 ns
-clk_ring     4.405 to 4.470 ns                            1.680 to 1.709 ns                            0.065 / 0.028 ns
+clk_core     4.132 to 4.484 ns                            1.515 to 1.659 ns                            0.352 / 0.144 ns
+clk_ring     4.382 to 4.482 ns                            1.671 to 1.709 ns                            0.100 / 0.038 ns
 ===========  ===========================================  ===========================================  ==================================
 
-These figures come from ``make clock-report`` on run P36's final
-database with the extracted parasitics. At tt, sign-off's mean arrival in
-the same run is 2.429 ns on clk_core and 2.560 ns on clk_ring (4.369 and
-4.448 ns at ss, 1.617 and 1.700 ns at ff). The block's target is 3.5 ns of
+These figures come from ``make clock-report`` on run P38's final
+database with the extracted parasitics. At tt, sign-off's mean arrival at
+the port registers in the same run is 2.388 ns on clk_core and 2.553 ns on
+clk_ring (4.295 and 4.438 ns at ss, 1.590 and 1.695 ns at ff). The block's target is 3.5 ns of
 insertion on clk_core, which is missed at ss, so the chip clock tree must
-allow for the figures above, not for the target. The skew within each
-domain is met.
+allow for the figures above, not for the target. The skew within
+clk_core, clk_smp and clk_ring is met; within clk_mem, which does not
+cross the boundary, it is 0.854 ns at ss against 0.6 ns, a miss.
 
 Forwarded converter clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,7 +217,7 @@ Scan
 Every flop is a scan flop, the divider flops included, on eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 and 4 hold 1,544 flops and the
 others 1,543; chains 1, 5, 6 and 7 hold 14 lockup latches between them
-(three, one, one and nine), from ``build/brx/scan/chains.txt`` of run P36.
+(three, one, one and nine), from ``build/brx/scan/chains.txt`` of run P38.
 
 To shift, the tester holds ``scan_mode`` at 1, which selects clk_scan in
 every clock mux, opens the clock gates and holds both resets inactive, and
@@ -246,14 +243,14 @@ south edges are pins too, but the block's drop figure assumes the feed at
 the met5 ends only.
 
 The block's own static drop, fed at its met5 strap ends, is
-0.28% (5.04 mV) on VPWR and 0.28% (5.00 mV) on VGND (run P36) with
+0.28% (4.99 mV) on VPWR and 0.27% (4.95 mV) on VGND (run P38) with
 each SRAM taken at 5 mW at 37.5 MHz and the logic at the power of the
 workload run. The chip grid's drop from the supply to those strap ends adds
 to it, and the sum must stay within 3% per rail (48 mV at 1.60 V), so the
 chip's share is 3% less the block's figure.
 
-The block takes 105.7 mW (run P36: banks 56.7 mW, clock 19.6 mW, leakage
-0.14 mW) on the testbench's sustained workload, which keeps one burst
+The block takes 104.9 mW (run P38: banks 56.7 mW, clock-tree cells
+19.1 mW, leakage 0.14 mW) on the testbench's sustained workload, which keeps one burst
 every 150 us.
 
 

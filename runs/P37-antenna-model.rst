@@ -266,8 +266,10 @@ The routed repair was started three times on the antenna stage's output:
    buffer ahead of ``antenna_buffer8430/A`` because the antenna session
    had marked that buffer dont_touch (ODB-1211, then RSZ-3006 on net
    ``_20138_``). The buffers are no longer marked (commit 61527c9), and
-   P37's repair was started a fourth time at that commit. It had not
-   finished when this record was written.
+   P37's repair was started a fourth time at that commit, and was stopped
+   in its clock_slew session at the end of a session. Its build folder was
+   not kept; run P38 is the same flow from an empty build folder to a final
+   database (``runs/P38-antenna-flow-signoff.rst``).
 
 Stage times
 -----------

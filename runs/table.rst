@@ -69,7 +69,12 @@ no gate area, and jumpers before diodes at global route, from an empty
 build folder; its global route ran four times and its row is the fourth,
 at 08427b7 (``runs/P37-antenna-model.rst``). Its ECO row is the first
 antenna session of the routed repair of 0033df9, at ss on that session's
-estimate (hold at ss); that repair stopped in its tidy session. The
+estimate (hold at ss); that repair stopped in its tidy session. P38 is
+``make gds`` from an empty build folder with the flow of 5accc62 to the
+antenna stage, and the routed repair of 7113e6f on its output, the third
+start of that repair (``runs/P38-antenna-flow-signoff.rst``); its GRT row
+repeats P37's, and its sign-off row has the latch ``scan_lockup_1_0`` as
+its WNS (the worst register path is +0.052 ns). The
 sign-off rows are
 ``signoff run`` with extracted parasitics at ss, tt and ff: WNS and TNS are
 func setup at ss, hold the worst of both modes and all three corners (P11:
@@ -147,4 +152,6 @@ folder under the run's name.
    P36r   6994831   GRT         0.000         --          +0.100     0          not run   --     --
    P37    08427b7   GRT         0.000         --          +0.100     0          not run   --     --
    P37    0033df9   ECO         0.000         --          +0.387     --         not run   --     --
+   P38    5accc62   GRT         0.000         --          +0.100     0          not run   --     --
+   P38    7113e6f   sign-off    0.000         0.000       +0.049     0          0         48.8%  884,625
    =====  ========  ==========  ============  ==========  =========  =========  ========  =====  ==========
