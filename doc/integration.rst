@@ -142,8 +142,8 @@ The block's budget counts from the mean clk_smp arrival at its capture
 registers, not from the ``adc_clk`` pin. With ``o`` the time by which
 ``adc_clk`` at its pin follows that arrival, the path from the ``adc_clk``
 pin out to the converter and back to the ``adc_data`` pins must take
-between ``4.0 - o`` and ``24.0 - o`` ns. The offset ``o`` is 0.693 ns
-at ss, 0.414 ns at tt and 0.279 ns at ff (run P36, printed by ``make
+between ``4.0 - o`` and ``24.0 - o`` ns. The offset ``o`` is 0.689 ns
+at ss, 0.412 ns at tt and 0.278 ns at ff (run P38, printed by ``make
 handoff`` for each corner, without derates).
 
 Using the timing models

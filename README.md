@@ -87,7 +87,7 @@ extracted by sign-off's rules at ss and ff (`runs/P28-clock-report.txt`,
 | Scan | 8 chains, near-equal, lockups, shift simulation | 8 chains of 1,543 or 1,544 flops; shift simulation passes | same chains; shift simulation passes |
 | Four-state reset simulation | no control output unknown after reset | passes | passes |
 | Mutants | 85% of 30 caught | **25 of 30** | 27 of 30 |
-| `make signoff` from an empty build folder | within one session | 3 h 31 min of stages and checks | 3 h 57 min of stages to a first final GDS, 21 min of mended last routed steps, then 20 min of sign-off beside 27 min of the GDS antenna check and the own checks, in one session |
+| `make signoff` from an empty build folder | within one session | 3 h 31 min of stages and checks | 3 h 57 min of stages to a first final GDS, 21 min of mended last routed steps, then 20 min of sign-off beside about half an hour of the GDS antenna check and the own checks, in one session |
 
 At ss the functional setup WNS of 0.000 ns is a scan lockup latch that
 borrows time (`u_report.waiting[124]_reg` to `scan_lockup_1_0`); the
