@@ -140,7 +140,7 @@ Closed:
   by layer in the order of processing, with the SRAMs' own drawing; its
   self-test must fail a wire whose diode only a higher metal joins and
   pass the same wire with its diode joined on met1.
-- CI: `.ci/run` passes at commit 5accc62 in a clean clone with an empty
+- CI: `.ci/run` passes at commit d09a89f in a clean clone with an empty
   HOME.
 
 Open:
@@ -167,8 +167,9 @@ Open:
   each, and the balancing cells that bring every branch to the latest bare
   branch (0.432 ns on P38's latest clk_core sink). Every fast-corner figure
   is met.
-- **CI time**: `.ci/run` took 1,819 s at commit 5accc62 in a clean clone,
-  held to seven cores beside run P38, over the 20-minute aim. Its longest
+- **CI time**: `.ci/run` took 1,383 s at commit d09a89f in a clean clone,
+  held to seven cores of an otherwise idle machine (1,819 s at 5accc62
+  beside run P38), over the 20-minute aim. Its longest
   step is the flow's placement with the channels blocked. In an earlier
   CI run at four threads, 930 s of placement's 1,120 s went to the
   timing-driven repair of the core reset net (11,396 pins); buffering that
